@@ -1,0 +1,530 @@
+Landerneau-BSYNC specification
+==============================
+
+Landerneau-BSYNC sits between the modem's front end and its demodulator. It takes four carriers
+of 8-bit I/Q from the front end, removes each carrier's Doppler with its own NCO and rotator, and
+passes the corrected samples on. When the terminal hands over to a new satellite beam, the block
+looks up the beam's predicted delay, Doppler and Doppler rate, loads them into the NCOs and the
+pilot replicas, finds the pilot's true delay with a lag search, and then follows the beam with a
+vector tracking loop whose corrections it sends to the demodulator.
+
+The block is built flat in ASAP7 as one level, ``bsync``, with clk_core at 1.0625 GHz (941 ps).
+What is visible at the ports and registers, with every number that verification needs, is in the
+Landerneau-BSYNC interface. This page explains how the block is built to meet it.
+
+Sample flow
+-----------
+
+Samples arrive on clk_dfe at 250 MHz as one 64-bit word holding one I/Q pair per carrier. The
+core reads one word every four cycles and processes one carrier per cycle, carrier 0 first. It can
+drain 265.6 M words/s against 250 M words/s arriving, so it idles 256 cycles in every 4,352.
+
+A block is 1,024 samples of each carrier, which is 4,096 ns or 4,352 core cycles. Block boundaries
+are counted in words by the core, so they stay locked to the front end's rate. Every sample
+carries its carrier, its word index in the block, the block's parity and a valid bit through the
+core pipeline.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 52
+
+   * - Unit
+     - Module (instance)
+     - Region
+     - Function
+   * - Ingress
+     - ``ingress_fifo`` (``u_ingress``)
+     - ingress
+     - 16-word asynchronous FIFO from clk_dfe to clk_core with Gray pointers, drop counter, and
+       the splitter that turns a word into four samples
+   * - Wipe-off
+     - ``wipeoff`` (``u_wipeoff``)
+     - wipeoff
+     - One time-shared NCO datapath with four carrier contexts, quarter-wave sine table, complex
+       multiply, rounding to 10 bits for the demodulator and 8 bits for capture and tracking
+   * - Replicas
+     - ``replica_bank`` (``u_replica``), ``replica_lfsr``
+     - replica
+     - Four pilot generators with position counters, slips and two snapshots per carrier, one
+       per block parity
+   * - Tracking correlators
+     - ``track_corr`` (``u_corr``)
+     - replica
+     - Early, prompt and late complex correlators per carrier, 24 accumulators of 20 bits, dumped
+       after each block
+   * - Capture
+     - ``capture`` (``u_packer``)
+     - capture
+     - Packs eight samples of a carrier into a 128-bit word, ping-pong over two blocks, and
+       replays a stored block to the search at one sample per cycle through a prefetch buffer
+   * - Lag search
+     - ``lag_search`` (``u_search``), ``lag_lane``, ``lag_energy``
+     - search
+     - Two search replica generators, the ``LAGS``-stage replica shift and its shadow, ``LAGS``
+       lanes of two 20-bit accumulators, the shadow chain and the energy path into lag memory
+   * - Tracking filter
+     - ``track_filter`` (``u_filter``)
+     - track
+     - The shared filter, run once per block from microcode on one pipelined multiplier
+   * - Egress
+     - ``egress`` (``u_egress``), ``corr_out`` (``u_corr_out``)
+     - egress
+     - The two east register stages of the samples-out path, and the correction-word queue
+   * - Sequencer
+     - ``sequencer`` (``u_seq``)
+     - seq
+     - Handover state machine, prediction read and interpolation, loads, dwell, peak pick and the
+       switch to tracking
+   * - Configuration
+     - ``cfg_ring`` (``u_ring``), ``cfg_bridge`` (``u_bridge``), ``cfg_regs`` (``u_regs``)
+     - cfg
+     - Ring node on clk_cfg, a four-phase request and acknowledge crossing into clk_core, and the
+       register file
+
+The lag count is the parameter ``LAGS`` of ``bsync`` (48, and 32 to 64 are accepted; it must be a
+multiple of 8). An accumulator sums at most 1,024 samples of magnitude 128, which is 2^17, so 20
+bits hold the sum exactly.
+
+Wrappers
+~~~~~~~~
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through these wrappers, which are
+the only modules that name a macro or a kit cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Contents
+   * - ``bsync_mem_capture``
+     - ``u_capture_0`` to ``u_capture_3``
+     - fakeram_256x128 (``u_ram``) and its output register
+   * - ``bsync_mem_predict``
+     - ``u_predict_0``, ``u_predict_1``
+     - fakeram_256x64 (``u_ram``) and its output register
+   * - ``bsync_mem_lag``
+     - ``u_lag_0`` to ``u_lag_3``
+     - fakeregfile_64x64 (``u_ram``) and its output register
+   * - ``bsync_mem_track``
+     - ``u_track``
+     - fakeram7_128x64 (``u_ram``) and its output register
+   * - ``bsync_clock_gate``
+     - ``u_gate_<region>``
+     - The region's enable register, reset to 1 and clocked by the ungated branch, and an ICG cell
+       with its test enable on ``scan_en``
+   * - ``bsync_clock_mux``
+     - ``u_clkmux_core``, ``u_clkmux_dfe``, ``u_clkmux_cfg``
+     - Selects ``scan_clk`` when ``test_mode`` is 1
+   * - ``bsync_sync``
+     - ``u_sync_*``
+     - Two-flop synchronizer (``meta_q``, ``sync_q``)
+   * - ``bsync_reset_sync``
+     - ``u_rst_*``
+     - Reset synchronizer: asynchronous assertion, release after two edges, held released when
+       ``test_mode`` is 1
+
+Every memory output is registered in its wrapper before any logic, so a read issued at edge ``t``
+gives its data in a register at edge ``t + 2``. A wrapper's ports are ``clk``, ``enable``,
+``write``, ``address``, ``write_data`` and ``read_data`` (``bsync_mem_lag`` has a read port and
+a write port). The kit's views of fakeram7_128x64 and fakeregfile_64x64 are not usable for
+simulation, so the testbench has its own models of both.
+
+Pipeline
+--------
+
+The core pipeline is named by stages. A sample that the splitter presents at edge ``e`` (stage S)
+is in stage N1 at ``e + 1``, where the NCO reads its context and the replica takes its position.
+The wipe-off output (stage W) is registered at ``e + 4``, with the sample's replica chips beside it.
+The egress registers it at ``e + 5`` and ``e + 6``, so ``dmd_*`` shows the sample from edge
+``e + 6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - e
+     - S
+     - Splitter register: valid, carrier, word index, block parity, 8-bit I and Q
+   * - e+1
+     - N1
+     - Context of the carrier selected, with a pending load or committed write-back applied;
+       replica position and chips chosen
+   * - e+2
+     - N2
+     - Sine and cosine looked up; context update written back
+   * - e+3
+     - N3
+     - Four products
+   * - e+4
+     - W
+     - Sums rounded to 10 and 8 bits; early, prompt and late chips aligned with the sample
+   * - e+5, e+6
+     - E1, E2
+     - East register stages; E2 drives ``dmd_*``
+
+A carrier's context is read in N1 and written in N2, and the same carrier comes back to N1 four
+cycles later at the earliest, so the update needs no bypass. Loads and write-backs never write a
+context directly. They are posted as pending and taken at N1 by the carrier-0 sample of the next
+eligible word, and that word applies them to all four carriers. A posted load or write-back that
+no word has taken yet is discarded by a strobe or lost continuity.
+
+Unit interfaces
+---------------
+
+Core units take their region's gated clock ``clk`` and the synchronous core reset ``rst``
+(active high). Units with free-running flops also take ``clk_free``, the ungated branch. Flat
+vectors hold one field per carrier, carrier 0 in the low bits. Every pulse is one cycle long.
+Each unit also gives ``enable_next`` for its region's gate (see Clock gating).
+
+Sample streams
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Signals
+     - From, to
+     - Meaning
+   * - ``s_valid``, ``s_carrier[1:0]``, ``s_word[9:0]``, ``s_parity``, ``s_i[7:0]``, ``s_q[7:0]``
+     - ingress to wipe-off, replicas, sequencer
+     - Stage S. ``s_parity`` is the block index's low bit
+   * - ``s_valid_next``
+     - ingress
+     - ``s_valid`` at the next edge, for the gate enables
+   * - ``w_valid``, ``w_carrier``, ``w_word``, ``w_parity``, ``w_i[7:0]``, ``w_q[7:0]``
+     - wipe-off to capture, tracking correlators
+     - Stage W, 8-bit corrected sample
+   * - ``c_early``, ``c_prompt``, ``c_late``
+     - replicas to tracking correlators
+     - Chips of the stage-W sample
+   * - ``d_valid``, ``d_carrier``, ``d_i[9:0]``, ``d_q[9:0]``
+     - wipe-off to egress
+     - Stage W, 10-bit corrected sample
+
+Control
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Signals
+     - From, to
+     - Meaning
+   * - ``load_soon``
+     - sequencer to all
+     - ``load_valid`` rises at the next edge
+   * - ``load_valid``, ``load_doppler[127:0]``, ``load_rate[95:0]``, ``load_delay[79:0]``,
+       ``load_fraction[7:0]``, ``load_beam[2:0]``
+     - sequencer to wipe-off, replicas, filter
+     - The handover's values ``f_c``, ``r_c``, ``D_c`` and ``delay & 255``, posted at t0 + 12
+   * - ``load_taken``, ``load_word[9:0]``
+     - wipe-off to sequencer
+     - The pending load was taken by word ``load_word`` of the current block
+   * - ``discard``
+     - sequencer to all
+     - A strobe or lost continuity: drop pending loads, write-backs, slips, searches and queued
+       words
+   * - ``slip_valid``, ``slip_delta[27:0]``
+     - sequencer to replicas and filter
+     - The search offsets ``delta_c`` (7 bits each), committed by the replicas at the next word 0
+   * - ``wb_soon``, ``wb_valid``, ``wb_dtheta[127:0]``, ``wb_df[127:0]``, ``wb_dr[95:0]``,
+       ``wb_slip[15:0]``
+     - filter to wipe-off, replicas
+     - A write-back, committed at the next word of index 64 or more
+   * - ``snap_carrier[1:0]``, ``snap_parity``; ``snap_sr1[13:0]``, ``snap_sr2[13:0]``,
+       ``snap_count[20:0]``, ``snap_stopped``
+     - search to replicas; back
+     - Snapshot read, combinational. ``snap_count`` is the position ``P`` when negative, else
+       ``P mod L``
+   * - ``capture_on``
+     - sequencer to capture
+     - Capture the current block (dwell blocks)
+   * - ``replay_start``, ``replay_carrier[1:0]``, ``replay_parity``; ``r_valid``, ``r_i``, ``r_q``
+     - search to capture; back
+     - Replay of a stored block. ``r_valid`` is high for 1,024 consecutive cycles starting
+       exactly 4 cycles after ``replay_start``
+   * - ``search_start``, ``search_first``, ``search_parity``; ``search_done``,
+       ``search_cycles[15:0]``, ``peak_lag[23:0]``, ``peak_energy[191:0]``
+     - sequencer to search; back
+     - Search of one block, four carriers
+   * - ``dump_valid``, ``dump_parity``, ``dump_ei``, ``dump_eq``, ``dump_pi``, ``dump_pq``,
+       ``dump_li``, ``dump_lq`` (``[79:0]`` each)
+     - tracking correlators to filter, sequencer
+     - The sums of a block, five edges after its last sample left the splitter
+   * - ``tracking``
+     - sequencer to filter
+     - Update on each dump while high
+   * - ``word_valid``, ``word_carrier[1:0]``, ``word_data[95:0]``
+     - filter to correction queue
+     - One correction word per cycle, carrier 0 first
+   * - ``continuity_gap``, ``dfe_reset_seen``
+     - ingress, reset synchronizer to sequencer
+     - A word arrived with dropped words before it; the dfe reset is active in the core
+
+Ring accesses
+~~~~~~~~~~~~~
+
+The bridge issues one access at a time to one target: ``regs``, ``capture``, ``predict``, ``lag``
+or ``track``. It raises ``<target>_soon`` two cycles before ``<target>_req``, which stays high until
+the target's ``<target>_done`` pulse. ``acc_write``, ``acc_address[15:0]`` and ``acc_wdata[63:0]``
+are shared and stable while a request is high. Each target returns ``<target>_rdata[63:0]`` with
+its done pulse, and ``regs_error`` for an address that the register table does not list.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 8 30 30
+
+   * - Instance
+     - Macro
+     - Count
+     - Contents
+     - Ports and sharing
+   * - ``u_capture_c``
+     - fakeram_256x128
+     - 4
+     - Two 1,024-sample blocks of carrier ``c``, 8 samples a word, address
+       ``{parity, word[9:3]}``
+     - One port. A capture write comes every 32 cycles and a replay read every 8 while that carrier
+       is searched. The write wins, and the prefetch buffer covers the one-cycle slip
+   * - ``u_predict_h``
+     - fakeram_256x64
+     - 2
+     - 8 beams × 32 segments, half ``h`` of each 128-bit entry
+     - One port. Written from the ring, both halves in one cycle, and read at a handover, which wins
+   * - ``u_lag_c``
+     - fakeregfile_64x64
+     - 4
+     - 64-bit energy for each lag of carrier ``c``
+     - Read and write ports on clk_core. Read-modify-write by the energy path, except in the first
+       block of a dwell. The ring uses the free cycles
+   * - ``u_track``
+     - fakeram7_128x64
+     - 1
+     - Gains, states and history of the filter
+     - One port. The filter owns it during its work, and the ring waits
+
+The fakeram views are typical-only, so sign-off derates them by 10% and every figure that depends
+on them is an estimate.
+
+Sequencer
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Leaves when
+     - To
+   * - idle
+     - strobe
+     - load
+   * - load
+     - the loads are posted at t0 + 12
+     - wait
+   * - wait
+     - the dwell's first block ``b`` starts (``load_taken`` gives ``w_L``)
+     - dwell
+   * - dwell
+     - the search of block ``b + N - 1`` is done; the slips are posted
+     - settle
+   * - settle
+     - the dump of block ``s`` arrives
+     - track
+   * - track
+     - strobe, dfe reset or lost continuity
+     - load or idle
+
+A strobe in any state goes to load and raises ``discard``. A dfe reset or a word with dropped
+words before it goes to idle, raises ``discard`` and sets ``continuity_lost``.
+
+In the dwell, capture is on for blocks ``b`` to ``b + N - 1``. The search of block ``j`` starts at
+the boundary of block ``j + 1``, or when the previous search ends if that is later. When the
+search of the last block is done, the sequencer posts the slips, which the replicas commit at the
+first word of the next block ``s``, and asks the filter to add ``delta_c`` to its delay states.
+Because dumps carry their block's parity, the sequencer knows the dump of block ``s``. From then
+on every dump starts a filter update.
+
+Handover timing
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - t0
+     - Strobe, beam and time registered (free-running flop)
+   * - t0 + 1
+     - Prediction address to both memories
+   * - t0 + 2
+     - Macro read
+   * - t0 + 3
+     - Read data registered in the wrappers
+   * - t0 + 4, t0 + 5
+     - First multiply, pipelined: ``delay_rate * u`` and ``doppler_rate * u``
+   * - t0 + 6
+     - Add: ``delay`` and ``doppler``
+   * - t0 + 7, t0 + 8
+     - Second multiply, four carriers side by side: ``doppler * SCALE_c`` and ``doppler_rate * SCALE_c``
+   * - t0 + 9
+     - Shift and truncate; ``D_c`` corrected into ``0`` to ``L_c - 1``
+   * - t0 + 10, t0 + 11
+     - Transport to the wipe-off, replica and filter regions
+   * - t0 + 12
+     - Loads posted (``load_valid``)
+
+That is 13 cycles against the specification's 16, and ``HO_LATENCY`` counts them from the strobe
+register to the posting, both included.
+
+Filter
+------
+
+The filter runs the update of the Landerneau-BSYNC interface (Tracking) from a fixed microcode
+program on one pipelined 16 × 24 signed multiplier. It reads the gains and states from
+``u_track``, computes the discriminators, the common terms and then each carrier in turn, writes
+the states back, posts the write-back and hands the four words to the queue. It must post within
+200 cycles of the dump. At a load it writes the initial states, and at the end of a dwell it adds
+``delta_c`` to each ``D_c``, both within 32 cycles. Ring accesses to ``u_track`` wait while any of
+these run.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Reaches
+   * - clk_core
+     - ``clk_core``
+     - 941 ps
+     - Everything but the two items below
+   * - clk_dfe
+     - ``clk_dfe``
+     - 4.0 ns
+     - FIFO write side
+   * - clk_cfg
+     - ``clk_cfg``
+     - 10.0 ns
+     - Ring node and its half of the crossing
+   * - scan_clk
+     - ``scan_clk``
+     - 5.0 ns
+     - All three domains through the test clock muxes, in shift mode
+
+In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both are 1: the clock mux
+at each domain's root selects scan_clk, every clock gate is open through its test enable, and the
+reset synchronizers are held released.
+
+Each domain's reset is synchronized in that domain, and every register uses the synchronizer's
+output as a synchronous reset, so every flop other than the synchronizers can be a scan flop. A
+reset of one domain also reaches the other side of each interface that it shares: the core's reset
+is synchronized into clk_dfe and clk_cfg, and the dfe and cfg resets into clk_core. Each side of
+the FIFO and of the configuration crossing stays flushed until both of its resets are released.
+
+The crossings are the FIFO's Gray pointers, the configuration request and acknowledge, and these
+reset copies, all through ``bsync_sync`` or ``bsync_reset_sync``. The FIFO's storage and the
+crossing's data registers are held stable while the synchronized pointer or handshake that
+qualifies them moves. The handover inputs are synchronous to clk_core and cross nothing.
+
+Clock gating
+------------
+
+clk_core enters at the middle of the north edge. After the test clock mux, a planned trunk of
+placed buffers runs south to a spine and ends in one tap per region. Each tap drives exactly one
+region gate and one ungated branch, built to the same latency, for the region's free-running
+flops: the gate enable registers, the synchronizers, the FIFO read pointer and the strobe register.
+
+A gate's enable register is written at every edge from ``enable_next``, and the ICG passes the next
+edge when the register is 1. So a flop behind a gate that must capture at edge ``T`` needs
+``enable_next`` high in the cycle that ends at edge ``T - 1``. Each unit drives ``enable_next``
+from its own state and the early signals of its inputs (``s_valid_next``, ``load_soon``,
+``wb_soon``, ``<target>_soon``), and the top joins the units of a region with an OR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Region
+     - Open when
+   * - ingress
+     - The FIFO is not empty or the splitter holds a word
+   * - wipeoff
+     - A sample enters N1 next, or one is in N1 to W, or a load or write-back arrives or is pending
+   * - replica
+     - As wipeoff, or the tracking correlators hold a sample or dump, or a slip arrives
+   * - capture
+     - ``capture_on``, a replay in progress or starting, or a ring access to capture memory
+   * - search
+     - A search starting, running or unloading, or a ring access to lag memory
+   * - track
+     - A dump in tracking, an update, initialization or adjustment, or a ring access to ``u_track``
+   * - seq
+     - The strobe register is set, the state is not idle, or a ring access to the prediction table
+   * - egress
+     - A sample in W, E1 or E2, a word arriving or queued, or ``corr_ready`` with a presented word
+   * - cfg
+     - A ring access on its way (the bridge raises it two cycles before the access)
+
+The enable registers reset to 1, so every region sees the synchronous reset. The search enable
+travels from the sequencer across the block, so it is decided a cycle early and re-registered in
+the gate wrapper beside the gate, and the hop to the ICG only has to beat the gate's own early
+clock.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 52% utilization of cells and macros over the core. The macros
+take 8,320 um²: four 16.72 × 84 um capture memories (5,618), two 16.72 × 42 um prediction memories
+(1,404), four 8.36 × 28 um lag memories (936) and one 16.72 × 21.6 um tracking memory (361). With
+7,500 um² of cells the core is (7,500 + 8,320) / 0.52 = 30,420 um², 213.6 by 142.4 um; with 9,000
+um² it is 223.5 by 149.0 um. The outline is fixed at RTL freeze from the synthesized area.
+
+Samples enter at the west and leave at the east, so the units are placed in that order. The FIFO,
+the wipe-off and the replica bank fill the west third beside the ``dfe_`` pins. The capture
+memories stand along the north edge west of the clock entry as two back-to-back pairs with pins
+outward, and the capture packer sits in their pin channels. The lag search fills the middle under
+them, with its lanes in order of lag. The lag memories stand along the south edge under the energy
+path, also as two back-to-back pairs. The sequencer, the prediction memories, the filter and its
+memory fill the east third beside the ``ho_`` pins, and the egress sits beside the ``dmd_`` and
+``corr_`` pins. The ring node is at the middle of the south edge.
+
+Macros keep R0 or MY, sit on the row grid with a 2 um halo, and face their pins to the logic that
+uses them. Their inputs need about 55 ps of hold at every corner, so the pin channels leave room
+for one or two hold buffers per input. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps
+that tie M6 to M8, and M8 and M9 straps. Signals route on M1 to M7.
+
+Hazards
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Hazard
+     - How the design meets it
+   * - Lag accumulate in one cycle, each sample fanned out to ``2 LAGS`` accumulators
+     - The negate is an XOR with the chip and a carry-in, the clear acts at the adder output, and
+       the replayed sample and clear are copied into ``LAGS / 8`` local registers a cycle earlier,
+       so no copy drives more than 16 accumulators. About 190 ps of slack is expected at SS
+   * - Strobe to all NCOs and replicas loaded in 16 cycles
+     - 13 cycles, as in Handover timing
+   * - Search enable across the block to a gate clocked early
+     - Decided a cycle early and re-registered beside the gate
+   * - Eleven macros stretch the trunk against the 350 ps insertion cap
+     - Macros hang on their region trees, clock cells are LVT or SLVT, and the trunk runs on M6 and
+       M7. The budget is about 40 ps for the mux, 60 ps for the trunk, 60 ps for the gate and 145 ps
+       for the region tree, which leaves about 45 ps
