@@ -1,0 +1,35 @@
+// Tracking memory: one 128x64 macro and its read data register
+
+module bsync_mem_track (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [6:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] macro_data;
+  logic        read_q;
+  logic [63:0] read_data_q;
+
+  fakeram7_128x64 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (macro_data)
+  );
+
+  // The macro output is valid only in the cycle after a read, so it is captured then and held.
+  always_ff @(posedge clk) begin
+    read_q <= enable & ~write;
+    if (read_q) begin
+      read_data_q <= macro_data;
+    end
+  end
+
+  assign read_data = read_data_q;
+
+endmodule
