@@ -681,7 +681,8 @@ Where requests meet on one resource, the outcome is as follows.
        waits until it ends, at most 256 cycles.
    * - NCO and replica contexts
      - A load wins over a write-back, which merges into the word's own update (see NCO). A
-       strobe discards a write-back that has not been committed by the word read at edge t0.
+       strobe discards a posted load or write-back that no word has taken by edge t0 + 1, that is
+       unless the taking word's carrier-0 sample appears on ``dmd_*`` at edge t0 + 6 or earlier.
    * - Correction queue
      - As in Correction words. A word presented on the port is never withdrawn.
    * - FIFO

@@ -371,16 +371,17 @@ Handover timing
      - Macro read
    * - t0 + 3
      - Read data registered in the wrappers
-   * - t0 + 4, t0 + 5
-     - First multiply, pipelined: ``delay_rate * u`` and ``doppler_rate * u``
-   * - t0 + 6
+   * - t0 + 4 to t0 + 6
+     - First multiply in three stages: ``delay_rate * u`` and ``doppler_rate * u``; from t0 + 5
+       the rate products ``doppler_rate * SCALE_c``, four carriers side by side
+   * - t0 + 7
      - Add: ``delay`` and ``doppler``
-   * - t0 + 7, t0 + 8
-     - Second multiply, four carriers side by side: ``doppler * SCALE_c`` and ``doppler_rate * SCALE_c``
-   * - t0 + 9
-     - Shift and truncate; ``D_c`` corrected into ``0`` to ``L_c - 1``
-   * - t0 + 10, t0 + 11
-     - Transport to the wipe-off, replica and filter regions
+   * - t0 + 8
+     - ``D_c`` corrected into ``0`` to ``L_c - 1``
+   * - t0 + 8 to t0 + 10
+     - Second multiply in three stages: ``doppler * SCALE_c``, four carriers side by side
+   * - t0 + 11
+     - Shift and truncate, transport towards the wipe-off, replica and filter regions
    * - t0 + 12
      - Loads posted (``load_valid``)
 
