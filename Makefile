@@ -1,0 +1,134 @@
+# Landerneau-BSYNC implementation flow
+
+include tools/tools.mk
+
+TOP := bsync
+THREADS := 8
+DESIGN_JSON := design.json
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_DIR ?= build/flow
+
+# sources and constraints from the design description
+json_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
+RTL_FILES ?= $(call json_field,d["files"])
+RTL_INCLUDES ?= $(call json_field,d.get("inc") or [])
+FLOW_SDC ?= $(call json_field,d["flow"]["sdc"])
+
+export TOP THREADS PLATFORM_DIR FLOW_DIR FLOW_SDC
+
+SYNTH_DIR := $(FLOW_DIR)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED_DEF := $(FLOW_DIR)/6_place_detail.def
+FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
+# the mode SDC sources its neighbours
+SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(addsuffix *.sdc,$(dir $(FLOW_SDC)))))
+
+.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place_detail placed \
+        picture check check_floorplan eqcheck early cells versions clean FORCE
+.DELETE_ON_ERROR:
+
+all: placed picture
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+scan_swap: $(FLOW_DIR)/3_scan_swap.odb
+place_global: $(FLOW_DIR)/4_place_global.odb
+scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
+place_detail placed: $(FLOW_DIR)/6_place_detail.odb
+
+# Content keys: a stage runs again only when the key of its inputs changes.
+# The key holds a digest of the input files and of the settings named in
+# KEY_VARS, and its file is rewritten only when that digest differs.
+KEY_VARS = $(TOP) $(RTL_FILES) $(RTL_INCLUDES) $(FLOW_SDC)
+define write_key
+	@mkdir -p $(@D)
+	@{ echo '$(KEY_VARS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+# Each stage logs its run time in seconds beside its log.
+define timed
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@start=$$(date +%s); \
+	$(1) > $(FLOW_DIR)/logs/$(2).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(2) $$seconds s exit $$status" | tee $(FLOW_DIR)/logs/$(2).time; \
+	if [ $$status -ne 0 ]; then tail -20 $(FLOW_DIR)/logs/$(2).log; exit $$status; fi
+endef
+
+# synthesis
+$(SYNTH_DIR)/synth.key: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) flow/settings.tcl tools/tools.mk FORCE
+	$(write_key)
+
+$(NETLIST): $(SYNTH_DIR)/synth.key
+	@rm -rf $(SYNTH_DIR)/stages
+	$(call timed,SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" $(SYNTH_RUN),synth)
+
+# layout stages, each from the checkpoint before it
+$(FLOW_DIR)/1_floorplan.key: $(NETLIST) $(SDC_FILES) flow/floorplan.tcl $(FLOW_SCRIPTS) FORCE
+	$(write_key)
+$(FLOW_DIR)/2_pdn.key: $(FLOW_DIR)/1_floorplan.def flow/pdn.tcl $(FLOW_SCRIPTS) FORCE
+	$(write_key)
+$(FLOW_DIR)/3_scan_swap.key: $(FLOW_DIR)/2_pdn.def flow/scan_swap.tcl $(FLOW_SCRIPTS) FORCE
+	$(write_key)
+$(FLOW_DIR)/4_place_global.key: $(FLOW_DIR)/3_scan_swap.def flow/place_global.tcl $(FLOW_SCRIPTS) FORCE
+	$(write_key)
+$(FLOW_DIR)/5_scan_stitch.key: $(FLOW_DIR)/4_place_global.def flow/scan_stitch.tcl $(FLOW_SCRIPTS) FORCE
+	$(write_key)
+$(FLOW_DIR)/6_place_detail.key: $(FLOW_DIR)/5_scan_stitch.def flow/place_detail.tcl $(FLOW_SCRIPTS) FORCE
+	$(write_key)
+
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.key
+	$(call timed,NETLIST=$(NETLIST) $(PNR_RUN) flow/floorplan.tcl,1_floorplan)
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/2_pdn.key
+	$(call timed,$(PNR_RUN) flow/pdn.tcl,2_pdn)
+$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/3_scan_swap.key
+	$(call timed,$(PNR_RUN) flow/scan_swap.tcl,3_scan_swap)
+$(FLOW_DIR)/4_place_global.odb: $(FLOW_DIR)/4_place_global.key
+	$(call timed,$(PNR_RUN) flow/place_global.tcl,4_place_global)
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/5_scan_stitch.key
+	$(call timed,$(PNR_RUN) flow/scan_stitch.tcl,5_scan_stitch)
+$(FLOW_DIR)/6_place_detail.odb: $(FLOW_DIR)/6_place_detail.key
+	$(call timed,$(PNR_RUN) flow/place_detail.tcl,6_place_detail)
+
+# picture of the placed design
+picture: $(FLOW_DIR)/placed.png
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/6_place_detail.odb flow/picture.tcl
+	$(call timed,QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl,picture)
+
+# CI checks: the flow through global placement stops on its own checks, then
+# the floorplan and scan targets and the equivalence of the stitched netlist
+check: place_global check_floorplan eqcheck
+
+check_floorplan: $(FLOW_DIR)/6_place_detail.odb
+	python3 scripts/check_floorplan.py $(PLACED_DEF) $(FLOW_DIR)/5_scan_stitch.chains \
+	  --floorplan-def $(FLOW_DIR)/1_floorplan.def --settings flow/settings.tcl
+
+# Equivalence of the stitched netlist with the RTL
+CELL_LIBS = $(shell tclsh flow/libraries.tcl slow)
+MEMORY_LIBS = $(shell tclsh flow/libraries.tcl memories)
+eqcheck: $(FLOW_DIR)/eqcheck/result.txt
+$(FLOW_DIR)/eqcheck/result.txt: $(FLOW_DIR)/5_scan_stitch.odb $(RTL_FILES) $(EQUIV_SCRIPT) $(EQUIV_JOB_TEMPLATE)
+	$(call timed,$(EQUIV_RUN) $(FLOW_DIR)/eqcheck $(FLOW_DIR)/5_scan_stitch_equivalence.v $(SYNTH_DIR)/stages \
+	  $(TOP) $(THREADS) "$(RTL_INCLUDES)" "$(CELL_LIBS) $(MEMORY_LIBS)" $(RTL_FILES),eqcheck)
+	echo pass > $@
+
+# early sign-off on the placed layout
+early: $(FLOW_DIR)/6_place_detail.odb
+	test -f signoff/bsync.toml
+	signoff run signoff/bsync.toml -j $(THREADS) --early $(PLACED_DEF) --out build/signoff-early
+
+# cell counts per unit of the synthesized netlist
+cells: build/cells.txt
+build/cells.txt: $(NETLIST) flow/cell_report.tcl flow/settings.tcl
+	$(call timed,NETLIST=$(NETLIST) REPORT=$@ $(PNR_RUN) flow/cell_report.tcl,cells)
+	@cat $@
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(FLOW_DIR)
