@@ -1,0 +1,274 @@
+// Core-side drivers and checkers, included in bsync_tb
+
+  // Requests from the run sequences
+  bit strobe_request = 1'b0;
+  bit [2:0] strobe_request_beam;
+  bit [23:0] strobe_request_time;
+  int strobe_last_edge = -1;
+  bit strobe_last_ignored = 1'b0;
+  bit ready_request = 1'b1;
+  bit ready_driven = 1'b0;
+  int discard_edges[$];
+
+  // Samples out
+  int dmd_part = 0;
+  int dmd_first_edge;
+  int dmd_seen_i[CARRIERS];
+  int dmd_seen_q[CARRIERS];
+  longint words_seen = 0;
+  longint words_dropped = 0;
+  int word_edge_previous = 0;
+  int word_edge_latest = 0;
+
+  // Handover seen at the port
+  int load_edge_new = 0;
+  int load_edge_old = 0;
+  int load_strobe_edge = 0;
+  int loads_seen = 0;
+
+  // Correction port
+  bit shown_valid = 1'b0;
+  bit [1:0] shown_carrier;
+  bit [95:0] shown_word;
+  bit [95:0] words_taken[$];
+  int grace_until = -1;
+  bit grace_valid[CARRIERS];
+  bit [95:0] grace_word[CARRIERS];
+  int corr_wait_limit = 420;
+
+  function automatic int sext10(bit [9:0] value);
+    return int'(sext(value, 10));
+  endfunction
+
+  // Quiet window of a core reset: from three edges after assertion to the release
+  function automatic bit core_quiet();
+    return core_in_reset && core_edge >= core_reset_edge + 3;
+  endfunction
+
+  function automatic bit words_match(int expected_i[CARRIERS], int expected_q[CARRIERS]);
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (expected_i[c] != dmd_seen_i[c] || expected_q[c] != dmd_seen_q[c]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void check_word();
+    int splitter_edge;
+    int expected_i[CARRIERS];
+    int expected_q[CARRIERS];
+    int chosen;
+    sent_word_t entry;
+    string text;
+
+    splitter_edge = dmd_first_edge - SPLITTER_TO_DMD;
+    if (sent.size() == 0) begin
+      fail($sformatf("word on dmd_* at edge %0d with no word sent", dmd_first_edge));
+      return;
+    end
+
+    // Words that the interface lets the core lose are skipped when they do not match
+    chosen = -1;
+    for (int i = 0; i < sent.size(); i++) begin
+      if (sent[i].policy == WORD_MUST || sent[i].restart) begin
+        chosen = i;
+        break;
+      end
+      model.peek_word(splitter_edge, sent[i].data, expected_i, expected_q);
+      if (words_match(expected_i, expected_q)) begin
+        chosen = i;
+        break;
+      end
+    end
+    if (chosen < 0) chosen = 0;
+    for (int i = 0; i < chosen; i++) begin
+      void'(sent.pop_front());
+      words_dropped++;
+    end
+    entry = sent.pop_front();
+
+    // A handover that met a ring write of its entry used one of the two entries
+    if (model.alternative_open) begin
+      bit main_matches;
+      bit other_matches;
+      int other_i[CARRIERS];
+      int other_q[CARRIERS];
+      model.peek_word(splitter_edge, entry.data, expected_i, expected_q);
+      main_matches = words_match(expected_i, expected_q);
+      model.peek_alternative(entry.data, other_i, other_q);
+      other_matches = words_match(other_i, other_q);
+      if (other_matches && !main_matches) begin
+        model.choose_alternative();
+        note("handover used the entry as rewritten by the ring");
+      end else if (main_matches && !other_matches) begin
+        model.alternative_open = 1'b0;
+        note("handover used the entry as it stood before the ring write");
+      end
+    end
+
+    if (entry.restart) begin
+      model.apply_strobes(splitter_edge);
+      model.lose_continuity();
+      model.restart_count();
+    end
+    model.take_word(splitter_edge, entry.data, expected_i, expected_q);
+    if (core_drops_pending) begin
+      core_drops_pending = 1'b0;
+      model.drops = (model.drops > 16'hFFF0) ? 16'hFFFF : model.drops + 16'd15;
+      model.lose_continuity();
+    end
+    words_seen++;
+
+    if (!words_match(expected_i, expected_q)) begin
+      text = "";
+      for (int c = 0; c < CARRIERS; c++) begin
+        text = {text, $sformatf(" c%0d (%0d,%0d)/(%0d,%0d)", c, dmd_seen_i[c], dmd_seen_q[c], expected_i[c], expected_q[c])};
+      end
+      fail($sformatf("dmd word %0d (block %0d index %0d) from edge %0d, seen/expected:%s",
+                     model.word_count - 1, (model.word_count - 1) / BLOCK_WORDS, (model.word_count - 1) % BLOCK_WORDS,
+                     dmd_first_edge, text));
+    end
+
+    word_edge_previous = word_edge_latest;
+    word_edge_latest = dmd_first_edge;
+    if (model.event_load) begin
+      model.event_load = 1'b0;
+      load_edge_new = dmd_first_edge;
+      load_edge_old = word_edge_previous;
+      load_strobe_edge = model.load_post_edge - LOAD_POST_EDGES;
+      loads_seen++;
+      plant_signal(entry.index);
+    end
+  endfunction
+
+  function automatic void monitor_dmd();
+    if (core_quiet()) begin
+      if (dmd_valid !== 1'b0) fail("dmd_valid is not 0 during the core reset");
+      dmd_part = 0;
+      return;
+    end
+    if (core_in_reset) begin
+      dmd_part = 0;
+      return;
+    end
+    if (dmd_valid !== 1'b1) begin
+      if (dmd_valid !== 1'b0) fail("dmd_valid is unknown");
+      if (dmd_part != 0) fail($sformatf("dmd_valid fell after carrier %0d of a word", dmd_part - 1));
+      dmd_part = 0;
+      return;
+    end
+    if (dmd_carrier != dmd_part[1:0]) begin
+      fail($sformatf("dmd_carrier %0d where carrier %0d was due", dmd_carrier, dmd_part));
+      dmd_part = (dmd_carrier == 2'd0) ? 0 : -1;
+      if (dmd_part < 0) begin
+        dmd_part = 0;
+        return;
+      end
+    end
+    if (dmd_part == 0) dmd_first_edge = core_edge;
+    dmd_seen_i[dmd_part] = sext10(dmd_i);
+    dmd_seen_q[dmd_part] = sext10(dmd_q);
+    dmd_part++;
+    if (dmd_part == CARRIERS) begin
+      dmd_part = 0;
+      check_word();
+    end
+  endfunction
+
+  // Correction words: stable until taken, in the queue's order and bit-exact
+  function automatic void monitor_corr();
+    bit taken;
+    string message;
+    int lowest;
+    if (core_quiet()) begin
+      if (corr_valid !== 1'b0) fail("corr_valid is not 0 during the core reset");
+      shown_valid = 1'b0;
+      return;
+    end
+    if (core_in_reset) begin
+      shown_valid = 1'b0;
+      return;
+    end
+    taken = shown_valid && ready_driven;
+    if (taken) begin
+      model.queue_take();
+      words_taken.push_back(shown_word);
+    end
+    if (corr_valid === 1'b1) begin
+      if (shown_valid && !taken) begin
+        if (corr_carrier != shown_carrier || corr_word != shown_word) begin
+          fail($sformatf("presented word changed before it was taken: carrier %0d %h to carrier %0d %h",
+                         shown_carrier, shown_word, corr_carrier, corr_word));
+        end
+      end else begin
+        message = model.queue_present(corr_carrier, corr_word);
+        if (message != "") begin
+          lowest = -1;
+          for (int c = CARRIERS - 1; c >= 0; c--) begin
+            if (grace_valid[c]) lowest = c;
+          end
+          if (core_edge <= grace_until && lowest == corr_carrier && grace_word[lowest] == corr_word) begin
+            grace_valid[lowest] = 1'b0;
+            model.port_valid = 1'b1;
+          end else begin
+            fail($sformatf("correction port: %s", message));
+          end
+        end
+      end
+    end else begin
+      if (corr_valid !== 1'b0) fail("corr_valid is unknown");
+      if (shown_valid && !taken) begin
+        fail($sformatf("presented word of carrier %0d withdrawn before it was taken", shown_carrier));
+      end
+      if (model.queue_has_pending() && !model.port_valid && core_edge > model.update_dump_edge + corr_wait_limit) begin
+        fail($sformatf("pending correction word of carrier %0d not presented %0d cycles after the dump",
+                       model.queue_lowest(), core_edge - model.update_dump_edge));
+        model.queue_discard();
+      end
+    end
+    shown_valid = corr_valid === 1'b1;
+    shown_carrier = corr_carrier;
+    shown_word = corr_word;
+  endfunction
+
+  // Pending words die with a strobe; a word that was already on its way may still appear for two edges
+  function automatic void process_discards();
+    while (discard_edges.size() > 0 && discard_edges[0] <= core_edge) begin
+      void'(discard_edges.pop_front());
+      for (int c = 0; c < CARRIERS; c++) begin
+        grace_valid[c] = model.pending_valid[c];
+        grace_word[c] = model.pending_word[c];
+      end
+      grace_until = core_edge + 2;
+      model.queue_discard();
+    end
+  endfunction
+
+  function automatic void drive_core_inputs();
+    bit ignored;
+    ready_driven = ready_request;
+    corr_ready = ready_request;
+    if (strobe_request) begin
+      ho_strobe = 1'b1;
+      ho_beam = strobe_request_beam;
+      ho_time = strobe_request_time;
+      strobe_request = 1'b0;
+      strobe_last_edge = core_edge + 1;
+      ignored = core_in_reset || !rst_core_n || strobe_last_edge < core_release_edge + 2;
+      strobe_last_ignored = ignored;
+      if (!ignored) begin
+        model.strobe(strobe_last_edge, strobe_request_beam, strobe_request_time);
+        discard_edges.push_back(strobe_last_edge);
+      end
+    end else begin
+      ho_strobe = 1'b0;
+      ho_beam = '0;
+      ho_time = '0;
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    monitor_dmd();
+    monitor_corr();
+    process_discards();
+    drive_core_inputs();
+  end

@@ -1,0 +1,615 @@
+// Runs of the testbench, included in bsync_tb
+
+  task automatic set_planted(int p0, int p1, int p2, int p3);
+    planted[0] = p0;
+    planted[1] = p1;
+    planted[2] = p2;
+    planted[3] = p3;
+  endtask
+
+  task automatic check_reset_values();
+    post_read(REG_ID);
+    post_read(REG_CONTROL);
+    post_read(REG_STATUS);
+    post_read(REG_DROPS);
+    post_read(REG_OVERRUNS);
+    post_read(REG_HO_LATENCY);
+    for (int c = 0; c < CARRIERS; c++) post_read(REG_PEAK + 16'(c));
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int r = 0; r < 5; r++) post_read(REG_TAPS + 16'(8 * c + r));
+    end
+    ring_sync();
+  endtask
+
+  // Capture memory words of the block of the given parity
+  function automatic void post_capture(int carrier, int parity, int first, int count);
+    for (int a = first; a < first + count; a++) begin
+      post_read(CAPTURE_BASE + 16'(16'h0200 * carrier + 2 * (128 * parity + a)));
+      post_read(CAPTURE_BASE + 16'(16'h0200 * carrier + 2 * (128 * parity + a) + 1));
+    end
+  endfunction
+
+  // Sustained workload: a handover, a two-block dwell, its search and several tracking blocks
+  task automatic run_workload();
+    longint dropped;
+    int last_parity;
+    start_run(150);
+    check_reset_values();
+    standard_setup();
+    set_dwell(2);
+    set_planted(-24, 23, 0, -1);
+    handover(1, 3, 100000);
+    check_handover_latency();
+    check_status();
+    wait_search_done();
+    check_search();
+    post_lags(0, 0, LAGS - 1);
+    post_lags(1, 0, 1);
+    post_lags(1, 45, 47);
+    post_lags(2, 22, 26);
+    post_lags(3, 20, 24);
+    ring_sync();
+    last_parity = (model.dwell_first + model.dwell_blocks - 1) % 2;
+    post_capture(0, last_parity, 0, 2);
+    post_capture(3, last_parity, 125, 3);
+    ring_sync();
+    check_status();
+    wait_updates(1);
+    check_status();
+    check_filter_words();
+    wait_updates(3);
+    check_status();
+    check_filter_words();
+    reg_check(REG_OVERRUNS);
+    reg_check(REG_DROPS);
+
+    dfe_enable = 1'b0;
+    wait_core(300);
+    dropped = 4 * (words_sent - words_seen);
+    $display("FIGURE search_cycles %0d", search_cycles_max);
+    $display("FIGURE handover_cycles %0d", handover_cycles_read);
+    $display("FIGURE dropped_samples %0d", dropped);
+    if (dropped != 0) fail($sformatf("%0d samples sent never reached dmd_*", dropped));
+    if (model.updates_sent < 4) fail($sformatf("only %0d tracking updates", model.updates_sent));
+  endtask
+
+  // Planted delays at both ends and the middle of the window on every carrier
+  task automatic run_search_window();
+    start_run(130);
+    standard_setup();
+    set_dwell(1);
+
+    set_planted(23, 0, -24, -24);
+    handover(2, 0, 200000);
+    wait_search_done();
+    check_search();
+    post_capture(0, model.dwell_first % 2, 0, 2);
+    post_capture(2, model.dwell_first % 2, 63, 2);
+    post_capture(3, model.dwell_first % 2, 126, 2);
+    ring_sync();
+
+    // Strobe in the last 24 samples of a block
+    set_planted(0, -24, 23, 0);
+    wait_index(1004, 1004);
+    handover(3, 31, 0);
+    if (model.load_word % BLOCK_WORDS < BLOCK_WORDS - HALF_LAGS) begin
+      fail($sformatf("stimulus: loaded word at index %0d, not in the last %0d of its block", model.load_word % BLOCK_WORDS, HALF_LAGS));
+    end
+    check_status();
+    wait_search_done();
+    check_search();
+    post_capture(1, model.dwell_first % 2, 0, 2);
+    post_capture(3, model.dwell_first % 2, 126, 2);
+    post_lags(1, 0, 1);
+    post_lags(2, 46, 47);
+    ring_sync();
+
+    set_planted(-24, 23, 0, 23);
+    handover(6, 9, 0);
+    wait_search_done();
+    check_search();
+    post_lags(0, 0, 1);
+    post_lags(3, 46, 47);
+    ring_sync();
+  endtask
+
+  // Two handovers in a row: the second beam's weaker peaks must not lose against the first's energies
+  task automatic run_two_handovers();
+    start_run(100);
+    standard_setup();
+    set_dwell(1);
+    signal_amplitude = 60.0;
+    set_planted(-20, 15, 5, 22);
+    handover(1, 3, 100000);
+    wait_search_done();
+    check_search();
+
+    signal_amplitude = 25.0;
+    set_dwell(2);
+    set_planted(10, -12, -3, -22);
+    handover(6, 9, 0);
+    wait_search_done();
+    check_search();
+    // Lags of the old and the new peaks
+    post_lags(0, 4, 4);
+    post_lags(0, 34, 34);
+    post_lags(1, 39, 39);
+    post_lags(1, 12, 12);
+    post_lags(2, 29, 29);
+    post_lags(2, 21, 21);
+    post_lags(3, 46, 46);
+    post_lags(3, 2, 2);
+    ring_sync();
+  endtask
+
+  // Strobes into the filter update, around the write-back word and in a burst
+  task automatic run_strobe_offsets();
+    int committed;
+    start_run(190);
+    standard_setup();
+    set_dwell(1);
+    set_planted(3, -5, 7, 0);
+    handover(4, 17, 5000);
+    wait_search_done();
+    check_search();
+
+    // Strobe during the filter update
+    wait_updates(1);
+    wait_core(30);
+    set_planted(-2, 4, 0, 9);
+    handover(3, 31, 0);
+    check_handover_latency();
+    wait_search_done();
+    check_search();
+
+    // Strobe just after the write-back word
+    wait_updates(1);
+    check_filter_words();
+    wait_updates(1);
+    wait_index(57, 60);
+    wait_core(24);
+    committed = model.writebacks_committed;
+    set_planted(5, 5, -5, -5);
+    handover(4, 17, 5000);
+    note($sformatf("strobe near the write-back word: write-back %s", model.writebacks_committed > committed ? "committed" : "discarded"));
+    wait_search_done();
+    check_search();
+
+    // A burst of strobes, then one just before the write-back word
+    wait_updates(2);
+    wait_index(57, 60);
+    wait_core(18);
+    committed = model.writebacks_committed;
+    strobe(6, {5'd9, 19'd0});
+    wait_core(4);
+    strobe(1, {5'd3, 19'd100000});
+    wait_core(14);
+    set_planted(-7, 1, 2, -3);
+    handover(4, 17, 5000);
+    note($sformatf("burst of strobes near the write-back word: write-back %s", model.writebacks_committed > committed ? "committed" : "discarded"));
+    wait_search_done();
+    check_search();
+    wait_updates(1);
+    check_filter_words();
+  endtask
+
+  // corr_ready low for three blocks, then a strobe while a word waits on the port
+  task automatic run_corr_stall();
+    int taken_before;
+    start_run(130);
+    standard_setup();
+    set_dwell(1);
+    set_planted(0, 1, -1, 2);
+    handover(4, 17, 5000);
+    wait_search_done();
+    check_search();
+    wait_updates(1);
+
+    wait_index(500, 600);
+    ready_request = 1'b0;
+    wait_updates(1);
+
+    // A tracking memory read that meets the next filter update
+    wait_index(986, 988);
+    reg_check(TRACK_BASE + 16'd8);
+    note($sformatf("tracking memory read at a filter update answered after %0d cycles", job_latency));
+    wait_updates(2);
+    wait_index(500, 600);
+    reg_check(REG_OVERRUNS);
+    taken_before = words_taken.size();
+    ready_request = 1'b1;
+    wait_core(40);
+    if (words_taken.size() - taken_before != 5) begin
+      fail($sformatf("%0d words taken after corr_ready rose, expected 5", words_taken.size() - taken_before));
+    end
+    reg_check(REG_OVERRUNS);
+    reg_check(TRACK_BASE + 16'd17);
+
+    // A word held on the port survives the strobe; the pending ones do not
+    wait_index(500, 600);
+    ready_request = 1'b0;
+    wait_updates(1);
+    wait_index(300, 400);
+    set_planted(0, 0, 0, 0);
+    handover(6, 9, 0);
+    taken_before = words_taken.size();
+    ready_request = 1'b1;
+    wait_core(2000);
+    if (words_taken.size() - taken_before != 1) begin
+      fail($sformatf("%0d words taken after the strobe, expected the presented one alone", words_taken.size() - taken_before));
+    end
+    if (words_taken.size() > 0 && words_taken[words_taken.size() - 1][11:9] != 3'd4) begin
+      fail("the word taken after the strobe does not carry the old beam");
+    end
+    check_status();
+    reg_check(REG_OVERRUNS);
+    reg_check(TRACK_BASE + 16'd1);
+  endtask
+
+  // Accesses to every memory and register with the block idle, framing errors and forwarding
+  task automatic run_idle_access();
+    bit [7:0] opcode;
+    bit [63:0] data;
+    frame_t response;
+    bit got;
+    bit [15:0] unlisted[8];
+    bit [15:0] outside[8];
+
+    start_run(80);
+    check_reset_values();
+    reg_check(REG_SEARCH_CYCLES);
+
+    unlisted = '{16'h0007, 16'h000C, 16'h000F, 16'h0015, 16'h0017, 16'h0030, 16'h0080, 16'h00FF};
+    outside = '{16'h0100, 16'h0FFF, 16'h1800, 16'h2200, 16'h3100, 16'h4080, 16'h8000, 16'hFFFF};
+    for (int i = 0; i < 8; i++) begin
+      reg_check(unlisted[i]);
+      reg_check(outside[i]);
+    end
+    reg_write(16'h0007, 64'h1);
+    reg_write(16'h2200, 64'h1);
+
+    // Writes: masks, read-only registers
+    reg_write(REG_CONTROL, 64'hFFFF_FFFF_FFFF_FFF3);
+    reg_check(REG_CONTROL);
+    reg_write(REG_TAPS + 16'd8, '1);
+    reg_write(REG_OUTS + 16'd16, '1);
+    reg_write(REG_START + 16'd24, '1);
+    reg_write(REG_LENGTH, '1);
+    reg_write(REG_SCALE + 16'd8, '1);
+    for (int r = 0; r < 5; r++) reg_check(REG_TAPS + 16'(8 + r));
+    reg_check(REG_OUTS + 16'd16);
+    reg_check(REG_START + 16'd24);
+    reg_check(REG_LENGTH);
+    reg_write(REG_ID, 64'h1234);
+    reg_write(REG_STATUS, '1);
+    reg_write(REG_DROPS, '1);
+    reg_write(REG_OVERRUNS, '1);
+    reg_write(REG_HO_LATENCY, '1);
+    reg_write(REG_SEARCH_CYCLES, '1);
+    reg_write(REG_PEAK + 16'd2, '1);
+    check_reset_values();
+
+    // Unknown opcodes and frames of the wrong length
+    ring_raw(8'h03, REG_ID, '0, opcode, data);
+    if (opcode != OP_ERROR) fail($sformatf("opcode 03 answered with %h", opcode));
+    ring_raw(OP_READ_RESPONSE, REG_ID, '0, opcode, data);
+    if (opcode != OP_ERROR) fail($sformatf("opcode 81 answered with %h", opcode));
+    for (int length = 11; length <= 13; length += 2) begin
+      ring_send_frame(NODE_ID, OP_READ, REG_CONTROL, '0, length);
+      ring_wait(response, got);
+      if (!got) fail($sformatf("no response to a frame of %0d bytes", length));
+      else if (response.bytes[1] != OP_ERROR) fail($sformatf("frame of %0d bytes answered with %h", length, response.bytes[1]));
+    end
+
+    // Memories with their regions idle: a half-0 write waits in staging until half 1 is written
+    reg_write(CAPTURE_BASE + 16'h0400 + 16'd154, 64'h0F0F_0F0F_0F0F_0F0F);
+    reg_write(CAPTURE_BASE + 16'h0400 + 16'd155, 64'hF0F0_F0F0_F0F0_F0F0);
+    reg_write(CAPTURE_BASE + 16'h0400 + 16'd154, 64'h1111_2222_3333_4444);
+    reg_check(CAPTURE_BASE + 16'h0400 + 16'd154);
+    reg_write(CAPTURE_BASE + 16'h0400 + 16'd155, 64'h5555_6666_7777_8888);
+    reg_check(CAPTURE_BASE + 16'h0400 + 16'd154);
+    reg_check(CAPTURE_BASE + 16'h0400 + 16'd155);
+    reg_write(PREDICT_BASE + 16'd400, 64'h3C3C_3C3C_3C3C_3C3C);
+    reg_write(PREDICT_BASE + 16'd401, 64'hC3C3_C3C3_C3C3_C3C3);
+    reg_write(PREDICT_BASE + 16'd400, 64'hA5A5_0000_FFFF_0001);
+    reg_check(PREDICT_BASE + 16'd400);
+    reg_write(PREDICT_BASE + 16'd401, 64'h0123_4567_89AB_CDEF);
+    reg_check(PREDICT_BASE + 16'd400);
+    reg_check(PREDICT_BASE + 16'd401);
+    reg_write(LAG_BASE + 16'h00C5, 64'hDEAD_BEEF_0000_0001);
+    reg_write(LAG_BASE + 16'h002F, 64'h8000_0000_0000_0000);
+    reg_check(LAG_BASE + 16'h00C5);
+    reg_check(LAG_BASE + 16'h002F);
+    reg_write(TRACK_BASE + 16'd40, 64'hFEDC_BA98_7654_3210);
+    reg_write(TRACK_BASE + 16'd127, 64'h1);
+    reg_check(TRACK_BASE + 16'd40);
+    reg_check(TRACK_BASE + 16'd127);
+
+    // Frames for other nodes pass one cycle later; one that arrives during a transaction is dropped
+    ring_forward(8'h17, OP_WRITE, 16'h0001, 64'h0102_0304_0506_0708, 1'b1);
+    ring_forward(8'h43, OP_READ, 16'h4000, '0, 1'b1);
+    ring_forward(8'h00, OP_READ_RESPONSE, 16'h0002, 64'h99, 1'b1);
+    reg_check(REG_CONTROL);
+    ring_send_frame(NODE_ID, OP_READ, REG_ID, '0, 12);
+    ring_forward(8'h17, OP_READ, 16'h0005, '0, 1'b0);
+    ring_wait(response, got);
+    if (!got) fail("no response to the read that a second frame followed");
+    else if (response.bytes[1] != OP_READ_RESPONSE || response.bytes[4] != ID_VALUE[7:0]) begin
+      fail($sformatf("read that a second frame followed answered with %s", frame_text(response)));
+    end
+    ring_forward(8'h17, OP_READ, 16'h0006, '0, 1'b1);
+
+    // A strobe with the sequencer idle
+    standard_setup();
+    set_dwell(1);
+    set_planted(9, -9, 17, -17);
+    handover(2, 0, 200000);
+    wait_search_done();
+    check_search();
+  endtask
+
+  // Six-thousand-sample delay with codes longer than that: the replicas count down to their start
+  task automatic run_long_delay();
+    start_run(120);
+    post_long_codes();
+    post_scales();
+    post_gains();
+    post_entry(5 * 32 + 12, ring_queue::make_entry(6000 * 256 + 77, 0, 64'h0200_0000, 24'h001000, 20'h0));
+    ring_sync();
+    set_signal_codes();
+    set_dwell(1);
+    set_planted(-24, 23, 6, -13);
+    handover(5, 12, 1000);
+    check_status();
+    wait_search_done();
+    check_search();
+    wait_updates(1);
+    check_filter_words();
+  endtask
+
+  // Core reset alone in mid-traffic, then strobes at the second and third edge after it
+  task automatic run_reset_core();
+    int loads_before;
+    bit [7:0] opcode;
+    bit [63:0] data;
+    start_run(120);
+    standard_setup();
+    set_dwell(1);
+    set_planted(2, -3, 4, -5);
+    handover(1, 3, 100000);
+    wait_search_done();
+    check_search();
+    wait_updates(1);
+    wait_index(500, 600);
+    ready_request = 1'b0;
+    wait_updates(1);
+    wait_index(400, 450);
+
+    // A request in progress and one during the reset get the not-ready response
+    fork
+      begin
+        ring_raw(OP_READ, TRACK_BASE + 16'd9, '0, opcode, data);
+        if (opcode != OP_NOT_READY) fail($sformatf("request in progress at the core reset answered with %h", opcode));
+        ring_raw(OP_WRITE, REG_CONTROL, 64'h7, opcode, data);
+        if (opcode != OP_NOT_READY) fail($sformatf("request during the core reset answered with %h", opcode));
+      end
+      begin
+        repeat (6) @(negedge clk_cfg);
+        core_reset_pulse(1400.0, 1'b1);
+      end
+    join
+    ready_request = 1'b1;
+
+    // The first ring cycle after the reset
+    reg_check(REG_CONTROL);
+    wait_core(400);
+    reg_check(REG_DROPS);
+    reg_check(REG_STATUS);
+    check_reset_values();
+    reg_check(PREDICT_BASE + 16'd70);
+    reg_check(PREDICT_BASE + 16'd71);
+    reg_check(TRACK_BASE + 16'd0);
+    reg_check(TRACK_BASE + 16'd2);
+    reg_check(TRACK_BASE + 16'd9);
+    reg_check(LAG_BASE + 16'd5);
+
+    // Strobe at the second edge after the release: ignored
+    dfe_enable = 1'b0;
+    wait_core(300);
+    core_reset_pulse(100.0, 1'b0);
+    strobe(1, {5'd3, 19'd100000});
+    if (!strobe_last_ignored || strobe_last_edge != core_release_edge + 1) fail("stimulus: strobe not at the second edge after the reset");
+    wait_core(100);
+    reg_check(REG_HO_LATENCY);
+    reg_check(REG_STATUS);
+
+    // Strobe at the third edge: accepted, and loaded by the first word
+    core_reset_pulse(100.0, 1'b0);
+    @(posedge clk_core);
+    loads_before = loads_seen;
+    strobe(1, {5'd3, 19'd100000});
+    if (strobe_last_ignored || strobe_last_edge != core_release_edge + 2) fail("stimulus: strobe not at the third edge after the reset");
+    wait_core(100);
+    reg_check(REG_HO_LATENCY);
+    reg_check(REG_STATUS);
+    dfe_enable = 1'b1;
+    while (loads_seen == loads_before) @(negedge clk_core);
+    if (model.load_word != 0) fail($sformatf("the load after the core reset went to word %0d, not the first", model.load_word));
+    check_status();
+    reg_check(REG_DROPS);
+  endtask
+
+  // Dfe reset alone in mid-traffic, a word in the first cycle after it
+  task automatic run_reset_dfe();
+    int taken_before;
+    start_run(120);
+    standard_setup();
+    set_dwell(1);
+    set_planted(-1, 2, -3, 4);
+    handover(1, 3, 100000);
+    wait_search_done();
+    check_search();
+    wait_updates(1);
+    wait_index(500, 600);
+    ready_request = 1'b0;
+    wait_updates(1);
+    wait_index(400, 450);
+    reg_check(REG_DROPS);
+    dfe_reset_pulse(100.0);
+    wait_core(400);
+    if (model.word_count > 200 || model.continuity_lost != 1'b1) fail("stimulus: the word count did not restart after the dfe reset");
+    reg_check(REG_STATUS);
+    reg_check(REG_DROPS);
+    reg_check(REG_CONTROL);
+    reg_check(REG_TAPS + 16'd8);
+    reg_check(REG_LENGTH + 16'd16);
+    reg_check(REG_OVERRUNS);
+    taken_before = words_taken.size();
+    ready_request = 1'b1;
+    wait_core(1500);
+    if (words_taken.size() - taken_before != 1) begin
+      fail($sformatf("%0d words taken after the dfe reset, expected the presented one alone", words_taken.size() - taken_before));
+    end
+
+    // A new handover counts blocks from the restart
+    set_planted(23, -24, 1, 0);
+    handover(3, 31, 0);
+    check_status();
+    wait_search_done();
+    check_search();
+    wait_updates(1);
+    reg_check(REG_STATUS);
+  endtask
+
+  // Cfg reset alone: a frame cut short, an access already issued, and a frame in the first cycle after
+  task automatic run_reset_cfg();
+    int respond_after;
+    start_run(120);
+    standard_setup();
+    set_dwell(1);
+    set_planted(4, 4, -4, -4);
+    handover(6, 9, 0);
+    wait_search_done();
+    check_search();
+    wait_updates(1);
+
+    // Reset in the middle of a write frame: no response, no write
+    wait_index(300, 400);
+    fork
+      ring_send_frame(NODE_ID, OP_WRITE, REG_CONTROL, 64'h9, 12);
+      begin
+        repeat (7) @(negedge clk_cfg);
+        #1.0;
+        cfg_reset_pulse(80.0);
+      end
+    join
+    repeat (70) @(negedge clk_cfg);
+    if (responses.size() != 0) fail("response to a frame cut by the cfg reset");
+    responses.delete();
+    reg_check(REG_CONTROL);
+
+    // Reset after an access reached the core: it completes, with no response. The reset falls three
+    // cycles before the response would start, timed from the same access made just before, because
+    // the crossing moves the response by a cycle either way.
+    wait_index(1000, 1010);
+    reg_write(TRACK_BASE + 16'd50, 64'h1234_5678_9ABC_DEF0);
+    respond_after = job_latency;
+    if (respond_after < 6) fail($sformatf("stimulus: track memory write answered %0d cycles after the request", respond_after));
+    wait_index(1000, 1010);
+    ring_send_frame(NODE_ID, OP_WRITE, TRACK_BASE + 16'd50, 64'h0BAD_CAFE_0000_1234, 12);
+    while (cfg_edge < job_last_edge + respond_after - 4) @(posedge clk_cfg);
+    #1.0;
+    cfg_reset_pulse(60.0);
+    void'(model.write(TRACK_BASE + 16'd50, 64'h0BAD_CAFE_0000_1234));
+    repeat (70) @(negedge clk_cfg);
+    if (responses.size() != 0) fail("response sent for an access that the cfg reset met");
+    responses.delete();
+    reg_check(TRACK_BASE + 16'd50);
+
+    // A frame whose first byte is taken at the third edge after the release
+    cfg_reset_pulse(60.0);
+    reg_check_at(REG_CONTROL, cfg_release_edge + 2);
+    if (first_edge_last != cfg_release_edge + 2) fail("stimulus: frame not at the third cfg edge after the reset");
+    reg_check(REG_HO_LATENCY);
+    wait_updates(1);
+    check_filter_words();
+    reg_check(REG_STATUS);
+  endtask
+
+  // Ring accesses that meet the core on each memory
+  task automatic run_ring_collide();
+    bit [127:0] entry_a;
+    bit [127:0] entry_b;
+    bit [127:0] entry_next;
+    frame_t response;
+    bit got;
+    int bytes_before;
+    start_run(140);
+    standard_setup();
+    set_dwell(2);
+    set_planted(1, -1, 2, -2);
+    handover(1, 3, 100000);
+
+    // Capture memory during capture and replay, lag memory during the energy update
+    wait_word(model.dwell_first * BLOCK_WORDS + 100);
+    while (model.word_count < (model.dwell_first + 3) * BLOCK_WORDS) begin
+      for (int p = 0; p < 2; p++) begin
+        reg_check(CAPTURE_BASE + 16'h0200 + 16'(2 * (128 * p + (model.word_count % BLOCK_WORDS) / 8) + 2));
+      end
+      reg_check(LAG_BASE + 16'(64 * (model.word_count % 4) + model.word_count % LAGS));
+    end
+    wait_search_done();
+    check_search();
+
+    // Tracking memory during a filter update
+    wait_updates(1);
+    wait_index(986, 988);
+    reg_check(TRACK_BASE + 16'd10);
+    note($sformatf("tracking memory read at a filter update answered after %0d cycles", job_latency));
+    reg_check(TRACK_BASE + 16'd16);
+
+    // Prediction table: a ring write of the entry that a handover reads, with the strobe 30 to 87
+    // cycles after the last byte, which spans the write's arrival in the core
+    entry_a = ring_queue::make_entry(76928, -1048576, 64'h0123_4567, 24'h3A5F17, 20'hABCDE);
+    entry_b = ring_queue::make_entry(76928, -1048576, 64'h0124_4567, 24'h3A5F17, 20'h54321);
+    for (int k = 0; k < 20; k++) begin
+      entry_next = (k % 2 == 0) ? entry_b : entry_a;
+      reg_write(PREDICT_BASE + 16'd70, entry_next[63:0]);
+      model.alternative_set = 1'b1;
+      model.alternative_index = 35;
+      model.alternative_entry = entry_next;
+      bytes_before = ring_bytes_sent;
+      fork
+        begin
+          ring_send_frame(NODE_ID, OP_WRITE, PREDICT_BASE + 16'd71, entry_next[127:64], 12);
+          ring_wait(response, got);
+          if (!got || response.bytes[1] != OP_WRITE_RESPONSE) fail("ring write of a prediction entry not acknowledged");
+        end
+        begin
+          while (ring_bytes_sent < bytes_before + 12) @(posedge clk_core);
+          wait_core(30 + 3 * k);
+          strobe(1, {5'd3, 19'd100000});
+        end
+      join
+      wait_core(400);
+      model.alternative_set = 1'b0;
+      void'(model.write(PREDICT_BASE + 16'd71, entry_next[127:64]));
+      reg_check(PREDICT_BASE + 16'd71);
+    end
+
+    // A ring read of the entry while a handover reads it
+    bytes_before = ring_bytes_sent;
+    fork
+      reg_check(PREDICT_BASE + 16'd71);
+      begin
+        while (ring_bytes_sent < bytes_before + 12) @(posedge clk_core);
+        wait_core(8);
+        set_planted(0, 0, 0, 0);
+        strobe(1, {5'd3, 19'd100000});
+      end
+    join
+    wait_core(300);
+    note($sformatf("handovers that read the rewritten entry: %0d", model.alternatives_taken));
+    wait_search_done();
+    check_search();
+  endtask
