@@ -385,7 +385,7 @@ with ``N`` from ``CONTROL.dwell`` (0 counts as 1).
 Search
 ------
 
-The search window is ``LAGS`` positions (48 in this design), ``delta = k - LAGS/2`` for lag ``k``
+The search window is ``LAGS`` positions (32 in this design), ``delta = k - LAGS/2`` for lag ``k``
 = 0 to ``LAGS - 1``, which covers ``-LAGS/2`` to ``LAGS/2 - 1`` samples around the predicted
 delay. For block ``j`` of the dwell and carrier ``c``, with ``x(w)`` the 8-bit corrected sample
 of word ``w``:

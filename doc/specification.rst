@@ -84,8 +84,8 @@ Units
      - Ring node on clk_cfg, a four-phase request and acknowledge crossing into clk_core, and the
        register file
 
-The lag count is the parameter ``LAGS`` of ``bsync`` (48, and 32 to 64 are accepted; it must be a
-multiple of 8). An accumulator sums at most 1,024 samples of magnitude 128, which is 2^17, so 20
+The lag count is the parameter ``LAGS`` of ``bsync``. The plan had 48, and 32 to 64 are accepted
+in steps of 8. It is 32 in this design, which comes nearest to the estimate of 50,000 cells. An accumulator sums at most 1,024 samples of magnitude 128, which is 2^17, so 20
 bits hold the sum exactly.
 
 Wrappers

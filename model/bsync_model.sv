@@ -2,7 +2,7 @@
 package bsync_model;
 
   // Sizes and fixed timing
-  localparam int LAGS = 48;
+  localparam int LAGS = 32;
   localparam int HALF_LAGS = LAGS / 2;
   localparam int CARRIERS = 4;
   localparam int BLOCK_WORDS = 1024;

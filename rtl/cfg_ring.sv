@@ -62,13 +62,13 @@ module cfg_ring (
 
   // frame parsing
   always_ff @(posedge clk) begin
+    // The line is followed through reset as well, so a frame cut by the reset is dropped to its
+    // end, while one whose first byte comes at the first edge out of reset is taken.
+    frame_last <= cfg_in_frame;
     if (rst) begin
-      // Taken as mid-frame, so a frame cut by the reset is dropped to its end.
-      frame_last <= 1'b1;
       mode <= FRAME_NONE;
       byte_count <= 4'd0;
     end else begin
-      frame_last <= cfg_in_frame;
       if (frame_start) begin
         byte_count <= 4'd1;
         if (busy) begin

@@ -132,6 +132,9 @@
     int latency;
     request_bytes(NODE_ID, opcode, address, data, bytes);
     ring_send(bytes, 12, start_edge, first_edge, last_edge);
+    // A strobe acts on the registers even when no word follows it. Words leave
+    // the model's queue within 16 edges, so older strobes are applied in order.
+    model.apply_strobes(core_edge - 16);
     expect_at_end = model.read_expect(address);
     state_at_end = model.expected_state(core_edge);
     ring_wait_response(last_edge, response, got);
@@ -173,6 +176,7 @@
 
   function automatic void check_read(bit [15:0] address, bit [7:0] opcode, bit [63:0] data);
     ring_expect_t expect_after;
+    model.apply_strobes(core_edge - 16);
     expect_after = model.read_expect(address);
     if (!expect_matches(expect_at_end, opcode, data) && !expect_matches(expect_after, opcode, data)) begin
       fail($sformatf("read of %h: opcode %h data %h, expected opcode %h data %h (or %h) under mask %h",

@@ -37,7 +37,7 @@
     check_reset_values();
     standard_setup();
     set_dwell(2);
-    set_planted(-24, 23, 0, -1);
+    set_planted(-HALF_LAGS, HALF_LAGS - 1, 0, -1);
     handover(1, 3, 100000);
     check_handover_latency();
     check_status();
@@ -45,7 +45,7 @@
     check_search();
     post_lags(0, 0, LAGS - 1);
     post_lags(1, 0, 1);
-    post_lags(1, 45, 47);
+    post_lags(1, LAGS - 3, LAGS - 1);
     post_lags(2, 22, 26);
     post_lags(3, 20, 24);
     ring_sync();
@@ -79,7 +79,7 @@
     standard_setup();
     set_dwell(1);
 
-    set_planted(23, 0, -24, -24);
+    set_planted(HALF_LAGS - 1, 0, -HALF_LAGS, -HALF_LAGS);
     handover(2, 0, 200000);
     wait_search_done();
     check_search();
@@ -88,8 +88,8 @@
     post_capture(3, model.dwell_first % 2, 126, 2);
     ring_sync();
 
-    // Strobe in the last 24 samples of a block
-    set_planted(0, -24, 23, 0);
+    // Strobe in the last LAGS/2 samples of a block
+    set_planted(0, -HALF_LAGS, HALF_LAGS - 1, 0);
     wait_index(1004, 1004);
     handover(3, 31, 0);
     if (model.load_word % BLOCK_WORDS < BLOCK_WORDS - HALF_LAGS) begin
@@ -101,15 +101,15 @@
     post_capture(1, model.dwell_first % 2, 0, 2);
     post_capture(3, model.dwell_first % 2, 126, 2);
     post_lags(1, 0, 1);
-    post_lags(2, 46, 47);
+    post_lags(2, LAGS - 2, LAGS - 1);
     ring_sync();
 
-    set_planted(-24, 23, 0, 23);
+    set_planted(-HALF_LAGS, HALF_LAGS - 1, 0, HALF_LAGS - 1);
     handover(6, 9, 0);
     wait_search_done();
     check_search();
     post_lags(0, 0, 1);
-    post_lags(3, 46, 47);
+    post_lags(3, LAGS - 2, LAGS - 1);
     ring_sync();
   endtask
 
@@ -119,26 +119,26 @@
     standard_setup();
     set_dwell(1);
     signal_amplitude = 60.0;
-    set_planted(-20, 15, 5, 22);
+    set_planted(-13, 12, 5, 14);
     handover(1, 3, 100000);
     wait_search_done();
     check_search();
 
     signal_amplitude = 25.0;
     set_dwell(2);
-    set_planted(10, -12, -3, -22);
+    set_planted(10, -12, -3, -14);
     handover(6, 9, 0);
     wait_search_done();
     check_search();
     // Lags of the old and the new peaks
-    post_lags(0, 4, 4);
-    post_lags(0, 34, 34);
-    post_lags(1, 39, 39);
-    post_lags(1, 12, 12);
-    post_lags(2, 29, 29);
-    post_lags(2, 21, 21);
-    post_lags(3, 46, 46);
-    post_lags(3, 2, 2);
+    post_lags(0, HALF_LAGS - 13, HALF_LAGS - 13);
+    post_lags(0, HALF_LAGS + 10, HALF_LAGS + 10);
+    post_lags(1, HALF_LAGS + 12, HALF_LAGS + 12);
+    post_lags(1, HALF_LAGS - 12, HALF_LAGS - 12);
+    post_lags(2, HALF_LAGS + 5, HALF_LAGS + 5);
+    post_lags(2, HALF_LAGS - 3, HALF_LAGS - 3);
+    post_lags(3, HALF_LAGS + 14, HALF_LAGS + 14);
+    post_lags(3, HALF_LAGS - 14, HALF_LAGS - 14);
     ring_sync();
   endtask
 
@@ -342,7 +342,7 @@
     // A strobe with the sequencer idle
     standard_setup();
     set_dwell(1);
-    set_planted(9, -9, 17, -17);
+    set_planted(9, -9, 13, -13);
     handover(2, 0, 200000);
     wait_search_done();
     check_search();
@@ -358,7 +358,7 @@
     ring_sync();
     set_signal_codes();
     set_dwell(1);
-    set_planted(-24, 23, 6, -13);
+    set_planted(-HALF_LAGS, HALF_LAGS - 1, 6, -13);
     handover(5, 12, 1000);
     check_status();
     wait_search_done();
@@ -472,7 +472,7 @@
     end
 
     // A new handover counts blocks from the restart
-    set_planted(23, -24, 1, 0);
+    set_planted(HALF_LAGS - 1, -HALF_LAGS, 1, 0);
     handover(3, 31, 0);
     check_status();
     wait_search_done();
