@@ -24,7 +24,7 @@ FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
 SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(addsuffix *.sdc,$(dir $(FLOW_SDC)))))
 
 .PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place_detail placed \
-        picture check check_floorplan eqcheck early cells versions clean FORCE
+        picture check check_floorplan eqcheck early cells versions clean ci ci_function FORCE
 .DELETE_ON_ERROR:
 
 all: placed picture
@@ -94,14 +94,25 @@ $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/5_scan_stitch.key
 $(FLOW_DIR)/6_place_detail.odb: $(FLOW_DIR)/6_place_detail.key
 	$(call timed,$(PNR_RUN) flow/place_detail.tcl,6_place_detail)
 
-# picture of the placed design
-picture: $(FLOW_DIR)/placed.png
+# pictures of the placed design: the router's view, and the cells coloured by unit
+CELL_LEFS = $(shell PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/libraries.tcl lefs)
+picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/placed_units.png
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/6_place_detail.odb flow/picture.tcl
 	$(call timed,QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl,picture)
+$(FLOW_DIR)/placed_units.png: $(FLOW_DIR)/6_place_detail.odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(PLACED_DEF) $@ --lef $(CELL_LEFS)
 
 # CI checks: the flow through global placement stops on its own checks, then
 # the floorplan and scan targets and the equivalence of the stitched netlist
 check: place_global check_floorplan eqcheck
+
+# The test command of the README: function checks of sign-off, the flow's own
+# checks and the early sign-off of the placed layout.
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+ci: ci_function check early
+
+ci_function:
+	signoff run signoff/bsync.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff-function
 
 check_floorplan: $(FLOW_DIR)/6_place_detail.odb
 	python3 scripts/check_floorplan.py $(PLACED_DEF) $(FLOW_DIR)/5_scan_stitch.chains \
@@ -132,3 +143,48 @@ versions:
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# Own checks
+# Scan shift, four-state reset, clock tree and gating: the targets that the
+# sign-off command does not measure, judged on the layout named here.
+CHECKS_DIR := build/checks
+CHECK_THREADS := 4
+CHECK_NETLIST ?= $(FLOW_DIR)/6_place_detail.v
+CHECK_CHAINS ?= $(FLOW_DIR)/5_scan_stitch.chains
+CHECK_DATABASE ?= $(FLOW_DIR)/6_place_detail.odb
+CHECK_CORNERS ?= ss tt ff
+CELL_MODELS := $(CHECKS_DIR)/models/cell_models.v
+RTL_MODELS = tb/models/*.v $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram_256x64.v
+
+.PHONY: checks scan_shift reset_xcheck clock_report
+
+checks: scan_shift reset_xcheck clock_report
+
+$(CELL_MODELS): $(CHECK_NETLIST) scripts/scan_shift.py
+	python3 scripts/scan_shift.py --models-only --netlist $(CHECK_NETLIST) \
+	  --liberty "$(CELL_LIBS) $(MEMORY_LIBS)" --out $(@D)
+
+scan_shift: $(CELL_MODELS)
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --models $(CELL_MODELS) \
+	  --liberty "$(CELL_LIBS) $(MEMORY_LIBS)" --out $(CHECKS_DIR)/scan_shift --simulator "$(SIM_RUN)"
+
+reset_xcheck: $(CELL_MODELS)
+	SIM_RUN="$(SIM_RUN)" sh scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_xcheck/rtl.log $(RTL_FILES) $(RTL_MODELS)
+	SIM_RUN="$(SIM_RUN)" sh scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_xcheck/netlist.log \
+	  $(CELL_MODELS) $(CHECK_NETLIST) +netlist
+
+# Every corner is reported even after one fails, and old figures are removed
+# first so that the table never mixes runs.
+clock_report:
+	@mkdir -p $(CHECKS_DIR)/clocks
+	@rm -f $(CHECKS_DIR)/clocks/*.csv $(CHECKS_DIR)/clocks/clock_regions.rst
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECKS_DIR)/clocks/$$corner.log; \
+	  CORNER=$$corner CLOCK_DB=$(CHECK_DATABASE) CHECK_DIR=$(CHECKS_DIR)/clocks THREADS=$(CHECK_THREADS) \
+	    $(PNR_RUN) scripts/clock_report.tcl > $$log 2>&1; \
+	  grep -E '^(FAIL|Error|CLOCK REPORT|clock_|enable_|gated_|slvt_)' $$log; \
+	  grep -q "^CLOCK REPORT $$corner PASS" $$log || status=1; \
+	done; \
+	tclsh scripts/clock_table.tcl $(CHECKS_DIR)/clocks || status=1; \
+	exit $$status

@@ -99,9 +99,14 @@ module cfg_ring (
         4'd1: opcode <= cfg_in_data;
         4'd2: request_address[7:0] <= cfg_in_data;
         4'd3: request_address[15:8] <= cfg_in_data;
-        4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11: begin
-          request_data[8 * (byte_count - 4'd4) +: 8] <= cfg_in_data;
-        end
+        4'd4: request_data[7:0] <= cfg_in_data;
+        4'd5: request_data[15:8] <= cfg_in_data;
+        4'd6: request_data[23:16] <= cfg_in_data;
+        4'd7: request_data[31:24] <= cfg_in_data;
+        4'd8: request_data[39:32] <= cfg_in_data;
+        4'd9: request_data[47:40] <= cfg_in_data;
+        4'd10: request_data[55:48] <= cfg_in_data;
+        4'd11: request_data[63:56] <= cfg_in_data;
         default: ;
       endcase
     end else if (response_valid && response_status == STATUS_OK && !request_write) begin
@@ -151,9 +156,14 @@ module cfg_ring (
       4'd1: send_byte = response_code;
       4'd2: send_byte = request_address[7:0];
       4'd3: send_byte = request_address[15:8];
-      4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11: begin
-        send_byte = request_data[8 * (send_index - 4'd4) +: 8];
-      end
+      4'd4: send_byte = request_data[7:0];
+      4'd5: send_byte = request_data[15:8];
+      4'd6: send_byte = request_data[23:16];
+      4'd7: send_byte = request_data[31:24];
+      4'd8: send_byte = request_data[39:32];
+      4'd9: send_byte = request_data[47:40];
+      4'd10: send_byte = request_data[55:48];
+      4'd11: send_byte = request_data[63:56];
       default: send_byte = 8'h00;
     endcase
   end
