@@ -70,7 +70,16 @@ module capture (
 
   always_ff @(posedge clk) begin
     if (w_valid && capturing) begin
-      pack[w_carrier][16*w_word[2:0] +: 16] <= {w_q, w_i};
+      case (w_word[2:0])
+        3'd0: pack[w_carrier][15:0] <= {w_q, w_i};
+        3'd1: pack[w_carrier][31:16] <= {w_q, w_i};
+        3'd2: pack[w_carrier][47:32] <= {w_q, w_i};
+        3'd3: pack[w_carrier][63:48] <= {w_q, w_i};
+        3'd4: pack[w_carrier][79:64] <= {w_q, w_i};
+        3'd5: pack[w_carrier][95:80] <= {w_q, w_i};
+        3'd6: pack[w_carrier][111:96] <= {w_q, w_i};
+        default: pack[w_carrier][127:112] <= {w_q, w_i};
+      endcase
     end
   end
 

@@ -292,7 +292,7 @@ module lag_search #(
     end else begin
       search_done <= finishing;
       if (finishing) begin
-        search_cycles <= 16'(elapsed + 13'd1);
+        search_cycles <= 16'(elapsed) + 16'd1;
       end
     end
   end

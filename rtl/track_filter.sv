@@ -689,14 +689,42 @@ module track_filter (
   end
 
   // write-back values, written carrier by carrier and posted together
+  logic [31:0] written_df;
+
+  assign written_df = df_q + dw_q;
+
   always_ff @(posedge clk) begin
     if (take_dtheta) begin
-      wb_dtheta[32 * carrier +: 32] <= result;
+      case (carrier)
+        2'd0: wb_dtheta[31:0] <= result;
+        2'd1: wb_dtheta[63:32] <= result;
+        2'd2: wb_dtheta[95:64] <= result;
+        default: wb_dtheta[127:96] <= result;
+      endcase
     end
     if (alu_frequency) begin
-      wb_df[32 * carrier +: 32] <= df_q + dw_q;
-      wb_dr[24 * carrier +: 24] <= result[23:0];
-      wb_slip[4 * carrier +: 4] <= slip_q;
+      case (carrier)
+        2'd0: begin
+          wb_df[31:0] <= written_df;
+          wb_dr[23:0] <= result[23:0];
+          wb_slip[3:0] <= slip_q;
+        end
+        2'd1: begin
+          wb_df[63:32] <= written_df;
+          wb_dr[47:24] <= result[23:0];
+          wb_slip[7:4] <= slip_q;
+        end
+        2'd2: begin
+          wb_df[95:64] <= written_df;
+          wb_dr[71:48] <= result[23:0];
+          wb_slip[11:8] <= slip_q;
+        end
+        default: begin
+          wb_df[127:96] <= written_df;
+          wb_dr[95:72] <= result[23:0];
+          wb_slip[15:12] <= slip_q;
+        end
+      endcase
     end
   end
 
