@@ -78,9 +78,15 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # every chain stay constrained in this mode too.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_arrival 0 $core_scan_in
-set_output_delay {*}$core_arrival 0 $core_scan_out
-set_input_delay {*}$dfe_arrival 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$dfe_arrival 0 [get_ports {scan_out[8]}]
-set_input_delay {*}$cfg_arrival 0 [get_ports {scan_in[9]}]
-set_output_delay {*}$cfg_arrival 0 [get_ports {scan_out[9]}]
+set_input_delay {*}$core_arrival -max 100 $core_scan_in
+set_input_delay {*}$core_arrival -min 0 $core_scan_in
+set_output_delay {*}$core_arrival -max 100 $core_scan_out
+set_output_delay {*}$core_arrival -min 0 $core_scan_out
+set_input_delay {*}$dfe_arrival -max 100 [get_ports {scan_in[8]}]
+set_input_delay {*}$dfe_arrival -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$dfe_arrival -max 100 [get_ports {scan_out[8]}]
+set_output_delay {*}$dfe_arrival -min 0 [get_ports {scan_out[8]}]
+set_input_delay {*}$cfg_arrival -max 100 [get_ports {scan_in[9]}]
+set_input_delay {*}$cfg_arrival -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$cfg_arrival -max 100 [get_ports {scan_out[9]}]
+set_output_delay {*}$cfg_arrival -min 0 [get_ports {scan_out[9]}]

@@ -22,6 +22,14 @@ name = ["corr_ready"]
 modes = ["func"]
 input_ns = [0.0, 0.47]
 
+# In func the chains carry no data; the SDC times each scan port on its own
+# chain's clock with a token budget, so that the chain ends stay constrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en"]
 modes = ["shift"]
