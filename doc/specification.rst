@@ -317,6 +317,27 @@ Memories
 The fakeram views are typical-only, so sign-off derates them by 10% and every figure that depends
 on them is an estimate.
 
+Ownership and precedence
+------------------------
+
+Several parts write the same state, so the design fixes who wins. The outcomes that show at the
+ports are in the interface's Shared resources table.
+
+- The NCO and replica contexts have three writers: their own update each sample, the handover
+  load and the filter's write-back. The load and the write-back are posted and taken at stage N1
+  by the carrier-0 sample of a word, so they never race the update. A load wins over a
+  write-back in the same word, and a write-back merges into that word's update as increments.
+- The filter writes back and hands out words only in the tracking state. A strobe leaves that
+  state at once and discards what no word has taken yet, and the pending correction words. The
+  last strobe wins, and a strobe during a load or a search restarts the handover.
+- A dwell starts at the first block boundary at least ``LAGS``/2 samples after every replica has
+  started, so the search never correlates against the idle chips before a start. Unloads of an
+  aborted search are dropped, and the first block of a dwell writes its energies without reading.
+- The filter never waits for the demodulator. Each carrier has one pending slot behind the port,
+  and a newer word replaces it and counts an overrun.
+- The ring waits for a memory that the core owns: at most 3 cycles for capture memory, ``LAGS``
+  cycles for lag memory and 256 cycles for the tracking memory.
+
 Sequencer
 ---------
 
@@ -503,8 +524,10 @@ path, also as two back-to-back pairs. The sequencer, the prediction memories, th
 memory fill the east third beside the ``ho_`` pins, and the egress sits beside the ``dmd_`` and
 ``corr_`` pins. The ring node is at the middle of the south edge.
 
-Macros keep R0 or MY, sit on the row grid with a 2 um halo, and face their pins to the logic that
-uses them. Their inputs need about 55 ps of hold at every corner, so the pin channels leave room
+Macros keep R0 or MY, sit on a 2.16 um grid (8 rows and 40 sites, which keeps their M4 pins on
+track) with a 2 um halo, and face their pins to the logic that uses them. The core keeps a
+2.16 um margin to the die, and a 10 um gap is left between the capture row and the clock entry
+for the trunk. Their inputs need about 55 ps of hold at every corner, so the pin channels leave room
 for one or two hold buffers per input. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps
 that tie M6 to M8, and M8 and M9 straps. Signals route on M1 to M7.
 
