@@ -90,7 +90,8 @@
       "+test=strobe_offsets",
       "+test=corr_stall",
       "+test=idle_access",
-      "+test=long_delay"
+      "+test=long_delay",
+      "+test=ingress_full"
     ],
     "timescale": "1ns/1ps"
   },

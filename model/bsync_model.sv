@@ -11,6 +11,7 @@ package bsync_model;
   localparam int HO_LATENCY_CYCLES = 13;
   localparam int SPLITTER_TO_DMD = 6;
   localparam int DUMP_AFTER_SPLITTER = 5;
+  localparam int FILTER_POST_EDGES = 200;
 
   // Register ring
   localparam bit [7:0] NODE_ID = 8'h42;
@@ -185,6 +186,11 @@ package bsync_model;
     bit [63:0] lag_before[CARRIERS][64];
     bit [63:0] track[128];
 
+    // Tracking memory words of an update that a discard may have cut short
+    bit [63:0] track_before[128];
+    bit track_before_known[128];
+    bit track_torn[128];
+
     // Words written since the start; the others hold whatever the macro powered up with
     bit predict_known[256];
     bit capture_known[CARRIERS][256];
@@ -287,7 +293,12 @@ package bsync_model;
         lag[c][k] = '0;
         lag_before[c][k] = '0;
       end
-      foreach (track[i]) track[i] = '0;
+      foreach (track[i]) begin
+        track[i] = '0;
+        track_before[i] = '0;
+        track_before_known[i] = 1'b0;
+        track_torn[i] = 1'b0;
+      end
       foreach (predict_known[e]) predict_known[e] = 1'b0;
       foreach (capture_known[c, a]) capture_known[c][a] = 1'b0;
       foreach (lag_known[c, k]) begin
@@ -445,6 +456,7 @@ package bsync_model;
     function void start_handover(int at_edge, bit [2:0] beam, bit [23:0] time_value);
       bit [15:0] scale_now[CARRIERS];
       int length_now[CARRIERS];
+      tear_update(at_edge);
       discard_work();
       for (int c = 0; c < CARRIERS; c++) begin
         scale_now[c] = scale[c];
@@ -471,6 +483,23 @@ package bsync_model;
       active = 1'b0;
       continuity_lost = 1'b1;
       for (int c = 0; c < CARRIERS; c++) pending_valid[c] = 1'b0;
+    endfunction
+
+    // A discard that meets a filter update stops it between two memory writes, so every word
+    // that the update writes holds its value from before or after the update.
+    function void tear_update(int at_edge);
+      if (updates_sent == 0 || at_edge < update_dump_edge - 16 || at_edge >= update_dump_edge + FILTER_POST_EDGES) return;
+      for (int i = 8; i <= 27; i++) begin
+        if (i <= 17 || i >= 24) track_torn[i] = 1'b1;
+      end
+    endfunction
+
+    // Words dropped at a full FIFO, counted with the next word that the core takes
+    function void count_drops(int count);
+      int added;
+      added = (count > 15) ? 15 : count;
+      drops = (int'(drops) + added > 16'hFFFF) ? 16'hFFFF : drops + 16'(added);
+      lose_continuity();
     endfunction
 
     function void restart_count();
@@ -502,6 +531,7 @@ package bsync_model;
       track[17] = {52'b0, load_beam, 9'b0};
       track_known[16] = 1'b1;
       track_known[17] = 1'b1;
+      for (int i = 8; i <= 17; i++) track_torn[i] = 1'b0;
       alternative_open = alternative_armed;
       if (alternative_armed) begin
         for (int c = 0; c < CARRIERS; c++) begin
@@ -784,6 +814,12 @@ package bsync_model;
       shift_b = track[2][36:32];
       shift_w = track[2][44:40];
 
+      for (int i = 8; i <= 27; i++) begin
+        track_before[i] = track[i];
+        track_before_known[i] = track_known[i];
+        track_torn[i] = 1'b0;
+      end
+
       sum_de = 0;
       sum_dp = 0;
       for (int c = 0; c < CARRIERS; c++) begin
@@ -984,8 +1020,14 @@ package bsync_model;
         end
         if (lag_unknown || !lag_known[c][a] || (lag_updating && !lag_before_known[c][a])) result.choices = 0;
       end else if (address >= TRACK_BASE && address < TRACK_BASE + 16'h0080) begin
-        result.data[0] = track[address - TRACK_BASE];
-        if (!track_known[address - TRACK_BASE]) result.choices = 0;
+        a = address - TRACK_BASE;
+        result.data[0] = track[a];
+        if (track_torn[a]) begin
+          result.choices = 2;
+          result.data[1] = track_before[a];
+          if (!track_before_known[a]) result.choices = 0;
+        end
+        if (!track_known[a]) result.choices = 0;
       end else begin
         result.opcode = OP_ERROR;
         result.choices = 0;
@@ -1054,6 +1096,7 @@ package bsync_model;
       if (address >= TRACK_BASE && address < TRACK_BASE + 16'h0080) begin
         track[address - TRACK_BASE] = data;
         track_known[address - TRACK_BASE] = 1'b1;
+        track_torn[address - TRACK_BASE] = 1'b0;
         return OP_WRITE_RESPONSE;
       end
       return OP_ERROR;

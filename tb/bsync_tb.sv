@@ -178,10 +178,13 @@ module bsync_tb;
     end
   end
 
+  // Half period of clk_dfe, which ingress_full shortens for a while
+  real dfe_half_ns = 2.0;
+
   initial begin
     clk_dfe = 1'b0;
     #0.13;
-    forever #2.0 clk_dfe = ~clk_dfe;
+    forever #(dfe_half_ns) clk_dfe = ~clk_dfe;
   end
 
   initial begin
@@ -199,9 +202,11 @@ module bsync_tb;
   int core_reset_edge = 0;
   int core_release_edge = 0;
   int dfe_release_edge = 0;
+  int dfe_reset_core_edge = 0;
   bit cfg_in_reset = 1'b1;
   int cfg_release_edge = 0;
   bit core_drops_pending = 1'b0;
+  bit fifo_drops_open = 1'b0;
 
   `include "tb/bsync_tb_stimulus.svh"
   `include "tb/bsync_tb_ring.svh"
@@ -231,6 +236,7 @@ module bsync_tb;
       "corr_stall": run_corr_stall();
       "idle_access": run_idle_access();
       "long_delay": run_long_delay();
+      "ingress_full": run_ingress_full();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -19,6 +19,15 @@
   longint words_dropped = 0;
   int word_edge_previous = 0;
   int word_edge_latest = 0;
+  int block_start_edge = 0;
+
+  // Words that the FIFO accepted, with the time at which the core took each
+  typedef struct {
+    longint index;
+    real taken;
+  } taken_word_t;
+
+  taken_word_t taken_recent[$];
 
   // Handover seen at the port
   int load_edge_new = 0;
@@ -52,6 +61,25 @@
     return 1'b1;
   endfunction
 
+  // A word is dropped only at a full FIFO: 16 words accepted before it and not yet taken by the
+  // core as the write side sees it. The read pointer reaches the write side through a two-flop
+  // synchronizer, so a take counts only from the clk_dfe edge two before the drop.
+  function automatic void check_full(sent_word_t dropped);
+    real seen_until;
+    int held;
+    if (dropped.sample_edge < 3 || dropped.sample_edge - 3 >= dfe_edge_time.size()) begin
+      fail($sformatf("no clk_dfe edge time for the dropped word %0d", dropped.index));
+      return;
+    end
+    // A take in the same picosecond as that edge is counted as not yet seen
+    seen_until = dfe_edge_time[dropped.sample_edge - 3] - 0.001;
+    held = 0;
+    foreach (taken_recent[i]) begin
+      if (taken_recent[i].index < dropped.index && taken_recent[i].taken >= seen_until) held++;
+    end
+    if (held < 16) fail($sformatf("word %0d dropped with %0d words in the FIFO", dropped.index, held));
+  endfunction
+
   function automatic void check_word();
     int splitter_edge;
     int expected_i[CARRIERS];
@@ -81,10 +109,13 @@
     end
     if (chosen < 0) chosen = 0;
     for (int i = 0; i < chosen; i++) begin
-      void'(sent.pop_front());
+      entry = sent.pop_front();
       words_dropped++;
+      if (fifo_drops_open) check_full(entry);
     end
     entry = sent.pop_front();
+    taken_recent.push_back('{index: entry.index, taken: $realtime - core_high_ns - SPLITTER_TO_DMD * (core_low_ns + core_high_ns)});
+    if (taken_recent.size() > 64) void'(taken_recent.pop_front());
 
     // A handover that met a ring write of its entry used one of the two entries
     if (model.alternative_open) begin
@@ -107,14 +138,22 @@
 
     if (entry.restart) begin
       model.apply_strobes(splitter_edge);
+      model.tear_update(dfe_reset_core_edge);
       model.lose_continuity();
       model.restart_count();
     end
+    if (model.word_count % BLOCK_WORDS == 0) block_start_edge = splitter_edge;
     model.take_word(splitter_edge, entry.data, expected_i, expected_q);
     if (core_drops_pending) begin
       core_drops_pending = 1'b0;
       model.drops = (model.drops > 16'hFFF0) ? 16'hFFFF : model.drops + 16'd15;
       model.lose_continuity();
+    end
+
+    // Words that a full FIFO dropped reach the core as a count with the next word it takes
+    if (fifo_drops_open && chosen > 0 && !entry.restart) begin
+      model.tear_update(splitter_edge);
+      model.count_drops(chosen);
     end
     words_seen++;
 

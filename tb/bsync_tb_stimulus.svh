@@ -7,6 +7,7 @@
     bit [63:0] data;
     int policy;
     longint index;
+    int sample_edge;
     bit restart;
   } sent_word_t;
 
@@ -61,6 +62,11 @@
     return word;
   endfunction
 
+  // Rising edges of clk_dfe, for the FIFO's fill at a dropped word
+  real dfe_edge_time[$];
+
+  always @(posedge clk_dfe) dfe_edge_time.push_back($realtime);
+
   // Words are driven at the falling edge and sampled at the next rising edge
   bit dfe_reset_window = 1'b0;
 
@@ -71,6 +77,7 @@
       sample_edge = dfe_edge + 1;
       entry.data = signal_word(sent_index);
       entry.index = sent_index;
+      entry.sample_edge = sample_edge;
       entry.restart = 1'b0;
       entry.policy = (sample_edge <= dfe_may_until_edge) ? WORD_MAY : WORD_MUST;
       dfe_valid <= 1'b1;

@@ -92,6 +92,7 @@
     @(negedge clk_dfe);
     #0.5;
     rst_dfe_n = 1'b0;
+    dfe_reset_core_edge = core_edge;
     dfe_reset_window = 1'b1;
     dfe_release_edge = 0;
     all_words_may();
@@ -136,6 +137,31 @@
       post_write(REG_OUTS + 16'(8 * c), {34'b0, 14'(1 << (3 + c)), 2'b0, 14'(1 << c)});
       post_write(REG_START + 16'(8 * c), {34'b0, 14'h0ABC + 14'(c), 2'b0, 14'h1234 + 14'(7 * c)});
       post_write(REG_LENGTH + 16'(8 * c), 64'(6100 + 500 * c));
+    end
+  endfunction
+
+  // Two sets of replica registers that between them use every bit of both registers, joined and
+  // separate, on every carrier. Set 1 inverts the output masks and start states of set 0, takes
+  // the other feedback taps and swaps joined and separate carriers. The separate registers have
+  // maximal-length taps, and each code was checked for low sidelobes within the search window.
+  function automatic void post_code_set(int set);
+    bit [63:0] taps[2][CARRIERS];
+    bit [63:0] outs[2][CARRIERS];
+    bit [63:0] starts[2][CARRIERS];
+    int lengths[2][CARRIERS];
+    taps[0] = '{64'h0_3FE2_2E72, 64'h0_3D2A_25CB, 64'h1_03C9_3B2B, 64'h1_2E64_256F};
+    outs[0] = '{64'h1945_09A8, 64'h0607_224C, 64'h2431_34EC, 64'h0AE2_0A2B};
+    starts[0] = '{64'h0318_29A9, 64'h254D_1768, 64'h3CA4_07ED, 64'h0822_3F90};
+    lengths[0] = '{1000, 1023, 911, 1013};
+    taps[1] = '{64'h1_201D_318D, 64'h1_22D5_3A34, 64'h0_3C36_24D4, 64'h0_319B_3A90};
+    outs[1] = '{64'h26BA_3657, 64'h39F8_1DB3, 64'h1BCE_0B13, 64'h351D_35D4};
+    starts[1] = '{64'h3CE7_1656, 64'h1AB2_2897, 64'h035B_3812, 64'h37DD_006F};
+    lengths[1] = '{1019, 957, 1023, 990};
+    for (int c = 0; c < CARRIERS; c++) begin
+      post_write(REG_TAPS + 16'(8 * c), taps[set][c]);
+      post_write(REG_OUTS + 16'(8 * c), outs[set][c]);
+      post_write(REG_START + 16'(8 * c), starts[set][c]);
+      post_write(REG_LENGTH + 16'(8 * c), 64'(lengths[set][c]));
     end
   endfunction
 
@@ -260,14 +286,18 @@
     post_gold_codes();
     post_scales();
     post_gains();
+    post_predictions();
+    ring_sync();
+    set_signal_codes();
+  endtask
+
+  function automatic void post_predictions();
     post_entry(1 * 32 + 3, ring_queue::make_entry(76928, -1048576, 64'h0123_4567, 24'h3A5F17, 20'hABCDE));
     post_entry(2 * 32 + 0, ring_queue::make_entry(2000, -4194304, -64'sd23456789, -24'sd3000000, 20'h12345));
     post_entry(3 * 32 + 31, ring_queue::make_entry(1030 * 256, 0, 64'h0300_0000, 24'h000321, 20'h00000));
     post_entry(4 * 32 + 17, ring_queue::make_entry(7 * 256 + 200, 262144, 64'h00A0_0000, 24'h100000, 20'hFFFFF));
     post_entry(6 * 32 + 9, ring_queue::make_entry(40 * 256 + 17, 0, -64'sd5000000, 24'h7FFFFF, 20'h0F0F0));
-    ring_sync();
-    set_signal_codes();
-  endtask
+  endfunction
 
   task automatic finish_run();
     dfe_enable = 1'b0;

@@ -145,6 +145,9 @@
   // Strobes into the filter update, around the write-back word and in a burst
   task automatic run_strobe_offsets();
     int committed;
+    longint slip_block;
+    int strobe_block_edge;
+    bit [63:0] value;
     start_run(190);
     standard_setup();
     set_dwell(1);
@@ -191,6 +194,23 @@
     check_search();
     wait_updates(1);
     check_filter_words();
+
+    // A strobe after the dwell's last search and before its slips are committed: the slips die
+    // with it, so the next dwell searches around the new delays alone
+    set_planted(6, -9, 11, -4);
+    handover(2, 0, 200000);
+    slip_block = model.dwell_first + model.dwell_blocks + 1;
+    wait_word((slip_block - 1) * BLOCK_WORDS + 1000);
+    set_planted(-3, 8, -12, 5);
+    handover(6, 9, 0);
+    strobe_block_edge = block_start_edge;
+    reg_read(REG_SEARCH_CYCLES, value);
+    note($sformatf("strobe %0d cycles into the block, its search took %0d", load_strobe_edge - strobe_block_edge, value[15:0]));
+    if (load_strobe_edge < strobe_block_edge + int'(value[15:0]) + 8 || model.load_word >= slip_block * BLOCK_WORDS) begin
+      fail("stimulus: strobe not between the end of the search and the slips' block");
+    end
+    wait_search_done();
+    check_search();
   endtask
 
   // corr_ready low for three blocks, then a strobe while a word waits on the port
@@ -244,6 +264,15 @@
     check_status();
     reg_check(REG_OVERRUNS);
     reg_check(TRACK_BASE + 16'd1);
+
+    // A core reset with no sample and no word on its way still clears OVERRUNS
+    dfe_enable = 1'b0;
+    wait_core(300);
+    if (model.overruns[0] == 16'd0) fail("stimulus: no overrun counted before the core reset");
+    core_reset_pulse(100.0, 1'b0);
+    wait_core(50);
+    reg_check(REG_OVERRUNS);
+    reg_check(REG_STATUS);
   endtask
 
   // Accesses to every memory and register with the block idle, framing errors and forwarding
@@ -367,6 +396,57 @@
     check_filter_words();
   endtask
 
+  // Replica registers of every kind, and an ingress FIFO that fills while the block tracks
+  task automatic run_ingress_full();
+    start_run(150);
+    post_code_set(0);
+    post_scales();
+    post_gains();
+    post_predictions();
+    ring_sync();
+    set_signal_codes();
+    set_dwell(1);
+    set_planted(5, -11, 14, -HALF_LAGS);
+    handover(2, 0, 200000);
+    wait_search_done();
+    check_search();
+    wait_updates(1);
+    check_filter_words();
+    wait_updates(1);
+    check_filter_words();
+
+    // clk_dfe at 3.5 ns for 5 us: the FIFO fills, and the words presented at full are dropped,
+    // counted and end the tracking. Any word sent until the FIFO has drained again may be lost.
+    wait_index(300, 400);
+    dfe_may_until_edge = 32'h7FFF_FFFF;
+    fifo_drops_open = 1'b1;
+    dfe_half_ns = 1.75;
+    #5000.0;
+    dfe_half_ns = 2.0;
+    #3000.0;
+    dfe_may_until_edge = dfe_edge;
+    wait_core(200);
+    note($sformatf("clk_dfe at 3.5 ns: %0d words dropped, DROPS %0d", words_dropped, model.drops));
+    if (words_dropped == 0) fail("stimulus: no word was dropped at 3.5 ns");
+    reg_check(REG_DROPS);
+    check_status();
+    reg_check(REG_OVERRUNS);
+    fifo_drops_open = 1'b0;
+
+    // The sequencer is idle, so the registers may change; then a handover with the other set
+    post_code_set(1);
+    ring_sync();
+    set_signal_codes();
+    set_planted(HALF_LAGS - 1, 3, -7, 10);
+    handover(6, 9, 0);
+    check_status();
+    wait_search_done();
+    check_search();
+    wait_updates(1);
+    check_filter_words();
+    reg_check(REG_DROPS);
+  endtask
+
   // Core reset alone in mid-traffic, then strobes at the second and third edge after it
   task automatic run_reset_core();
     int loads_before;
@@ -413,7 +493,9 @@
     reg_check(TRACK_BASE + 16'd9);
     reg_check(LAG_BASE + 16'd5);
 
-    // Strobe at the second edge after the release: ignored
+    // Strobe at the second edge after the release: ignored. The last access before this reset is
+    // a register write, and lag word 0x3001, which shares its low address byte, keeps its energy.
+    reg_write(REG_CONTROL, 64'd2);
     dfe_enable = 1'b0;
     wait_core(300);
     core_reset_pulse(100.0, 1'b0);
@@ -422,6 +504,7 @@
     wait_core(100);
     reg_check(REG_HO_LATENCY);
     reg_check(REG_STATUS);
+    reg_check(LAG_BASE + 16'd1);
 
     // Strobe at the third edge: accepted, and loaded by the first word
     core_reset_pulse(100.0, 1'b0);
@@ -478,6 +561,19 @@
     wait_search_done();
     check_search();
     wait_updates(1);
+    reg_check(REG_STATUS);
+
+    // A dfe reset in the middle of a filter update: each word of the tracking memory holds its
+    // value from before or after the update
+    wait_updates(1);
+    wait_core(20);
+    dfe_reset_pulse(100.0);
+    note($sformatf("dfe reset %0d cycles after the dump", dfe_reset_core_edge - model.update_dump_edge));
+    if (dfe_reset_core_edge < model.update_dump_edge + 4 || dfe_reset_core_edge > model.update_dump_edge + 60) begin
+      fail("stimulus: dfe reset not in the filter update");
+    end
+    wait_core(400);
+    check_filter_words();
     reg_check(REG_STATUS);
   endtask
 
