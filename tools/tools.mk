@@ -24,3 +24,11 @@ EQUIV_JOB_TEMPLATE := tools/eqcheck_job.yaml.in
 EQUIV_RUN = sh $(EQUIV_SCRIPT)
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version; $(SIM) --version
+
+# Four-state simulation of the scan shift and reset checks
+SIM_RUN = sh tools/simulate.sh
+
+# The router's tree builder copies clock gates unless told, which would break
+# the one gate per region of the trunk plan, and spends skew on timing unless
+# a bound is given.
+export CLOCK_TREE_ARGS := -no_gate_clones -max_skew 40
