@@ -7,6 +7,7 @@ THREADS := 8
 DESIGN_JSON := design.json
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= build/flow
+PYTHON_EXE ?= python3
 
 # sources and constraints from the design description
 json_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
@@ -36,6 +37,12 @@ scan_swap: $(FLOW_DIR)/3_scan_swap.odb
 place_global: $(FLOW_DIR)/4_place_global.odb
 scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
 place_detail placed: $(FLOW_DIR)/6_place_detail.odb
+clock_trunk: $(FLOW_DIR)/7_clock_trunk.odb
+cts: $(FLOW_DIR)/8_cts.odb
+scan_clock: $(FLOW_DIR)/9_scan_clock.odb
+route_global: $(FLOW_DIR)/10_route_global.odb
+route_detail: $(FLOW_DIR)/11_route_detail.odb
+finish routed: $(FLOW_DIR)/12_finish.odb
 
 # Content keys: a stage runs again only when the key of its inputs changes.
 # The key holds a digest of the input files and of the settings named in
@@ -94,6 +101,74 @@ $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/5_scan_stitch.key
 $(FLOW_DIR)/6_place_detail.odb: $(FLOW_DIR)/6_place_detail.key
 	$(call timed,$(PNR_RUN) flow/place_detail.tcl,6_place_detail)
 
+# clock trunk, trees, routing and finish, timed at both corners
+.PHONY: clock_trunk cts scan_clock route_global route_detail finish routed gds views signoff signoff_layout
+LATE_SCRIPTS := $(FLOW_SCRIPTS) flow/corners.tcl
+
+$(FLOW_DIR)/7_clock_trunk.key: $(FLOW_DIR)/6_place_detail.def flow/clock_trunk.tcl $(LATE_SCRIPTS) FORCE
+	$(write_key)
+$(FLOW_DIR)/8_cts.key: $(FLOW_DIR)/7_clock_trunk.def flow/cts.tcl $(LATE_SCRIPTS) FORCE
+	$(write_key)
+$(FLOW_DIR)/9_scan_clock.key: $(FLOW_DIR)/8_cts.def flow/scan_clock.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_key)
+$(FLOW_DIR)/10_route_global.key: $(FLOW_DIR)/9_scan_clock.def flow/route_global.tcl $(LATE_SCRIPTS) FORCE
+	$(write_key)
+$(FLOW_DIR)/11_route_detail.key: $(FLOW_DIR)/10_route_global.def flow/route_detail.tcl $(LATE_SCRIPTS) FORCE
+	$(write_key)
+$(FLOW_DIR)/12_finish.key: $(FLOW_DIR)/11_route_detail.def flow/finish.tcl $(LATE_SCRIPTS) FORCE
+	$(write_key)
+
+$(FLOW_DIR)/7_clock_trunk.odb: $(FLOW_DIR)/7_clock_trunk.key
+	$(call timed,$(PNR_RUN) flow/clock_trunk.tcl,7_clock_trunk)
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/8_cts.key
+	$(call timed,$(PNR_RUN) flow/cts.tcl,8_cts)
+$(FLOW_DIR)/9_scan_clock.odb: $(FLOW_DIR)/9_scan_clock.key
+	$(call timed,$(PNR_RUN) flow/scan_clock.tcl,9_scan_clock)
+$(FLOW_DIR)/10_route_global.odb: $(FLOW_DIR)/10_route_global.key
+	$(call timed,$(PNR_RUN) flow/route_global.tcl,10_route_global)
+$(FLOW_DIR)/11_route_detail.odb: $(FLOW_DIR)/11_route_detail.key
+	$(call timed,$(PNR_RUN) flow/route_detail.tcl,11_route_detail)
+$(FLOW_DIR)/12_finish.odb: $(FLOW_DIR)/12_finish.key
+	$(call timed,$(PNR_RUN) flow/finish.tcl,12_finish)
+
+# The final database, DEF, netlist and SPEF come with the finish stage.
+FINAL_DIR := $(FLOW_DIR)/final
+$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FLOW_DIR)/12_finish.odb ;
+
+# a list from the flow settings
+flow_setting = $(shell echo 'source flow/settings.tcl; puts [join [concat $(1)]]' | tclsh)
+
+# GDS: the final DEF streamed with the platform's layer map, each standard
+# cell from the platform's own layout
+gds: $(FINAL_DIR)/$(TOP).gds
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds.py flow/settings.tcl
+	$(call timed,$(PYTHON_EXE) flow/gds.py --def $< --top $(TOP) \
+	  --lyt $(call flow_setting,$$layer_technology) \
+	  --lef $(call flow_setting,[list $$tech_lef] $$cell_lefs $$macro_lefs) \
+	  --cells $(call flow_setting,$$cell_gds) \
+	  --black-boxes '$(call flow_setting,$$gds_black_boxes)' --out $@,gds)
+
+# hand-off views: GDS, LEF abstract, Liberty model and SPEF per corner, final
+# netlist and the committed constraints
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+  $(foreach corner,slow fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+  $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(SDC_FILES)))
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/$(TOP).lef ;
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).odb flow/views.tcl
+	$(call timed,VIEW=abstract $(PNR_RUN) flow/views.tcl,views_abstract)
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_%.lib ;
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb flow/views.tcl $(SDC_FILES)
+	$(call timed,VIEW=$* $(PNR_RUN) flow/views.tcl,views_$*)
+$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
 # pictures of the placed design: the router's view, and the cells coloured by unit
 CELL_LEFS = $(shell PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/libraries.tcl lefs)
 picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/placed_units.png
@@ -127,6 +202,27 @@ $(FLOW_DIR)/eqcheck/result.txt: $(FLOW_DIR)/5_scan_stitch.odb $(RTL_FILES) $(EQU
 	  $(TOP) $(THREADS) "$(RTL_INCLUDES)" "$(CELL_LIBS) $(MEMORY_LIBS)" $(RTL_FILES),eqcheck)
 	echo pass > $@
 
+# Sign-off of the whole design from a clean build, then the project's own
+# checks, each a make target that another part of the Makefile may add to
+# PROJECT_CHECKS. A failed check does not stop the others, and the target
+# fails if any did.
+PROJECT_CHECKS ?=
+SIGNOFF_DIR := build/signoff-full
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds views
+	@mkdir -p $(FLOW_DIR)/logs
+	@status=0; start=$$(date +%s); \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR) > $(FLOW_DIR)/logs/signoff.log 2>&1 || status=1; \
+	echo "signoff $$(( $$(date +%s) - start )) s exit $$status" | tee $(FLOW_DIR)/logs/signoff.time; \
+	tail -5 $(FLOW_DIR)/logs/signoff.log; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+# Timing and electrical sign-off only, between layouts
+signoff_layout: $(FINAL_DIR)/$(TOP).def
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical --out build/signoff-layout
+
 # early sign-off on the placed layout
 early: $(FLOW_DIR)/6_place_detail.odb
 	test -f signoff/bsync.toml
@@ -146,36 +242,46 @@ clean:
 
 # Own checks
 # Scan shift, four-state reset, clock tree and gating: the targets that the
-# sign-off command does not measure, judged on the layout named here.
+# sign-off command does not measure. They judge the layout files named here as
+# they stand, and make builds those only when they are missing.
 CHECKS_DIR := build/checks
 CHECK_THREADS := 4
-CHECK_NETLIST ?= $(FLOW_DIR)/6_place_detail.v
+CHECK_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 CHECK_CHAINS ?= $(FLOW_DIR)/5_scan_stitch.chains
-CHECK_DATABASE ?= $(FLOW_DIR)/6_place_detail.odb
+CHECK_DATABASE ?= $(FINAL_DIR)/$(TOP).odb
 CHECK_CORNERS ?= ss tt ff
 CELL_MODELS := $(CHECKS_DIR)/models/cell_models.v
 RTL_MODELS = tb/models/*.v $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram_256x64.v
 
 .PHONY: checks scan_shift reset_xcheck clock_report
+PROJECT_CHECKS += scan_shift reset_xcheck clock_report
 
 checks: scan_shift reset_xcheck clock_report
 
-$(CELL_MODELS): $(CHECK_NETLIST) scripts/scan_shift.py
-	python3 scripts/scan_shift.py --models-only --netlist $(CHECK_NETLIST) \
-	  --liberty "$(CELL_LIBS) $(MEMORY_LIBS)" --out $(@D)
+missing = $(if $(wildcard $(1)),,$(1))
 
-scan_shift: $(CELL_MODELS)
+# cell models of the netlist, written again when the netlist is newer
+define cell_models
+	@if [ ! -f $(CELL_MODELS) ] || [ $(CHECK_NETLIST) -nt $(CELL_MODELS) ] || [ scripts/scan_shift.py -nt $(CELL_MODELS) ]; then \
+	  python3 scripts/scan_shift.py --models-only --netlist $(CHECK_NETLIST) \
+	    --liberty "$(CELL_LIBS) $(MEMORY_LIBS)" --out $(dir $(CELL_MODELS)); \
+	fi
+endef
+
+scan_shift: $(call missing,$(CHECK_NETLIST))
+	$(cell_models)
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --models $(CELL_MODELS) \
 	  --liberty "$(CELL_LIBS) $(MEMORY_LIBS)" --out $(CHECKS_DIR)/scan_shift --simulator "$(SIM_RUN)"
 
-reset_xcheck: $(CELL_MODELS)
+reset_xcheck: $(call missing,$(CHECK_NETLIST))
+	$(cell_models)
 	SIM_RUN="$(SIM_RUN)" sh scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_xcheck/rtl.log $(RTL_FILES) $(RTL_MODELS)
 	SIM_RUN="$(SIM_RUN)" sh scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_xcheck/netlist.log \
 	  $(CELL_MODELS) $(CHECK_NETLIST) +netlist
 
 # Every corner is reported even after one fails, and old figures are removed
 # first so that the table never mixes runs.
-clock_report:
+clock_report: $(call missing,$(CHECK_DATABASE))
 	@mkdir -p $(CHECKS_DIR)/clocks
 	@rm -f $(CHECKS_DIR)/clocks/*.csv $(CHECKS_DIR)/clocks/clock_regions.rst
 	@status=0; \

@@ -24,6 +24,16 @@ foreach vt $vt_flavors {
     $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
     $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
+# fast corner, for hold from the clock tree on
+set fast_libs {}
+foreach vt $vt_flavors {
+  lappend fast_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set row_height 0.27
@@ -77,3 +87,83 @@ set place_seed 1
 # repair at placement
 set max_fanout 24
 set setup_margin 0.0
+
+# clock trunk
+# The trunk plan of the Landerneau-BSYNC clock trunk plan. Positions are shares
+# of the core, so the plan follows the outline when the netlist changes size.
+set trunk_root_port clk_core
+set trunk_mux u_clkmux_core/u_mux
+set trunk_select u_clkmux_core/u_select
+set trunk_mux_cell AO22x2_ASAP7_75t_SL
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_tap_buffer BUFx6f_ASAP7_75t_SL
+set trunk_gate_cell ICGx4_ASAP7_75t_SL
+set trunk_spine_y 0.41
+set trunk_regions {ingress wipeoff replica capture search track seq egress cfg}
+set trunk_tap_x {
+  ingress 0.27
+  capture 0.31
+  search 0.40
+  replica 0.52
+  wipeoff 0.56
+  track 0.60
+  cfg 0.76
+  seq 0.82
+  egress 0.90
+}
+# Free-running flops by region, matched in order; every ungated clk_core flop
+# must match one pattern.
+set trunk_free_flops {
+  ingress {u_gate_ingress/* u_ingress/* u_rst_dfe_core/*}
+  wipeoff {u_gate_wipeoff/*}
+  replica {u_gate_replica/*}
+  capture {u_gate_capture/*}
+  search {u_gate_search/* u_rst_core/*}
+  track {u_gate_track/*}
+  seq {u_gate_seq/* u_seq/*}
+  egress {u_gate_egress/*}
+  cfg {u_gate_cfg/* u_bridge/* u_rst_cfg_core/*}
+}
+set trunk_layer_min M6
+set trunk_layer_max M7
+# test clock muxes of the other domains, each at its own clock port
+set domain_muxes {clk_dfe u_clkmux_dfe clk_cfg u_clkmux_cfg}
+# shift-mode constraints, for the scan clock balance
+set shift_sdc constraints/shift.sdc
+
+# clock tree
+# Trees are built below the region gates, on the ungated branches and from the
+# muxes of clk_dfe and clk_cfg, in SLVT cells, with the trunk left as it is.
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+# Clock wires are estimated as M5 wire until they are routed.
+set cts_wire_layer M5
+# Regions and branches are balanced to the latest region with delay buffers,
+# by whole buffers of about balance_step ps each at the slow corner.
+set balance_buffer BUFx2_ASAP7_75t_L
+set balance_step 22.0
+set setup_margin_cts 10
+set hold_margin 15
+# Slew limits are repaired with a margin, because the routed wires of the
+# scan enable tree came out a few ps over where the estimates met them.
+set repair_slew_margin 10
+
+# global routing
+set route_adjustment 0.25
+set setup_margin_route 5
+
+# finish
+set filler_cells {}
+foreach flavor {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# GDS
+set layer_technology $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach flavor {R L SL} {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+}
+# The memories have no layout in the platform and stay empty cells.
+set gds_black_boxes {^fake}

@@ -1,0 +1,232 @@
+Landerneau-BSYNC clock trunk plan
+=================================
+
+clk_core reaches the block at the middle of its north edge. We carry it from there on a trunk of
+placed buffers to a spine that runs across the block just under the capture row, and the spine
+ends in one tap per region. A tap drives exactly two loads: the region's clock gate
+(``u_gate_<region>/u_icg``) and the root of the region's ungated branch, which clocks the
+region's free-running flops. The tree builder only builds below these two loads. The plan is
+fixed here and in the clock trunk section of ``flow/settings.tcl`` before any tree is built, and
+the clock trunk stage (``flow/clock_trunk.tcl``) builds it as written.
+
+Root and trunk
+--------------
+
+The test clock mux ``u_clkmux_core`` stands in the top row at the ``clk_core`` pin, so the port
+drives one short wire. It is the kit's AO22x2 in SLVT. Beside it, ``clock_trunk_north``
+(BUFx24, SLVT) drives the trunk south on M7 through the channel between the capture row and the
+prediction memories. At the foot of the trunk two more BUFx24 SLVT
+buffers, ``clock_trunk_west`` and ``clock_trunk_east``, drive the two arms of the spine on M6, each
+with the taps on its side. Splitting the spine into two arms halves the load of each driver.
+
+The spine lies at 41% of the core height, which is 65 um in the present outline of 229.7 by
+153.4 um, about 6 um under the capture memories (whose lower edge is at 71.3 um). The capture row
+ends at 107.0 um and the prediction memories start at 161.9 um, and the trunk runs down at the
+clk_core pin, 117 um from the west edge. Every trunk net is routed on M6 and
+M7 with twice the layers' width and spacing, is marked dont_touch, and its cells are fixed, so
+that neither the tree builder nor timing repair changes it.
+
+Taps and gates
+--------------
+
+The taps are BUFx6f SLVT cells in the row under the spine. A tap's position along the spine is a
+share of the core width, chosen at the middle of its region's gated flops as the first placement
+put them. The gate stands 1 um east of its tap and is sized up to ICGx4 in SLVT. Its enable
+register stands in the row below the gate, so the only wire after the register is a few microns
+long and the enable meets the gate's early clock with a wide margin (see the specification,
+Clock gating). The root of the ungated branch, ``clock_free_<region>``, stands 1 um west of the
+tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Tap along the spine
+     - Tap x (um)
+     - Arm
+     - Gated sinks
+   * - ingress
+     - 0.27
+     - 64.2
+     - west
+     - 107
+   * - capture
+     - 0.31
+     - 73.4
+     - west
+     - 1,386
+   * - search
+     - 0.40
+     - 94.0
+     - west
+     - 3,730
+   * - replica
+     - 0.52
+     - 121.6
+     - east
+     - 1,664
+   * - wipeoff
+     - 0.56
+     - 130.8
+     - east
+     - 1,455
+   * - track
+     - 0.60
+     - 140.0
+     - east
+     - 1,958
+   * - cfg
+     - 0.76
+     - 176.7
+     - east
+     - 649
+   * - seq
+     - 0.82
+     - 190.5
+     - east
+     - 1,740
+   * - egress
+     - 0.90
+     - 208.9
+     - east
+     - 597
+
+The sink counts are from the first routed layout at ``LAGS`` = 32 and include the memories. The
+memories hang on their region's gated tree with the flops: the capture memories on capture, the
+lag memories on search, the prediction memories on seq and the tracking memory on track.
+
+Ungated branches
+----------------
+
+Each free-running clk_core flop belongs to one branch. A flop of a unit goes to that unit's
+region. The three reset synchronizers of the core go by the interface that they flush:
+``u_rst_dfe_core`` to ingress and ``u_rst_cfg_core`` to cfg. ``u_rst_core`` serves every
+region, so it goes to the search tap, which is the nearest to the middle of the block. The clock
+trunk stage stops if any flop on the root matches no pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Free-running flops
+     - Count
+   * - ingress
+     - gate enable, FIFO read pointer and its Gray copy, write pointer synchronizer, ``u_rst_dfe_core``
+     - 23
+   * - search
+     - gate enable, ``u_rst_core``
+     - 3
+   * - seq
+     - gate enable, strobe register with its beam and time, continuity flag
+     - 30
+   * - cfg
+     - gate enable, bridge request synchronizer, ``u_rst_cfg_core``
+     - 5
+   * - wipeoff, replica, capture, track, egress
+     - gate enable
+     - 1 each
+
+These 66 flops are 0.5% of the clk_core flops, well under the 15% that the gating target leaves.
+
+Latency plan
+------------
+
+The budget of the specification at SS is 350 ps at every flop and memory clock pin. We plan it
+stage by stage, with the late derate of the constraints included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ps)
+     - Plan (ps)
+   * - Port and test clock mux
+     - 40
+     - 30
+   * - Trunk to the tap output
+     - 60
+     - 75 to 125
+   * - Gate
+     - 60
+     - 25
+   * - Region tree
+     - 145
+     - 110 to 140
+   * - Margin
+     - 45
+     - about 80
+
+The trunk row is a range because the regions differ. The region trees are built in SLVT buffers,
+and a tree under a large region (search) is one level deeper than under a small one (ingress).
+So every region is brought to the latency of the latest one by delay buffers (BUFx2, LVT, about
+22 ps each at SS) in its tap leg, between the spine and the tap. The ungated branch is short, so
+it gets its own delay buffers between the tap and the branch root until its flops arrive with the
+gated flops beside them. This is what DR-8 of the design review asks for: the FIFO read pointer
+and the gate enables are clocked at the region's latency, not 100 ps early.
+
+The clock tree stage (``flow/cts.tcl``) fixes the target at the latest region's mean gated
+latency, measured after the trees are built, and adds whole buffers until every leg is within half
+a buffer of it. The layout of ``LAGS`` = 32 needed these delay buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Mean gated latency before balancing (ps)
+     - Tap leg
+     - Branch leg
+   * - ingress
+     - 224
+     - 2
+     - 2
+   * - wipeoff
+     - 265
+     - 0
+     - 6
+   * - replica
+     - 251
+     - 1
+     - 5
+   * - capture
+     - 271
+     - 0
+     - 6
+   * - search
+     - 264
+     - 0
+     - 5
+   * - track
+     - 261
+     - 1
+     - 5
+   * - seq
+     - 256
+     - 1
+     - 3
+   * - egress
+     - 242
+     - 1
+     - 4
+   * - cfg
+     - 249
+     - 1
+     - 2
+
+The latencies are placement estimates at SS from the clock tree stage. The final insertion
+delays, per region and corner, are in ``reports/finish_clocks.txt`` of the flow.
+
+Other clocks
+------------
+
+clk_dfe and clk_cfg are not part of the trunk. Their test clock muxes stand at their own ports
+(west and south), and each gets an ordinary tree from its mux.
+
+In shift mode all three muxes pass scan_clk, and the functional crossings become paths of one
+clock. The clk_core trunk and its balanced trees are over 100 ps longer than the other two trees,
+and scan_clk reaches the core mux at the north edge last, so a Gray pointer bit from clk_dfe into
+its clk_core synchronizer missed hold by 230 ps at SS before we balanced the shift clock. The scan
+clock stage (``flow/scan_clock.tcl``) times the shift constraints and puts delay buffers in front
+of the scan_clk input of the clk_dfe and clk_cfg muxes until their flops arrive with the core's
+free-running flops. It then marks the scan_clk net up to the muxes dont_touch, because the
+functional repairs after it see that net as plain data. In functional mode scan_clk is not
+selected, so these buffers change nothing there.
