@@ -183,7 +183,7 @@ check: place_global check_floorplan eqcheck
 
 # The test command of the README: function checks of sign-off, the flow's own
 # checks and the early sign-off of the placed layout.
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci: ci_function check early
 
 ci_function:

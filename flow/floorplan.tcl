@@ -27,6 +27,14 @@ set rows [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %d rows x %d sites" $cell_area $macro_area $rows $sites]
 
+# The outline was fixed at RTL freeze, so later netlists keep it.
+if {[info exists frozen_core_rows]} {
+  set rows $frozen_core_rows
+  set sites $frozen_core_sites
+  set used [expr {($cell_area + $macro_area) / ($rows * $row_height * $sites * $site_width)}]
+  puts [format "outline fixed at RTL freeze: core %d rows x %d sites, %.2f%% used" $rows $sites [expr {100.0 * $used}]]
+}
+
 set outline_width [expr {$sites * $site_width}]
 set outline_height [expr {$rows * $row_height}]
 initialize_floorplan -site $site \

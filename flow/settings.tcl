@@ -44,6 +44,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 
 # floorplan
 set core_utilization 0.52
+# Outline fixed at RTL freeze: 9,992 um2 of synthesized cells and 8,320 um2 of
+# memories at 52% give a 3:2 core of 229.66 x 153.36 um (568 rows, 4,253 sites).
+set frozen_core_rows 568
+set frozen_core_sites 4253
 set core_aspect 1.5
 # ceiling after taps, scan, buffers and repair, for routability
 set placed_utilization_max 0.65
