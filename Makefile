@@ -25,7 +25,7 @@ FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
 SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(addsuffix *.sdc,$(dir $(FLOW_SDC)))))
 
 .PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place_detail placed \
-        picture check check_floorplan eqcheck early cells versions clean ci ci_function FORCE
+        picture picture_routed check check_floorplan eqcheck early cells versions clean ci ci_function FORCE
 .DELETE_ON_ERROR:
 
 all: placed picture
@@ -176,6 +176,8 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/6_place_detail.odb flow/picture.tcl
 	$(call timed,QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl,picture)
 $(FLOW_DIR)/placed_units.png: $(FLOW_DIR)/6_place_detail.odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(PLACED_DEF) $@ --lef $(CELL_LEFS)
+picture_routed: $(FLOW_DIR)/final/$(TOP).def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(FLOW_DIR)/final/$(TOP).def doc/images/routed_units.png --lef $(CELL_LEFS)
 
 # CI checks: the flow through global placement stops on its own checks, then
 # the floorplan and scan targets and the equivalence of the stitched netlist

@@ -35,7 +35,8 @@ put them. The gate stands 1 um east of its tap and is sized up to ICGx4 in SLVT.
 register stands in the row below the gate, so the only wire after the register is a few microns
 long and the enable meets the gate's early clock with a wide margin (see the specification,
 Clock gating). The root of the ungated branch, ``clock_free_<region>``, stands 1 um west of the
-tap.
+tap. The tap's output net is ``clock_region_<region>`` and the branch's is
+``clock_branch_<region>``.
 
 .. list-table::
    :header-rows: 1
@@ -131,38 +132,40 @@ These 66 flops are 0.5% of the clk_core flops, well under the 15% that the gatin
 Latency plan
 ------------
 
-The budget of the specification at SS is 350 ps at every flop and memory clock pin. We plan it
-stage by stage, with the late derate of the constraints included:
+The budget of the specification at SS is 350 ps at every flop and memory clock pin. The table
+sets it against the first routed layout at ``LAGS`` = 32, from extracted wires at SS with the late
+derate of the constraints included:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Budget (ps)
-     - Plan (ps)
+     - First routed layout (ps)
    * - Port and test clock mux
      - 40
-     - 30
+     - 27
    * - Trunk to the tap output
      - 60
-     - 75 to 125
+     - 86 to 129
    * - Gate
      - 60
-     - 25
+     - 19 to 27
    * - Region tree
      - 145
-     - 110 to 140
-   * - Margin
+     - 78 to 122
+   * - Margin to the latest pin
      - 45
-     - about 80
+     - 75
 
-The trunk row is a range because the regions differ. The region trees are built in SLVT buffers,
-and a tree under a large region (search) is one level deeper than under a small one (ingress).
-So every region is brought to the latency of the latest one by delay buffers (BUFx2, LVT, about
-22 ps each at SS) in its tap leg, between the spine and the tap. The ungated branch is short, so
-it gets its own delay buffers between the tap and the branch root until its flops arrive with the
-gated flops beside them. This is what DR-8 of the design review asks for: the FIFO read pointer
-and the gate enables are clocked at the region's latency, not 100 ps early.
+The trunk takes more than its share, and the gate and the tree take less. The trunk row is a range
+because it carries the delay that brings the regions together. The region trees are built in SLVT
+buffers, and a tree under a large region (search) is one level deeper than under a small one
+(ingress). So every region is brought to the latency of the latest one by delay buffers (BUFx2,
+LVT, about 22 ps each at SS) in its tap leg, between the spine and the tap. The ungated branch is
+short, so it gets its own delay buffers between the tap and the branch root until its flops arrive
+with the gated flops beside them. This is the fix of DR-8 in the design review: the FIFO read
+pointer and the gate enables are clocked at their region's latency, not 100 ps early.
 
 The clock tree stage (``flow/cts.tcl``) fixes the target at the latest region's mean gated
 latency, measured after the trees are built, and adds whole buffers until every leg is within half

@@ -36,3 +36,12 @@ the step that gives the figure.
      - not run
      - not run
      - 20,048
+   * - ``2026-12-20-first-full-pass``
+     - a6e3159
+     - GDS, whole sign-off
+     - +34.9
+     - 0
+     - +4.5
+     - 1 gcell edge
+     - 0 (sign-off); 1,105 router markers
+     - 20,099
