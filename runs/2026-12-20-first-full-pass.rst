@@ -107,3 +107,9 @@ met; that change is not in the flow yet.
 The clock report on the rebuilt layout reads 244 to 275 ps of insertion at SS and 157 to 182 ps at
 FF, 30.7 ps of skew at SS, 99.5% of flops gated, the worst gate enable slack +324 ps at SS (the cfg
 gate) and 5.8% SLVT cells (doc/clock_regions.rst).
+
+A second whole run on the rebuilt layout, with ``--record`` (52 minutes beside other jobs), wrote
+runs/signoff.csv. Every check passed in it except two, which stay open: ir (3.389% on VDD,
+3.922% on VSS) and mutants (25 of 30). The recorded figures include setup +34.9 ps, hold +4.5 ps,
+68,566 synthesized cells, 11,799 um² of placed cells, a 36,894 um² die and 46.0 mW.
+
