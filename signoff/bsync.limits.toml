@@ -84,3 +84,9 @@ max = 16
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+# outline fixed at RTL freeze: a 3:2 core at 52% utilization of the
+# synthesized cells and the memories, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 36900
