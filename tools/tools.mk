@@ -25,6 +25,9 @@ EQUIV_RUN = sh $(EQUIV_SCRIPT)
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version; $(SIM) --version
 
+# Programs that the flow needs on PATH; none of them comes from a package.
+TOOL_PROGRAMS := $(SYNTH) $(PNR) $(EQUIV) $(SIM) signoff openroad
+
 # Four-state simulation of the scan shift and reset checks
 SIM_RUN = sh tools/simulate.sh
 
