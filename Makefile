@@ -25,7 +25,7 @@ FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
 SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(addsuffix *.sdc,$(dir $(FLOW_SDC)))))
 
 .PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place_detail placed \
-        picture picture_routed check check_floorplan eqcheck early cells versions clean ci ci_function FORCE
+        picture picture_routed check check_floorplan equivalence early cells versions tools_check clean ci ci_function FORCE
 .DELETE_ON_ERROR:
 
 all: placed picture
@@ -151,8 +151,9 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds.py flow/settings.tcl
 # hand-off views: GDS, LEF abstract, Liberty model and SPEF per corner, final
 # netlist and the committed constraints
 VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := slow fast
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-  $(foreach corner,slow fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
   $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(SDC_FILES)))
 views: $(VIEW_FILES)
 
@@ -169,6 +170,48 @@ $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The abstract and both timing models are committed in views/ for the level
+# above. make handoff copies them there from the last build, and sign-off
+# holds the committed ones equal to those that make views has just written.
+.PHONY: handoff view_check
+HANDOFF_DIR := views
+HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+handoff: $(HANDOFF_FILES)
+$(HANDOFF_FILES): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each timing model against the routed block with its SPEF, at a few ports and
+# both corners. Like the own checks below, it judges the views as they stand
+# and builds them only when they are missing.
+VIEW_CHECK_DATABASE ?= $(FINAL_DIR)/$(TOP).odb
+VIEW_CHECK_DIR ?= build/checks/views
+VIEW_CHECK_FILES := $(VIEWS_DIR)/$(TOP).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+PROJECT_CHECKS += view_check
+view_check: $(foreach file,$(VIEW_CHECK_FILES),$(if $(wildcard $(file)),,$(file)))
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@rm -f $(VIEW_CHECK_DIR)/*.txt $(VIEW_CHECK_DIR)/*.v
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  for side in block model; do \
+	    log=$(VIEW_CHECK_DIR)/$${corner}_$$side.log; \
+	    CORNER=$$corner SIDE=$$side CHECK_DIR=$(VIEW_CHECK_DIR) CHECK_DATABASE=$(VIEW_CHECK_DATABASE) \
+	      CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef CHECK_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib \
+	      CHECK_LEF=$(VIEWS_DIR)/$(TOP).lef $(PNR_RUN) scripts/view_check.tcl > $$log 2>&1 || { status=1; tail -5 $$log; }; \
+	  done; \
+	done; \
+	tclsh scripts/view_check.tcl $(VIEW_CHECK_DIR) > $(VIEW_CHECK_DIR)/table.txt || status=1; \
+	cat $(VIEW_CHECK_DIR)/table.txt; \
+	exit $$status
+
+# Outline, pin map and scan chain tables of doc/integration.rst. They are read
+# from the database as it stands, which make does not build here.
+PIN_MAP_DB ?= $(FINAL_DIR)/$(TOP).odb
+.PHONY: pin_map
+pin_map:
+	PIN_MAP_DB=$(PIN_MAP_DB) PIN_MAP_DIR=doc $(PNR_RUN) scripts/pin_map.tcl
+
 # pictures of the placed design: the router's view, and the cells coloured by unit
 CELL_LEFS = $(shell PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/libraries.tcl lefs)
 picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/placed_units.png
@@ -181,7 +224,7 @@ picture_routed: $(FLOW_DIR)/final/$(TOP).def scripts/layout_picture.py
 
 # CI checks: the flow through global placement stops on its own checks, then
 # the floorplan and scan targets and the equivalence of the stitched netlist
-check: place_global check_floorplan eqcheck
+check: place_global check_floorplan equivalence
 
 # The test command of the README: function checks of sign-off, the flow's own
 # checks and the early sign-off of the placed layout.
@@ -198,10 +241,10 @@ check_floorplan: $(FLOW_DIR)/6_place_detail.odb
 # Equivalence of the stitched netlist with the RTL
 CELL_LIBS = $(shell tclsh flow/libraries.tcl slow)
 MEMORY_LIBS = $(shell tclsh flow/libraries.tcl memories)
-eqcheck: $(FLOW_DIR)/eqcheck/result.txt
-$(FLOW_DIR)/eqcheck/result.txt: $(FLOW_DIR)/5_scan_stitch.odb $(RTL_FILES) $(EQUIV_SCRIPT) $(EQUIV_JOB_TEMPLATE)
-	$(call timed,$(EQUIV_RUN) $(FLOW_DIR)/eqcheck $(FLOW_DIR)/5_scan_stitch_equivalence.v $(SYNTH_DIR)/stages \
-	  $(TOP) $(THREADS) "$(RTL_INCLUDES)" "$(CELL_LIBS) $(MEMORY_LIBS)" $(RTL_FILES),eqcheck)
+equivalence: $(FLOW_DIR)/equivalence/result.txt
+$(FLOW_DIR)/equivalence/result.txt: $(FLOW_DIR)/5_scan_stitch.odb $(RTL_FILES) $(EQUIV_SCRIPT) $(EQUIV_JOB_TEMPLATE)
+	$(call timed,$(EQUIV_RUN) $(FLOW_DIR)/equivalence $(FLOW_DIR)/5_scan_stitch_equivalence.v $(SYNTH_DIR)/stages \
+	  $(TOP) $(THREADS) "$(RTL_INCLUDES)" "$(CELL_LIBS) $(MEMORY_LIBS)" $(RTL_FILES),equivalence)
 	echo pass > $@
 
 # Sign-off of the whole design from a clean build, then the project's own
@@ -238,6 +281,11 @@ build/cells.txt: $(NETLIST) flow/cell_report.tcl flow/settings.tcl
 
 versions:
 	@$(TOOL_VERSIONS)
+
+tools_check:
+	@status=0; for program in $(TOOL_PROGRAMS); do \
+	  command -v $$program >/dev/null || { echo "missing program: $$program"; status=1; }; \
+	done; exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR)

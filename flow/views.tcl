@@ -11,9 +11,24 @@ foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 
+# The writer's own first line gives way to one that names the make target, so
+# that the copies committed in views/ equal these byte for byte.
+proc set_first_line {path line} {
+  set stream [open $path]
+  fconfigure $stream -translation binary
+  set text [read $stream]
+  close $stream
+  regsub {^(#|/\*)[^\n]*\n} $text {} text
+  set stream [open $path w]
+  fconfigure $stream -translation binary
+  puts -nonewline $stream "$line\n$text"
+  close $stream
+}
+
 if {$view eq "abstract"} {
   read_db $flow_dir/final/$top.odb
   write_abstract_lef $views_dir/$top.lef
+  set_first_line $views_dir/$top.lef "# Abstract of $top from make views, committed in views/ by make handoff"
   write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $views_dir/$top.v
   exit
 }
@@ -30,8 +45,8 @@ foreach lib [concat $libs $macro_libs] {
 }
 read_db $flow_dir/final/$top.odb
 
-# The constraints without their set_driving_cell lines: the model would count
-# the clock port's driver into every arc, and the level above gives its own.
+# The constraints without their set_driving_cell lines, so that no arc can hold
+# the clock port's driver, which the level above gives itself.
 set sdc_dir $views_dir/sdc_$view
 file mkdir $sdc_dir
 foreach sdc [glob [file dirname [lindex $::env(FLOW_SDC) 0]]/*.sdc] {
@@ -57,3 +72,4 @@ write_spef $views_dir/${top}_$view.spef
 read_spef $views_dir/${top}_$view.spef
 puts [format "%s view: setup wns %.1f ps, hold wns %.1f ps" $view [worst_slack -max] [worst_slack -min]]
 write_timing_model -library_name ${top}_$view -cell_name $top $views_dir/${top}_$view.lib
+set_first_line $views_dir/${top}_$view.lib "/* Timing model of $top at the $view corner from make views, committed in views/ by make handoff */"

@@ -89,3 +89,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps flops for scan flops and stitches the chains, and functional use keeps scan_en at 0"
+
+# hand-off views committed in views/ against those that make views has just written
+[[rebuilt]]
+committed = "views/bsync.lef"
+built = "build/flow/views/bsync.lef"
+
+[[rebuilt]]
+committed = "views/bsync_slow.lib"
+built = "build/flow/views/bsync_slow.lib"
+
+[[rebuilt]]
+committed = "views/bsync_fast.lib"
+built = "build/flow/views/bsync_fast.lib"
