@@ -1,0 +1,307 @@
+Landerneau-BSYNC integration notes
+==================================
+
+Landerneau-BSYNC is a flat hard block, placed once on the modem die between the front end on its
+west side and the demodulator on its east side. Samples come in on clk_dfe at the west edge and
+leave on clk_core at the east edge together with the correction words and the handover inputs.
+The register ring enters and leaves at the south edge beside the test ports, and clk_core comes
+from the chip's trunk at the middle of the north edge. What the block does at its ports is
+specified in the Landerneau-BSYNC interface, and these notes add what the chip needs to place,
+clock, time, test and power it.
+
+``make views`` builds the hand-off views from the final database: GDS, a LEF abstract, Liberty
+models at SS and FF, the netlist, SPEF at both corners and the constraints. The Liberty models
+carry the insertion delay of clk_core, clk_dfe and clk_cfg as clock tree path arcs, so the chip's
+trees can be balanced against them. The memories have no layout in the kit, so the GDS holds them
+as empty cells under their macro names (``fakeram_256x128``, ``fakeram_256x64``,
+``fakeregfile_64x64``, ``fakeram7_128x64``), and the chip's GDS merge must supply them.
+
+Outline and pins
+----------------
+
+The tables in this section and under Pin positions are written by ``make pin_map`` from the final
+database, so they follow the layout. ``PIN_MAP_DB`` points the target at another database.
+
+.. include:: integration_pins.rst
+
+The west edge carries the samples below the capture memories, the east edge the demodulator,
+correction and handover ports, and the south edge the ring near its middle with the test ports
+west of it. The router placed the pins of each edge for short wires, so the bits of a bus are not
+in order. Their positions are listed under Pin positions and in the LEF abstract.
+
+Signals use no layer above M7 inside the block. M8 and M9 carry the power grid, and its top
+straps on M9 are the VDD and VSS pins in the table above. They run the height of the core, and the
+chip's grid must land on every one of them, because the block's IR drop (see Power) was computed
+with each of them fed.
+
+Clocks
+------
+
+clk_core passes the test clock mux at its pin and then a planned trunk of placed buffers that ends
+in one gate per region (Landerneau-BSYNC clock trunk plan). The specification caps its insertion
+delay at 350 ps at every flop and memory clock pin at every corner, so that the block matches both
+neighbours. The clock report (``make clock_report``) and sign-off measured these figures with
+extracted parasitics on the rebuilt layout of the first full pass, whose whole sign-off run is
+recorded at commit e51f266 (run record "First full pass to GDS"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion over all regions (ps)
+     - Skew (ps)
+     - Mean at the port registers (ps)
+   * - SS
+     - 244 to 275
+     - 30.7
+     - 244
+   * - TT
+     - 190 to 214
+     - 24.0
+     - 190
+   * - FF
+     - 157 to 182
+     - 24.7
+     - 162
+
+The ranges of each region at SS and FF are written by the clock report from the same database:
+
+.. include:: clock_regions.rst
+
+Every clk_core budget below counts from the mean arrival at our port registers, and those
+registers were within 15 ps of it at SS. The east neighbour exchanges ``dmd_``, ``corr_`` and
+``ho_`` with the block, so it must clock its own registers on these ports at the same mean, with
+the chip's trunk bringing the edge to both clock pins at the same time. Any difference between the
+two arrivals comes out of the budgets. A neighbour clocked later than the block gains setup
+margin on our outputs and loses the same on their hold, and it loses setup margin on the inputs
+that it drives into us. An earlier one does the reverse. The west neighbour meets the block on
+clk_dfe only, where the same holds against our mean clk_dfe arrival (142 ps at SS in the same run).
+
+clk_dfe and clk_cfg are asynchronous to clk_core and to each other. Each has its own test clock
+mux at its pin and an ordinary tree. The ingress FIFO and the ring crossing synchronize everything
+that passes between the domains, so the chip needs no phase relation between the three clocks.
+clk_dfe must not run faster than 250 MHz, for which the core's draining of the FIFO is sized
+(Landerneau-BSYNC specification, Sample flow). The mean clk_cfg arrival at the ring registers was
+115 ps at SS.
+
+scan_clk is used in shift mode only (see Test). In functional use ``test_mode`` blocks it at the
+three muxes, and it should be held low so that the balance buffers in front of the clk_dfe and
+clk_cfg muxes stay quiet.
+
+Port timing
+-----------
+
+A budget counts from the mean arrival of the port's clock at the block's own port registers, not
+from the clock pin, because the neighbours see the same trunk. An input delay is the time after
+that edge by which the neighbour's data must be at our pin. An output delay is the time that the
+neighbour keeps for its wire and setup, so our output is valid at the pin one period minus that
+figure after the edge. Every minimum delay is 0, which means that an input must not change before
+that edge and that our outputs hold their value until it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - Samples in
+     - West
+     - ``dfe_data``, ``dfe_valid``
+     - clk_dfe
+     - 1.8 ns
+     -
+   * - Samples out
+     - East
+     - ``dmd_valid``, ``dmd_carrier``, ``dmd_i``, ``dmd_q``
+     - clk_core
+     -
+     - 350 ps
+   * - Corrections
+     - East
+     - ``corr_valid``, ``corr_carrier``, ``corr_word``
+     - clk_core
+     -
+     - 470 ps
+   * - Correction ready
+     - East
+     - ``corr_ready``
+     - clk_core
+     - 470 ps
+     -
+   * - Handover
+     - East
+     - ``ho_strobe``, ``ho_beam``, ``ho_time``
+     - clk_core
+     - 420 ps
+     -
+   * - Register ring
+     - South
+     - ``cfg_in_frame``, ``cfg_in_data``, ``cfg_out_frame``, ``cfg_out_data``
+     - clk_cfg
+     - 5 ns
+     - 5 ns
+   * - Scan, shift mode
+     - South
+     - ``scan_in``, ``scan_out``
+     - scan_clk
+     - 1 ns
+     - 1 ns
+   * - Scan, functional mode
+     - South
+     - ``scan_in``, ``scan_out``
+     - the chain's own clock
+     - 100 ps
+     - 100 ps
+
+These are the budgets of the Landerneau-BSYNC interface (Port timing). constraints/func.sdc and
+constraints/shift.sdc apply them from the mean arrival, and sign-off holds them a second time, in
+signoff/bsync.limits.toml for the specification's ports and in signoff/bsync.toml for
+``corr_ready`` and the scan ports. The functional scan budget only keeps the chain ends timed,
+since the chains carry no data in that mode.
+
+Every input was timed as driven by a BUFx2_ASAP7_75t_R, the clock pins included, and every output
+with a load of 3 fF. A weaker driver or a longer wire at the top takes its extra delay out of the
+budget, and a buffer next to the pin restores the assumption. Every output comes straight from a
+register, and every clocked input reaches a register through at most one level of logic. In the
+recorded run the thinnest port margin was hold from ``dfe_data`` into the FIFO at FF (+9 ps),
+so the front end must respect the minimum delay of 0 on ``dfe_*`` exactly.
+
+Three interfaces have a protocol beyond sampled data, and the interface document gives their
+rules:
+
+- The correction port is valid and ready. A presented word stays with its carrier until a cycle
+  with ``corr_valid`` and ``corr_ready`` both high, it is never withdrawn, and the block never waits
+  for the demodulator (Landerneau-BSYNC interface, Correction words).
+- The register ring carries 12-byte frames on clk_cfg. The block is node 0x42, forwards frames
+  for other nodes one cycle later and answers its own within the bound that the interface gives
+  (Register ring).
+- ``ho_strobe`` is a one-cycle request on clk_core, sampled together with ``ho_beam`` and
+  ``ho_time``. It has no acknowledge, and a later strobe replaces an earlier one (Handover).
+
+Resets
+------
+
+Each domain has its own active-low reset: ``rst_core_n`` on the north edge beside clk_core,
+``rst_dfe_n`` on the west edge and ``rst_cfg_n`` on the south edge. A reset is asserted
+asynchronously and released through two flops in its own domain. Inputs sampled at the first two
+rising edges of that clock after the pin rises are ignored, and the next edge can take a transfer.
+The clock must run while its reset is asserted, for at least four of its own cycles and at least
+two clk_cfg cycles.
+
+The resets need no order. Each side of the FIFO and of the ring crossing stays flushed until both
+of its resets are released, so the three can be released in any order. At power-up we assert all
+three with the clocks running. After any use of shift mode all three must be asserted again
+before functional use.
+
+A reset of one domain alone does the following at the ports. The full effect on the state is in
+the Landerneau-BSYNC interface, Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_core_n``
+     - ``dmd_valid`` and ``corr_valid`` are 0. ``ho_strobe`` is ignored. Words on ``dfe_*`` are
+       dropped and counted. A ring request for the block gets the not-ready response (0xFE)
+     - Registers hold their reset values and the sequencer is idle. Samples pass again with the
+       NCOs at zero and the replicas stopped until the next handover. The memories keep their
+       contents
+   * - ``rst_dfe_n``
+     - Words on ``dfe_*`` are ignored and no new sample reaches ``dmd_*``. The sequencer drops to
+       idle, queued correction words are deleted, and a word already presented stays until it is
+       taken. The ring works on
+     - The word count restarts at zero and ``continuity_lost`` stays set. Tracking resumes only
+       after a new handover strobe. NCOs, replicas and registers keep their values
+   * - ``rst_cfg_n``
+     - The ring node forwards nothing (``cfg_out_frame`` is 0) and drops a frame in progress
+       without a response. The core works on
+     - An access that was already issued to the core completes there, but its response is not
+       sent, so the ring master sees none. Core registers keep their values
+
+Test
+----
+
+Shift mode is set with ``test_mode`` at 1, held for the whole test, and ``scan_en`` at 1 while
+the chains shift. ``test_mode`` switches the muxes of all three domains to scan_clk and holds the
+reset synchronizers released, and ``scan_en`` opens every clock gate through its test enable.
+scan_clk runs at up to 200 MHz. ``scan_en`` must change only between shifts with scan_clk low,
+because it is held by case analysis in the shift constraints and is therefore not timed. Only shift
+is signed off, so no capture timing is claimed.
+
+The ten chains, traced through the final database by ``make pin_map``:
+
+.. include:: integration_chains.rst
+
+While the chains shift, the tester must hold every functional input steady at any value and ignore
+every functional output, as the shift constraints assume. The reset pins have no effect while
+``test_mode`` is 1. The memories are not protected in shift mode, because their enables come from
+logic behind the shifting flops, so their contents must be taken as lost after a test. After the
+test, ``test_mode`` and ``scan_en`` return to 0, the block is reset as above, and software loads
+the prediction table and the filter's gains again.
+
+In functional use ``scan_in`` should be tied to a constant. ``scan_out`` follows the last flop of
+each chain and toggles, so it should reach only the chip's test logic.
+
+Power
+-----
+
+On the testbench's sustained workload (functional mode, TT, clk_core at 941 ps) the whole sign-off
+run of commit e51f266 gives 46.0 mW for the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - Clock network
+     - 4.4
+   * - Flops
+     - 8.1
+   * - Other logic
+     - 2.5
+   * - Memories, from their views on the workload (estimate)
+     - 9.5
+   * - Memories, the specification's figures for IR analysis (estimate)
+     - 21.6
+   * - Total
+     - 46.0
+
+The memories take 31.1 mW of the total. Sign-off adds the specification's per-memory figures
+for IR analysis to each memory on top of what its view gives, which is why they stand as a row of
+their own. Leakage is 1.5 mW of the total, nearly all of it in the memories' views. The activity
+comes from a run without cell delays, so glitch power is left out.
+
+The static IR drop is computed at that power with ideal supplies on the block's own M9 pin straps,
+so it is the block's part of the chip's drop only. The drops of the levels add, and the
+specification's limit of 3% per rail is therefore the block's share of the chip's limit. The
+block's own drop is |ir_vdd| on VDD and |ir_vss| on VSS, of the 0.7 V supply at TT. The chip's
+grid, from its supply to the block's M9 straps, must stay within the chip's limit minus these
+figures on each rail.
+
+Estimates
+---------
+
+The memories are fakeram macros of the ASAP7 kit, whose timing and power views are typical only.
+Every figure that passes through a memory is therefore an estimate. That covers timing on paths
+to and from the memories (derated by 10% each way instead of 5%), the arcs of the block's Liberty
+models that involve them, the insertion delay at the memory clock pins, the memory power, and the
+IR drop that rests on it. These figures must be checked again with the real memories' views.
+
+Pin positions
+-------------
+
+Every signal pin, in order along its edge:
+
+.. include:: integration_pin_list.rst
+
+.. The IR figures are not final while the power grid is rebuilt. Set them from the ir check of
+   the next whole sign-off run (items drop/VDD and drop/VSS).
+
+.. |ir_vdd| replace:: [ir_vdd, not final]
+.. |ir_vss| replace:: [ir_vss, not final]
