@@ -24,7 +24,7 @@ here as covering a case is listed in tb/pending when it does not pass yet.
      - Two snapshots per carrier, one per block parity. The dwell starts at a boundary at least
        ``LAGS``/2 samples after every replica has started.
      - Bench run ``search_window``: planted delays at both ends and the middle of the window on
-       every carrier, with a strobe in the last 24 samples of a block
+       every carrier, with a strobe in the last ``LAGS``/2 samples of a block (16 at 32 lags)
    * - DR-2
      - The replica shift must be refilled for each carrier. Without overlap the search takes about
        4,288 cycles at 48 lags and 4,348 at 64, and carriers 1 to 3 correlate against the wrong
@@ -95,7 +95,7 @@ here as covering a case is listed in tb/pending when it does not pass yet.
    * - DR-11
      - A table read and two multiplies give a delay in samples, but a replica needs an LFSR state.
        A prediction 6,000 chips past the start state leaves the replica 6,000 samples off against a
-       window of about ±24, and a designer who waits for the next code start instead lets the dwell
+       window of -16 to +15 samples at 32 lags, and a designer who waits for the next code start instead lets the dwell
        accept a snapshot taken before the replica started.
      - High
      - The load sets the replica position to minus the delay, so the replica counts down and starts
