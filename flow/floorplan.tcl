@@ -84,14 +84,30 @@ proc below_on_macro_grid {y} {
   return [expr {$::core_y0 + floor(($y - $::core_y0) / $::macro_grid + 1e-6) * $::macro_grid}]
 }
 
+# The memories of a back-to-back pair obstruct M1 to M4 to their edges, so
+# their facing edges need the wide-metal spacing of those layers, which the
+# technology LEF gives in its spacing tables (0.072 um on M4).
+set pair_gap 0.0
+set wide [[[ord::get_db_block] getDieArea] dy]
+foreach layer_name {M1 M2 M3 M4} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set spacing [$layer getSpacing]
+  if {[$layer hasV55SpacingRules]} {
+    set spacing [$layer findV55Spacing $wide $wide]
+  }
+  set pair_gap [expr {max($pair_gap, [micron $spacing])}]
+}
+puts [format "memory pair gap: %.3f um" $pair_gap]
+
 # A back-to-back pair: the west memory keeps R0 with its pins on its west
 # edge, and the east one is mirrored (MY) so that its pins face east. The
 # memory widths are no multiple of the site, so the second one starts on the
-# next site. Returns the east edge of the pair.
+# first site at least the pair gap past the first. Returns the east edge of
+# the pair.
 proc place_pair {west east x y} {
   set width [memory_width [[[[ord::get_db_block] findInst $west] getMaster] getName]]
   place_macro -macro_name $west -location [list $x $y] -orientation R0 -exact
-  set east_x [above_on_site_grid [expr {$x + $width}]]
+  set east_x [above_on_site_grid [expr {$x + $width + $::pair_gap}]]
   place_macro -macro_name $east -location [list $east_x $y] -orientation MY -exact
   return [expr {$east_x + $width}]
 }
