@@ -10,6 +10,8 @@ FLOW_DIR ?= build/flow
 PYTHON_EXE ?= python3
 
 # sources and constraints from the design description
+# a file that is not there yet, for targets that judge files as they stand
+missing = $(if $(wildcard $(1)),,$(1))
 json_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 RTL_FILES ?= $(call json_field,d["files"])
 RTL_INCLUDES ?= $(call json_field,d.get("inc") or [])
@@ -42,7 +44,7 @@ cts: $(FLOW_DIR)/8_cts.odb
 scan_clock: $(FLOW_DIR)/9_scan_clock.odb
 route_global: $(FLOW_DIR)/10_route_global.odb
 route_detail: $(FLOW_DIR)/11_route_detail.odb
-finish routed: $(FLOW_DIR)/12_finish.odb
+finish routed: $(FLOW_DIR)/13_finish.odb
 
 # Content keys: a stage runs again only when the key of its inputs changes.
 # The key holds a digest of the input files and of the settings named in
@@ -115,7 +117,9 @@ $(FLOW_DIR)/10_route_global.key: $(FLOW_DIR)/9_scan_clock.def flow/route_global.
 	$(write_key)
 $(FLOW_DIR)/11_route_detail.key: $(FLOW_DIR)/10_route_global.def flow/route_detail.tcl $(LATE_SCRIPTS) FORCE
 	$(write_key)
-$(FLOW_DIR)/12_finish.key: $(FLOW_DIR)/11_route_detail.def flow/finish.tcl $(LATE_SCRIPTS) FORCE
+$(FLOW_DIR)/12_hold_eco.key: $(FLOW_DIR)/11_route_detail.def flow/hold_eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_key)
+$(FLOW_DIR)/13_finish.key: $(FLOW_DIR)/12_hold_eco.def flow/finish.tcl $(LATE_SCRIPTS) FORCE
 	$(write_key)
 
 $(FLOW_DIR)/7_clock_trunk.odb: $(FLOW_DIR)/7_clock_trunk.key
@@ -128,12 +132,14 @@ $(FLOW_DIR)/10_route_global.odb: $(FLOW_DIR)/10_route_global.key
 	$(call timed,$(PNR_RUN) flow/route_global.tcl,10_route_global)
 $(FLOW_DIR)/11_route_detail.odb: $(FLOW_DIR)/11_route_detail.key
 	$(call timed,$(PNR_RUN) flow/route_detail.tcl,11_route_detail)
-$(FLOW_DIR)/12_finish.odb: $(FLOW_DIR)/12_finish.key
-	$(call timed,$(PNR_RUN) flow/finish.tcl,12_finish)
+$(FLOW_DIR)/12_hold_eco.odb: $(FLOW_DIR)/12_hold_eco.key
+	$(call timed,$(PNR_RUN) flow/hold_eco.tcl,12_hold_eco)
+$(FLOW_DIR)/13_finish.odb: $(FLOW_DIR)/13_finish.key
+	$(call timed,$(PNR_RUN) flow/finish.tcl,13_finish)
 
 # The final database, DEF, netlist and SPEF come with the finish stage.
 FINAL_DIR := $(FLOW_DIR)/final
-$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FLOW_DIR)/12_finish.odb ;
+$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FLOW_DIR)/13_finish.odb ;
 
 # a list from the flow settings
 flow_setting = $(shell echo 'source flow/settings.tcl; puts [join [concat $(1)]]' | tclsh)
@@ -212,6 +218,36 @@ PIN_MAP_DB ?= $(FINAL_DIR)/$(TOP).odb
 pin_map:
 	PIN_MAP_DB=$(PIN_MAP_DB) PIN_MAP_DIR=doc $(PNR_RUN) scripts/pin_map.tcl
 
+# Worst setup and hold paths between the units of the floorplan, on the final
+# layout with its SPEF
+unit_paths: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p build/checks
+	$(PNR_RUN) scripts/unit_paths.tcl > build/checks/unit_paths.txt 2>&1
+	grep -B1 -A0 "slack (" build/checks/unit_paths.txt | grep -v "^--"
+
+# Static drop of each rail with the upper layers made ideal one group after
+# another, from the top down, so that the differences split the drop by layer.
+# It takes the instance powers of a sign-off run and runs in the solver that
+# sign-off uses.
+IR_POWER ?= $(SIGNOFF_DIR)/power/instances.tsv
+IR_LAYOUT ?= $(FINAL_DIR)/$(TOP).def
+IR_DIR ?= build/checks/ir_layers
+IR_STEPS := none "M9 V8 M8" "M9 V8 M8 V7 M7" "M9 V8 M8 V7 M7 V6 M6" \
+  "M9 V8 M8 V7 M7 V6 M6 V5 M5" "M9 V8 M8 V7 M7 V6 M6 V5 M5 V4"
+ir_layers: $(call missing,$(IR_LAYOUT))
+	@test -f $(IR_POWER) || { echo "no power report $(IR_POWER)"; exit 1; }
+	@mkdir -p $(IR_DIR)
+	@status=0; for net in VDD VSS; do step=0; for ideal in $(IR_STEPS); do \
+	  [ "$$ideal" = none ] && ideal=""; \
+	  IR_LAYOUT=$(IR_LAYOUT) IR_LEFS="$(call flow_setting,[list $$tech_lef] $$cell_lefs $$macro_lefs)" \
+	  IR_NET=$$net IR_POWER=$(IR_POWER) IR_LIMITS=signoff/$(TOP).limits.toml IR_IDEAL="$$ideal" \
+	  IR_OUT=$(IR_DIR)/$$net.$$step.csv openroad -no_splash -threads $(THREADS) -exit scripts/ir_layers.tcl \
+	    > $(IR_DIR)/$$net.$$step.log 2>&1 || status=1; \
+	  drop=$$(sed -n 's/^Percentage drop *: *//p' $(IR_DIR)/$$net.$$step.log); \
+	  [ -n "$$drop" ] || status=1; \
+	  echo "$$net ideal {$$ideal}: $${drop:-no figure}"; step=$$((step + 1)); \
+	done; done; exit $$status
+
 # pictures of the placed design: the router's view, and the cells coloured by unit
 CELL_LEFS = $(shell PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/libraries.tcl lefs)
 picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/placed_units.png
@@ -253,12 +289,14 @@ $(FLOW_DIR)/equivalence/result.txt: $(FLOW_DIR)/5_scan_stitch.odb $(RTL_FILES) $
 # fails if any did.
 PROJECT_CHECKS ?=
 SIGNOFF_DIR := build/signoff-full
+# --record renews runs/signoff.csv from this run, --release applies the release bars
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds views
 	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; start=$$(date +%s); \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR) > $(FLOW_DIR)/logs/signoff.log 2>&1 || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(FLOW_DIR)/logs/signoff.log 2>&1 || status=1; \
 	echo "signoff $$(( $$(date +%s) - start )) s exit $$status" | tee $(FLOW_DIR)/logs/signoff.time; \
 	tail -5 $(FLOW_DIR)/logs/signoff.log; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
@@ -304,11 +342,10 @@ CELL_MODELS := $(CHECKS_DIR)/models/cell_models.v
 RTL_MODELS = tb/models/*.v $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram_256x64.v
 
 .PHONY: checks scan_shift reset_xcheck clock_report
-PROJECT_CHECKS += scan_shift reset_xcheck clock_report
+PROJECT_CHECKS += scan_shift reset_xcheck clock_report check_floorplan
 
-checks: scan_shift reset_xcheck clock_report
+checks: scan_shift reset_xcheck clock_report check_floorplan view_check gate_check
 
-missing = $(if $(wildcard $(1)),,$(1))
 
 # cell models of the netlist, written again when the netlist is newer
 define cell_models
@@ -328,6 +365,27 @@ reset_xcheck: $(call missing,$(CHECK_NETLIST))
 	SIM_RUN="$(SIM_RUN)" sh scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_xcheck/rtl.log $(RTL_FILES) $(RTL_MODELS)
 	SIM_RUN="$(SIM_RUN)" sh scripts/reset_xcheck.sh $(CHECKS_DIR)/reset_xcheck/netlist.log \
 	  $(CELL_MODELS) $(CHECK_NETLIST) +netlist
+
+# Clock gate check: the testbench's runs with a probe bound into every region
+# gate, on the RTL. The kit's fakeram models OR each write into the old word,
+# so the run takes copies with a plain write.
+GATE_DIR ?= $(CHECKS_DIR)/gate_check
+GATE_ARGS ?=
+GATE_TESTS = $(call json_field,[a.split("=")[1] for a in d["bench"]["plusargs"]])
+PROJECT_CHECKS += gate_check
+.PHONY: gate_check
+gate_check:
+	@mkdir -p $(GATE_DIR)
+	sed 's/<= (wd_in) | (mem\[addr_in\]);/<= (wd_in);/' $(PLATFORM_DIR)/verilog/fakeram_256x128.v \
+	  $(PLATFORM_DIR)/verilog/fakeram_256x64.v > $(GATE_DIR)/fakeram_plain_write.v
+	@grep -q "| (mem" $(GATE_DIR)/fakeram_plain_write.v && { echo "fakeram copy still ORs its writes"; exit 1; } || true
+	@echo $(GATE_TESTS) | tr ' ' '\n' | xargs -P 4 -I{} sh -c '$(SIM_RUN) $(GATE_DIR)/{}.log bsync_gate_tb \
+	  --cache $(GATE_DIR)/cache $(RTL_FILES) tb/models/*.v $(GATE_DIR)/fakeram_plain_write.v \
+	  model/bsync_model.sv tb/bsync_tb.sv tb/bsync_gate_tb.sv $(GATE_ARGS) +test={} +period_ns=0.941 || true'
+	@status=0; for test in $(GATE_TESTS); do \
+	  if grep -q "BENCH PASS" $(GATE_DIR)/$$test.log && ! grep -q "BENCH FAIL" $(GATE_DIR)/$$test.log; then \
+	    echo "gate_check $$test: pass"; else echo "gate_check $$test: FAIL"; status=1; fi; \
+	done; exit $$status
 
 # Every corner is reported even after one fails, and old figures are removed
 # first so that the table never mixes runs.

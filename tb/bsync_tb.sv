@@ -1,6 +1,8 @@
 // Landerneau-BSYNC top-level testbench
 `timescale 1ns/1ps
 
+`include "tb/bsync_tb_probe.svh"
+
 // Ring jobs, kept in a class so that the many call sites stay small
 package bsync_tb_support;
   import bsync_model::*;
@@ -211,6 +213,7 @@ module bsync_tb;
   `include "tb/bsync_tb_stimulus.svh"
   `include "tb/bsync_tb_ring.svh"
   `include "tb/bsync_tb_monitor.svh"
+  `include "tb/bsync_tb_gates.svh"
   `include "tb/bsync_tb_tasks.svh"
   `include "tb/bsync_tb_tests.svh"
 

@@ -87,6 +87,8 @@
     int chosen;
     sent_word_t entry;
     string text;
+    int updates_before;
+    int commits_before;
 
     splitter_edge = dmd_first_edge - SPLITTER_TO_DMD;
     if (sent.size() == 0) begin
@@ -143,19 +145,25 @@
       model.restart_count();
     end
     if (model.word_count % BLOCK_WORDS == 0) block_start_edge = splitter_edge;
+    updates_before = model.updates_sent;
+    commits_before = model.writebacks_committed;
     model.take_word(splitter_edge, entry.data, expected_i, expected_q);
+    if (entry.restart) gate_continuity(splitter_edge);
     if (core_drops_pending) begin
       core_drops_pending = 1'b0;
       model.drops = (model.drops > 16'hFFF0) ? 16'hFFFF : model.drops + 16'd15;
       model.lose_continuity();
+      gate_continuity(splitter_edge);
     end
 
     // Words that a full FIFO dropped reach the core as a count with the next word it takes
     if (fifo_drops_open && chosen > 0 && !entry.restart) begin
       model.tear_update(splitter_edge);
       model.count_drops(chosen);
+      gate_continuity(splitter_edge);
     end
     words_seen++;
+    gate_word(splitter_edge, updates_before, commits_before);
 
     if (!words_match(expected_i, expected_q)) begin
       text = "";
@@ -297,6 +305,7 @@
       if (!ignored) begin
         model.strobe(strobe_last_edge, strobe_request_beam, strobe_request_time);
         discard_edges.push_back(strobe_last_edge);
+        gate_strobe(strobe_last_edge);
       end
     end else begin
       ho_strobe = 1'b0;
@@ -310,4 +319,5 @@
     monitor_corr();
     process_discards();
     drive_core_inputs();
+    gate_watch();
   end

@@ -56,6 +56,7 @@
       if (!same) fail($sformatf("forwarded frame %s, expected %s", frame_text(frame), frame_text(expected)));
     end else if (frame.bytes[0] == MASTER_ID) begin
       responses.push_back(frame);
+      gate_ring_done();
     end else begin
       fail($sformatf("unexpected frame on cfg_out at cfg edge %0d: %s", frame.start_edge, frame_text(frame)));
     end
@@ -72,6 +73,7 @@
       if (i == 0) begin
         first_edge = cfg_edge + 1;
         first_edge_last = first_edge;
+        if (bytes[0] == NODE_ID) gate_ring_start({bytes[3], bytes[2]}, length);
       end
       ring_bytes_sent++;
       @(negedge clk_cfg);

@@ -75,6 +75,7 @@
     rst_core_n = 1'b0;
     core_in_reset = 1'b1;
     core_reset_edge = core_edge;
+    gate_core_reset();
     model.reset();
     all_words_may();
     discard_edges.delete();
@@ -93,6 +94,7 @@
     #0.5;
     rst_dfe_n = 1'b0;
     dfe_reset_core_edge = core_edge;
+    gate_dfe_reset();
     dfe_reset_window = 1'b1;
     dfe_release_edge = 0;
     all_words_may();
@@ -106,12 +108,14 @@
   task automatic cfg_reset_pulse(real low_ns);
     rst_cfg_n = 1'b0;
     cfg_in_reset = 1'b1;
+    gate_cfg_reset(1'b0);
     #(low_ns);
     @(posedge clk_cfg);
     #1.0;
     rst_cfg_n = 1'b1;
     cfg_release_edge = cfg_edge + 1;
     cfg_in_reset = 1'b0;
+    gate_cfg_reset(1'b1);
   endtask
 
   // Pilot codes
@@ -309,6 +313,7 @@
       end
     end
     if (forwards_expected.size() > 0) fail("forwarded frames missing at the end");
+    gate_summary();
     note($sformatf("words sent %0d, seen %0d, skipped %0d, correction words taken %0d, ring transactions %0d, longest ring response %0d cycles",
                    words_sent, words_seen, words_dropped, words_taken.size(), ring_transactions, ring_latency_max));
     if (errors == 0) $display("BENCH PASS");

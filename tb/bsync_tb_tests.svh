@@ -46,8 +46,8 @@
     post_lags(0, 0, LAGS - 1);
     post_lags(1, 0, 1);
     post_lags(1, LAGS - 3, LAGS - 1);
-    post_lags(2, 22, 26);
-    post_lags(3, 20, 24);
+    post_lags(2, HALF_LAGS - 2, HALF_LAGS + 2);
+    post_lags(3, HALF_LAGS - 4, HALF_LAGS);
     ring_sync();
     last_parity = (model.dwell_first + model.dwell_blocks - 1) % 2;
     post_capture(0, last_parity, 0, 2);
