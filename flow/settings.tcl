@@ -147,7 +147,12 @@ set cts_wire_layer M5
 set balance_buffer BUFx2_ASAP7_75t_L
 set balance_step 22.0
 set setup_margin_cts 10
-set hold_margin 15
+# Hold is repaired to 25 ps at the clock tree and at global route, because
+# detailed routing took up to 8 ps of that margin and the level above reads
+# hold inside a block a few ps worse than the block alone.
+set hold_margin 25
+# the routed layout's hold ECO, on extracted wires
+set hold_margin_eco 15
 # Slew limits are repaired with a margin, because the routed wires of the
 # scan enable tree came out a few ps over where the estimates met them.
 set repair_slew_margin 10
