@@ -284,6 +284,23 @@ dict for {region entry} $regions {
   }
 }
 
+# Arrival at each stage of the trunk plan, for its latency table
+proc stage_arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+foreach gate $gates {
+  set region [dict get $gate_regions $gate]
+  set tap_net [$block findNet clock_region_$region]
+  if {$region eq "" || $tap_net eq "NULL"} {
+    continue
+  }
+  set tap [$tap_net getFirstOutput]
+  set mux [[$block findInst clock_trunk_north] findITerm A]
+  puts [format "stage/%s %s: trunk root %.1f ps, tap %.1f ps, gate %.1f ps, sinks %.1f to %.1f ps" $corner $region \
+    [stage_arrival $mux] [stage_arrival $tap] [stage_arrival [$gate findITerm GCLK]] \
+    [dict get $regions $region low] [dict get $regions $region high]]
+}
+
 # SLVT share of the standard cells that hold logic
 set cells 0
 set slvt_cells 0
