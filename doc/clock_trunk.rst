@@ -21,7 +21,7 @@ with the taps on its side. Splitting the spine into two arms halves the load of 
 
 The spine lies at 41% of the core height, which is 65 um in the present outline of 229.7 by
 153.4 um, about 6 um under the capture memories (whose lower edge is at 71.3 um). The capture row
-ends at 107.0 um and the prediction memories start at 161.9 um, and the trunk runs down at the
+ends at 107.1 um and the prediction memories start at 161.9 um, and the trunk runs down at the
 clk_core pin, 117 um from the west edge. Every trunk net is routed on M6 and
 M7 with twice the layers' width and spacing, is marked dont_touch, and its cells are fixed, so
 that neither the tree builder nor timing repair changes it.
@@ -92,7 +92,7 @@ tap. The tap's output net is ``clock_region_<region>`` and the branch's is
      - east
      - 597
 
-The sink counts are from the first routed layout at ``LAGS`` = 32 and include the memories. The
+The sink counts are from the final routed layout at ``LAGS`` = 32 and include the memories. The
 memories hang on their region's gated tree with the flops: the capture memories on capture, the
 lag memories on search, the prediction memories on seq and the tracking memory on track.
 
@@ -133,30 +133,31 @@ Latency plan
 ------------
 
 The budget of the specification at SS is 350 ps at every flop and memory clock pin. The table
-sets it against the first routed layout at ``LAGS`` = 32, from extracted wires at SS with the late
-derate of the constraints included:
+sets it against the final routed layout (commit b704eb3), from extracted wires at SS with the late
+derate of the constraints included, as ``make clock_report`` prints it stage by stage. The region
+tree row runs from the gate's output to the region's sinks, free-running flops included.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Budget (ps)
-     - First routed layout (ps)
+     - Final routed layout (ps)
    * - Port and test clock mux
      - 40
-     - 27
+     - 28
    * - Trunk to the tap output
      - 60
-     - 86 to 129
+     - 91 to 147
    * - Gate
      - 60
-     - 19 to 27
+     - 21 to 28
    * - Region tree
      - 145
-     - 78 to 122
+     - 69 to 124
    * - Margin to the latest pin
      - 45
-     - 75
+     - 67
 
 The trunk takes more than its share, and the gate and the tree take less. The trunk row is a range
 because it carries the delay that brings the regions together. The region trees are built in SLVT

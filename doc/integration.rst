@@ -10,7 +10,12 @@ specified in the Landerneau-BSYNC interface, and these notes add what the chip n
 clock, time, test and power it.
 
 ``make views`` builds the hand-off views from the final database: GDS, a LEF abstract, Liberty
-models at SS and FF, the netlist, SPEF at both corners and the constraints. The Liberty models
+models at SS and FF, the netlist, SPEF at both corners and the constraints. The abstract and the
+two models are also committed in views/ (``make handoff``), and sign-off holds them equal to a
+fresh build. The models keep the clock-to-output arcs without the 5% derate of the block's
+constraints and the setup and hold checks with it, so the level above must derate the block's
+arcs as it derates its own cells. ``make view_check`` compares five port paths of each model with
+the routed block at its corner. The Liberty models
 carry the insertion delay of clk_core, clk_dfe and clk_cfg as clock tree path arcs, so the chip's
 trees can be balanced against them. The memories have no layout in the kit, so the GDS holds them
 as empty cells under their macro names (``fakeram_256x128``, ``fakeram_256x64``,

@@ -515,21 +515,39 @@ take 8,320 um²: four 16.72 × 84 um capture memories (5,618), two 16.72 × 42 u
 7,500 um² of cells the core is (7,500 + 8,320) / 0.52 = 30,420 um², 213.6 by 142.4 um; with 9,000
 um² it is 223.5 by 149.0 um. The outline is fixed at RTL freeze from the synthesized area.
 
-Samples enter at the west and leave at the east, so the units are placed in that order. The FIFO,
-the wipe-off and the replica bank fill the west third beside the ``dfe_`` pins. The capture
-memories stand along the north edge west of the clock entry as two back-to-back pairs with pins
-outward, and the capture packer sits in their pin channels. The lag search fills the middle under
-them, with its lanes in order of lag. The lag memories stand along the south edge under the energy
-path, also as two back-to-back pairs. The sequencer, the prediction memories, the filter and its
-memory fill the east third beside the ``ho_`` pins, and the egress sits beside the ``dmd_`` and
-``corr_`` pins. The ring node is at the middle of the south edge.
+Samples enter at the west and leave at the east. The macros are placed by the floorplan script
+and the standard cells by the placer, which puts each unit near the pins and memories it talks to
+most. The FIFO stands in the west band beside the ``dfe_`` pins. The capture memories stand along
+the north edge west of the clock entry as two back-to-back pairs with pins outward, and the
+capture packer sits in their pin channels. The lag search fills the south-west and the middle
+under them, and the lag memories stand along the south edge under the energy path, also as two
+back-to-back pairs. The ring node is at the middle of the south edge between the lag pairs. The
+replica bank and the tracking correlators fill the middle north of the search, the filter lies
+east of them under the prediction memories, and the prediction pair and the tracking memory
+stand along the north edge of the east third.
+
+Two units sit away from where the plan first drew them. The wipe-off lies at the east edge beside
+the egress, because its rotated samples go to the egress and the correlators every cycle while its
+input is one 64-bit word from the FIFO. The sequencer's four-carrier multiply, the largest unit,
+fills the south-east quarter between the ``ho_`` pins, the replica and NCO loads, and the
+prediction read registers. Neither costs the block any slack. On the routed layout at SS
+(``make unit_paths``) the wipe-off reaches the egress with 261 ps to spare and ``dmd_i`` leaves
+with 187 ps. The prediction read registers reach the sequencer's multiply with 39 ps, which takes
+two repeaters across the east third, while the worst path there lies inside that multiply at
+30 ps. A trial with the prediction
+pair on the south edge beside the sequencer raised the crossing to 54 ps but left the worst path at
+22 ps, so the plan's placement stays (run record "Prediction memories on the south edge").
 
 Macros keep R0 or MY, sit on a 2.16 um grid (8 rows and 40 sites, which keeps their M4 pins on
 track) with a 2 um halo, and face their pins to the logic that uses them. The core keeps a
 2.16 um margin to the die, and a 10 um gap is left between the capture row and the clock entry
 for the trunk. Their inputs need about 55 ps of hold at every corner, so the pin channels leave room
 for one or two hold buffers per input. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps
-that tie M6 to M8, and M8 and M9 straps. Signals route on M1 to M7.
+that tie M6 to M8, and M8 and M9 straps at 21.6 um, whose M9 straps are the supply pins. Each
+memory also has its own M6 straps at 2.7 um and M7 straps at 5.4 um over it, because a memory
+draws up to 4 mW from a small area. The two memories of a back-to-back pair stand at least
+0.072 um apart, the M4 spacing to wide metal, which the script reads from the technology LEF.
+Signals route on M1 to M7.
 
 Hazards
 -------
