@@ -133,7 +133,7 @@ Latency plan
 ------------
 
 The budget of the specification at SS is 350 ps at every flop and memory clock pin. The table
-sets it against the final routed layout (commit b704eb3), from extracted wires at SS with the late
+sets it against the release layout (commit 4078973), from extracted wires at SS with the late
 derate of the constraints included, as ``make clock_report`` prints it stage by stage. The region
 tree row runs from the gate's output to the region's sinks, free-running flops included.
 

@@ -97,8 +97,9 @@ they were left out. The VSS vias at the memory edges came back with the memory's
 Result
 ------
 
-The whole sign-off run on the rebuilt layout of b704eb3 (``build/signoff`` run with every check
-but coverage and mutants) passed ir on both rails and every other layout check:
+A sign-off run of every check but coverage and mutants on the rebuilt layout of b704eb3 passed ir
+on both rails and every other check. Its ir item failed only on the pending row that still named
+ir, which was then removed:
 
 .. list-table::
    :header-rows: 1
@@ -136,5 +137,37 @@ stand 0.072 um apart, the M4 spacing to wide metal that the floorplan reads from
 LEF, where they stood 0.02 um apart before.
 
 laypnr's own ``analyze_power_grid`` reads the same layouts higher (4.68% and 6.47% on e51f266,
-2.24% and 2.76% on the new grid), so its figures are not used here. The split after the fix is
-in the next section.
+2.24% and 2.76% on the new grid), so its figures are not used here.
+
+Split after the fix
+-------------------
+
+``make ir_layers`` on the layout of b704eb3, with that run's instance powers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers made ideal
+     - VDD (%)
+     - VSS (%)
+   * - none
+     - 1.49
+     - 1.50
+   * - M9, V8, M8
+     - 1.00
+     - 1.01
+   * - and V7, M7
+     - 0.76
+     - 0.64
+   * - and V6, M6
+     - 0.56
+     - 0.55
+   * - and V5, M5
+     - 0.44
+     - 0.51
+   * - and V4
+     - 0.39
+     - 0.49
+
+The M6 and M7 groups, which carried about 2 points of VSS drop before, now carry 0.44 on VDD and
+0.46 on VSS. What is left is spread over the mesh (0.5 points) and the rails and cells below M5.

@@ -116,6 +116,82 @@ early. An SS model written with the ``set_driving_cell`` lines left in the const
 agreed within 0.31 ps, so the router in use keeps the port driver out of the arcs. The writer still
 drops those lines.
 
+Release layout
+--------------
+
+``make signoff`` ran the same check on the release layout (commit 4078973), where every pair again
+agrees, within 0.38 ps (``VIEW CHECK PASS: every figure within 2.0 ps``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure (ps)
+     - SS block
+     - SS model
+     - FF block
+     - FF model
+   * - ``dfe_data[0]``
+     - setup
+     - 49.13
+     - 49.18
+     - 7.83
+     - 7.87
+   * - ``dfe_data[0]``
+     - hold
+     - 44.42
+     - 44.41
+     - 47.16
+     - 47.14
+   * - ``dmd_i[0]``
+     - late
+     - 601.24
+     - 601.50
+     - 331.04
+     - 331.29
+   * - ``dmd_i[0]``
+     - early
+     - 519.04
+     - 518.66
+     - 286.88
+     - 286.71
+   * - ``corr_ready``
+     - setup
+     - 122.97
+     - 123.03
+     - 41.52
+     - 41.54
+   * - ``corr_ready``
+     - hold
+     - 157.10
+     - 157.07
+     - 119.87
+     - 119.87
+   * - ``ho_time[0]``
+     - setup
+     - -71.90
+     - -71.84
+     - -71.47
+     - -71.44
+   * - ``ho_time[0]``
+     - hold
+     - 162.00
+     - 161.96
+     - 123.90
+     - 123.88
+   * - ``cfg_out_frame``
+     - late
+     - 316.32
+     - 316.47
+     - 169.58
+     - 169.69
+   * - ``cfg_out_frame``
+     - early
+     - 271.38
+     - 271.36
+     - 146.99
+     - 146.84
+
 Views
 -----
 
@@ -130,5 +206,5 @@ Not checked
 -----------
 
 Only five of the 263 ports are compared. The models are written from the func mode alone, so
-shift timing is not in them. The committed copies in ``views/`` come from this database and must
-be written again from the final run (``make views handoff``).
+shift timing is not in them. The committed copies in ``views/`` come from the release layout, and
+sign-off's rebuilt check found them equal to the views of the clean release build.

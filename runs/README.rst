@@ -45,3 +45,39 @@ the step that gives the figure.
      - 1 gcell edge
      - 0 (sign-off); 1,105 router markers
      - 20,099
+   * - ``2026-12-20-memory-grid``
+     - b704eb3
+     - GDS, sign-off without coverage and mutants
+     - +36.1
+     - 0
+     - +7.2
+     - 3 gcell edges
+     - 0 (sign-off); 0 router markers
+     - 20,087
+   * - ``2026-12-20-predict-south`` (trial, flow's timing)
+     - scratch copy of b704eb3
+     - Final database
+     - +22.3
+     - 0
+     - +7.9
+     - not read
+     - 0 router markers
+     - 20,284 (flow)
+   * - ``2026-12-21-hold-margin``
+     - 08231e1
+     - GDS, sign-off slack and electrical
+     - +34.9
+     - 0
+     - +15.7
+     - 3 gcell edges
+     - 0 router markers
+     - 20,657 (flow)
+   * - ``2026-12-21-release``
+     - 4078973
+     - Whole sign-off from a clean checkout, and the release bars
+     - +34.9
+     - 0
+     - +15.7
+     - 3 gcell edges
+     - 0 (sign-off); 0 router markers
+     - 20,515
