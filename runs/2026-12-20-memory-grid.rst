@@ -136,7 +136,7 @@ The router's markers went with the same commit: the two memories of a back-to-ba
 stand 0.072 um apart, the M4 spacing to wide metal that the floorplan reads from the technology
 LEF, where they stood 0.02 um apart before.
 
-laypnr's own ``analyze_power_grid`` reads the same layouts higher (4.68% and 6.47% on e51f266,
+The router's own ``analyze_power_grid`` reads the same layouts higher (4.68% and 6.47% on e51f266,
 2.24% and 2.76% on the new grid), so its figures are not used here.
 
 Split after the fix

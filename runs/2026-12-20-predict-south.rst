@@ -3,7 +3,7 @@ Prediction memories on the south edge
 
 The routed picture shows the sequencer in the south-east quarter and the prediction memories at
 the north edge of the east third, so we read the handover crossing on the routed layout of commit
-b704eb3 (``make unit_paths``, laypnr's timer at SS with the SPEF). The wrapper's read register of
+b704eb3 (``make unit_paths``, the router's timer at SS with the SPEF). The wrapper's read register of
 ``u_predict_0`` reaches the sequencer's multiply with 39.8 ps, and two repeaters on the way take
 125 ps. The block's worst path, inside that multiply, has 30.3 ps.
 
