@@ -1,4 +1,10 @@
 // Simulation model of the fakeregfile_64x64 macro, from its LEF and Liberty pin lists
+//
+// The Liberty gives a memory_read on raddr_in and a clock-to-output arc from rclk, and says
+// nothing of rdata_out without a read. So read data is defined only after an rclk edge with
+// ren_in high, as in the kit's fakeram models, where a cycle without an access makes the
+// output unknown. After any other edge it is undefined: unknown in a four-state simulator and
+// new random bits in a two-state one, where an unknown constant would read as a fixed value.
 
 module fakeregfile_64x64 (
   input  wire        rclk,
@@ -14,12 +20,13 @@ module fakeregfile_64x64 (
 
   reg [63:0] memory [0:63];
 
-  // The Liberty gives the read data after the rising edge of rclk. Without a read the output
-  // holds. A read and a write of the same address at the same edge return the old word,
-  // because both sample the array before either updates it.
+  // A read and a write of the same address at the same edge return the old word, because both
+  // sample the array before either updates it.
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= {$urandom, $urandom} ^ {64{1'bx}};
     end
   end
 
