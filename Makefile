@@ -283,6 +283,20 @@ $(FLOW_DIR)/equivalence/result.txt: $(FLOW_DIR)/5_scan_stitch.odb $(RTL_FILES) $
 	  $(TOP) $(THREADS) "$(RTL_INCLUDES)" "$(CELL_LIBS) $(MEMORY_LIBS)" $(RTL_FILES),equivalence)
 	echo pass > $@
 
+# The same proof on the final routed netlist, with its tree, repair and hold
+# buffers. Sign-off's own comparison of that netlist rests some points on
+# random cycles, so this one is a project check.
+EQUIV_FINAL_DIR := build/checks/equivalence_final
+PROJECT_CHECKS += equivalence_final
+.PHONY: equivalence_final
+equivalence_final: $(call missing,$(FINAL_DIR)/$(TOP).odb)
+	@mkdir -p build/checks
+	EQUIV_DATABASE=$(FINAL_DIR)/$(TOP).odb EQUIV_NETLIST=build/checks/final_equivalence.v \
+	  $(PNR_RUN) scripts/equivalence_netlist.tcl > build/checks/final_equivalence.log 2>&1 \
+	  || { tail -5 build/checks/final_equivalence.log; exit 1; }
+	$(call timed,$(EQUIV_RUN) $(EQUIV_FINAL_DIR) build/checks/final_equivalence.v $(SYNTH_DIR)/stages \
+	  $(TOP) $(THREADS) "$(RTL_INCLUDES)" "$(CELL_LIBS) $(MEMORY_LIBS)" $(RTL_FILES),equivalence_final)
+
 # Sign-off of the whole design from a clean build, then the project's own
 # checks, each a make target that another part of the Makefile may add to
 # PROJECT_CHECKS. A failed check does not stop the others, and the target
@@ -344,7 +358,7 @@ RTL_MODELS = tb/models/*.v $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_
 .PHONY: checks scan_shift reset_xcheck clock_report
 PROJECT_CHECKS += scan_shift reset_xcheck clock_report check_floorplan
 
-checks: scan_shift reset_xcheck clock_report check_floorplan view_check gate_check
+checks: scan_shift reset_xcheck clock_report check_floorplan view_check gate_check equivalence_final
 
 
 # cell models of the netlist, written again when the netlist is newer
