@@ -243,7 +243,9 @@ alone does:
        ``dmd_valid`` and ``corr_valid`` are 0. The FIFO's write side is flushed until the core is
        out of reset, and words presented meanwhile are dropped and counted. The ring node answers a
        request addressed to it with the not-ready response, and a request in progress ends with
-       that response. Memories keep their contents.
+       that response. Memories keep their contents. The reset acts at the first clk_core edge
+       after ``rst_core_n`` falls, so a word presented at that edge is not taken, even with
+       ``corr_ready`` high, and ``corr_word`` keeps it.
    * - ``rst_dfe_n``
      - The FIFO's write side is reset, and words presented while it is in reset are ignored. The
        core sees the reset through its own synchronizer: it flushes the FIFO's read side until
@@ -458,11 +460,13 @@ After each tracking update the filter hands one word per carrier to the queue, c
    * - [8:0]
      - Sequence number, 0 for the first word after a handover
 
-The port presents one word at a time and keeps it, with its carrier, until ``corr_ready`` takes
-it. Behind the port each carrier has one pending slot. A new word replaces its carrier's pending
-word, which adds one to that carrier's overrun count. When the port is free, the pending word of
-the lowest-numbered carrier moves to it, so a word is presented in the cycle after the port's word
-is taken at the earliest. The filter never waits for the demodulator.
+The port presents one word at a time and keeps it, with its carrier, until ``corr_ready`` takes it.
+While ``corr_valid`` is 1 and ``corr_ready`` is 0, ``corr_carrier`` and ``corr_word`` are held and
+``corr_valid`` stays 1, so a presented word is never withdrawn, not even by a strobe. Behind the
+port each carrier has one pending slot. A new word replaces its carrier's pending word, which adds
+one to that carrier's overrun count. When the port is free, the pending word of the lowest-numbered
+carrier moves to it, so a word is presented in the cycle after the port's word is taken at the
+earliest. The filter never waits for the demodulator.
 
 A strobe, a dfe reset or lost continuity deletes every pending word. A word already presented stays
 until it is taken, and its beam field tells the demodulator that it belongs to the old beam.
@@ -652,6 +656,48 @@ response.
      - RW
      - 0x8000
      - Doppler scale [15:0], unsigned, 2^-15
+
+Outputs between transfers
+-------------------------
+
+Integration may rely on what every output shows while it carries nothing. Each output below keeps
+to its rule in every cycle of its clock once the reset of its domain has acted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - Outputs
+     - While no transfer is shown
+     - Reset
+   * - ``dmd_carrier``, ``dmd_i``, ``dmd_q``
+     - They change only at an edge after which ``dmd_valid`` is 1 (a new sample). While
+       ``dmd_valid`` is 0 they hold the last sample's values.
+     - A core reset sets them to 0, so after it they read 0 until the first sample.
+       ``dmd_valid`` is 0 while the core is in reset.
+   * - ``corr_carrier``, ``corr_word``
+     - They change only at an edge after which ``corr_valid`` is 1 with a new word. While
+       ``corr_valid`` is 0 both hold the last presented word's values.
+     - A core reset sets ``corr_valid`` and ``corr_carrier`` to 0 and leaves ``corr_word`` as it
+       was. ``corr_word`` is undefined from power-up until the first word, and afterwards it
+       always shows the last word presented.
+   * - ``cfg_out_frame``
+     - While the node sends no response, it is ``cfg_in_frame`` of the cycle before for a frame
+       that the node forwards and 0 otherwise. It is 0 in the idle cycle after a response (the
+       13th cycle of a send).
+     - A cfg reset sets it to 0.
+   * - ``cfg_out_data``
+     - While the node sends no response, it repeats ``cfg_in_data`` of the cycle before, whether
+       or not a frame is forwarded. It is 0x00 in the idle cycle after a response.
+     - A cfg reset sets it to 0x00.
+   * - ``scan_out``
+     - Defined only in shift mode. With ``scan_en`` at 0 it is not defined, because the layout
+       connects each output to the last flop of its chain.
+     -
+
+A frame is forwarded under the rules of Register ring, so a frame for node 0x42, or one that
+arrives while a request is outstanding or a response is being sent, leaves ``cfg_out_frame`` at 0
+while its bytes still appear on ``cfg_out_data`` one cycle later.
 
 Shared resources
 ----------------

@@ -206,6 +206,7 @@ module bsync_tb;
   int dfe_release_edge = 0;
   int dfe_reset_core_edge = 0;
   bit cfg_in_reset = 1'b1;
+  int cfg_reset_edge = 0;
   int cfg_release_edge = 0;
   bit core_drops_pending = 1'b0;
   bit fifo_drops_open = 1'b0;

@@ -35,6 +35,18 @@
   int load_strobe_edge = 0;
   int loads_seen = 0;
 
+  // Fields last seen on the outputs, compared in cycles without valid. Nothing is known until
+  // a core reset has acted, because a netlist starts from a random state.
+  bit dmd_fields_known = 1'b0;
+  bit [1:0] dmd_last_carrier;
+  bit [9:0] dmd_last_i;
+  bit [9:0] dmd_last_q;
+  bit corr_carrier_known = 1'b0;
+  bit corr_word_known = 1'b0;
+  bit [1:0] corr_last_carrier;
+  // Kept in four states, so that an unknown corr_word before the first word matches itself
+  logic [95:0] corr_last_word;
+
   // Correction port
   bit shown_valid = 1'b0;
   bit [1:0] shown_carrier;
@@ -187,6 +199,27 @@
     end
   endfunction
 
+  // The fields change only at an edge that shows a new sample, and a core reset clears them
+  function automatic void monitor_dmd_fields();
+    if (core_quiet()) begin
+      if (dmd_carrier !== 2'd0 || dmd_i !== 10'd0 || dmd_q !== 10'd0) begin
+        fail($sformatf("dmd_carrier %0d, dmd_i %h, dmd_q %h during the core reset, expected 0", dmd_carrier, dmd_i, dmd_q));
+      end
+      dmd_fields_known = 1'b1;
+    end else if (core_in_reset) begin
+      // The clear may land at either of the first two edges of the reset
+      dmd_fields_known = 1'b0;
+    end else if (dmd_fields_known && dmd_valid === 1'b0) begin
+      if (dmd_carrier !== dmd_last_carrier || dmd_i !== dmd_last_i || dmd_q !== dmd_last_q) begin
+        fail($sformatf("dmd_* changed with dmd_valid 0: carrier %0d i %h q %h, held carrier %0d i %h q %h",
+                       dmd_carrier, dmd_i, dmd_q, dmd_last_carrier, dmd_last_i, dmd_last_q));
+      end
+    end
+    dmd_last_carrier = dmd_carrier;
+    dmd_last_i = dmd_i;
+    dmd_last_q = dmd_q;
+  endfunction
+
   function automatic void monitor_dmd();
     if (core_quiet()) begin
       if (dmd_valid !== 1'b0) fail("dmd_valid is not 0 during the core reset");
@@ -219,6 +252,26 @@
       dmd_part = 0;
       check_word();
     end
+  endfunction
+
+  // Without corr_valid the port shows the last presented word. A core reset clears corr_carrier
+  // and keeps corr_word, whose value is undefined until the first word of the run.
+  function automatic void monitor_corr_fields();
+    if (core_quiet()) begin
+      if (corr_carrier !== 2'd0) fail($sformatf("corr_carrier %0d during the core reset, expected 0", corr_carrier));
+      corr_carrier_known = 1'b1;
+    end else if (core_in_reset) begin
+      corr_carrier_known = 1'b0;
+    end else if (corr_carrier_known && corr_valid === 1'b0 && corr_carrier !== corr_last_carrier) begin
+      fail($sformatf("corr_carrier changed from %0d to %0d with corr_valid 0", corr_last_carrier, corr_carrier));
+    end
+    if (corr_word_known && corr_valid !== 1'b1 && corr_word !== corr_last_word) begin
+      if (core_in_reset) fail($sformatf("corr_word changed in the core reset: %h to %h", corr_last_word, corr_word));
+      else fail($sformatf("corr_word changed with corr_valid 0: %h to %h", corr_last_word, corr_word));
+    end
+    if (core_quiet()) corr_word_known = 1'b1;
+    corr_last_carrier = corr_carrier;
+    corr_last_word = corr_word;
   endfunction
 
   // Correction words: stable until taken, in the queue's order and bit-exact
@@ -315,7 +368,9 @@
   endfunction
 
   always @(negedge clk_core) begin
+    monitor_dmd_fields();
     monitor_dmd();
+    monitor_corr_fields();
     monitor_corr();
     process_discards();
     drive_core_inputs();

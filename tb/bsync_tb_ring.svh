@@ -15,9 +15,60 @@
   int first_edge_last = 0;
   int ring_bytes_sent = 0;
 
-  // Frames leaving on cfg_out_*; nothing is judged while the ring node is in reset
+  // Ring line as the node takes it at each clk_cfg edge
+  bit cfg_in_frame_taken = 1'b0;
+  bit [7:0] cfg_in_data_taken = 8'h00;
+
+  always @(posedge clk_cfg) begin
+    cfg_in_frame_taken <= cfg_in_frame;
+    cfg_in_data_taken <= cfg_in_data;
+  end
+
+  // Ring output in every cycle. The first edge of a reset is not judged, because a netlist
+  // starts from a random state, and the node stays in reset up to the second edge after release.
+  int response_cycle = -1;
+  bit cfg_out_frame_last = 1'b0;
+
+  function automatic void monitor_cfg_out();
+    bit forward_start;
+    if (cfg_in_reset && cfg_edge < cfg_reset_edge + 2) begin
+      response_cycle = -1;
+    end else if (cfg_in_reset || cfg_edge <= cfg_release_edge + 1) begin
+      if (cfg_out_frame !== 1'b0 || cfg_out_data !== 8'h00) begin
+        fail($sformatf("cfg_out_frame %b cfg_out_data %h during the cfg reset, expected 0 and 00", cfg_out_frame, cfg_out_data));
+      end
+      response_cycle = -1;
+    end else if (response_cycle >= 0) begin
+      response_cycle++;
+      if (response_cycle == 12) begin
+        if (cfg_out_frame !== 1'b0 || cfg_out_data !== 8'h00) begin
+          fail($sformatf("cfg_out_frame %b cfg_out_data %h in the idle cycle after a response, expected 0 and 00",
+                         cfg_out_frame, cfg_out_data));
+        end
+        response_cycle = -1;
+      end
+    end else begin
+      forward_start = forwards_expected.size() > 0 && forwards_expected[0].start_edge == cfg_edge;
+      if (cfg_out_frame === 1'b1 && !cfg_out_frame_last && !forward_start) begin
+        response_cycle = 0;
+      end else begin
+        if (cfg_out_frame === 1'b1 && !cfg_in_frame_taken) begin
+          fail($sformatf("cfg_out_frame high at cfg edge %0d with no frame on cfg_in", cfg_edge));
+        end
+        if (cfg_out_data !== cfg_in_data_taken) begin
+          fail($sformatf("cfg_out_data %h at cfg edge %0d, expected %h from cfg_in_data", cfg_out_data, cfg_edge,
+                         cfg_in_data_taken));
+        end
+      end
+    end
+    cfg_out_frame_last = cfg_out_frame === 1'b1;
+  endfunction
+
+  // Frames leaving on cfg_out_*; none is collected while the ring node is in reset
   always @(negedge clk_cfg) begin
+    monitor_cfg_out();
     if (!rst_cfg_n || cfg_in_reset) begin
+      if (out_active) ring_frame_cut(out_frame);
       out_active = 1'b0;
     end else if (cfg_out_frame === 1'b1) begin
       if (!out_active) begin
@@ -60,6 +111,22 @@
     end else begin
       fail($sformatf("unexpected frame on cfg_out at cfg edge %0d: %s", frame.start_edge, frame_text(frame)));
     end
+  endfunction
+
+  // A forwarded frame that a cfg reset cuts must match its request up to the cut
+  int forwards_cut = 0;
+
+  function automatic void ring_frame_cut(frame_t frame);
+    frame_t expected;
+    bit same;
+    if (forwards_expected.size() == 0 || forwards_expected[0].start_edge != frame.start_edge) return;
+    expected = forwards_expected.pop_front();
+    same = frame.length > 0 && frame.length < expected.length;
+    for (int i = 0; i < frame.length && i < 16; i++) same &= frame.bytes[i] == expected.bytes[i];
+    if (!same) fail($sformatf("forwarded frame cut by the cfg reset %s, expected the start of %s", frame_text(frame),
+                              frame_text(expected)));
+    note($sformatf("cfg reset cut the frame for node %h after %0d bytes", expected.bytes[0], frame.length));
+    forwards_cut++;
   endfunction
 
   // Bytes are driven at the falling edge; the idle cycle before a frame is kept by the first wait

@@ -38,6 +38,7 @@
     rst_cfg_n = 1'b0;
     core_in_reset = 1'b1;
     core_reset_edge = 0;
+    cfg_reset_edge = 0;
     cfg_in_frame = 1'b0;
     cfg_in_data = '0;
     dfe_valid = 1'b0;
@@ -108,6 +109,7 @@
   task automatic cfg_reset_pulse(real low_ns);
     rst_cfg_n = 1'b0;
     cfg_in_reset = 1'b1;
+    cfg_reset_edge = cfg_edge;
     gate_cfg_reset(1'b0);
     #(low_ns);
     @(posedge clk_cfg);

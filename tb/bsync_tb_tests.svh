@@ -461,11 +461,19 @@
     check_search();
     wait_updates(1);
     wait_index(500, 600);
-    ready_request = 1'b0;
     wait_updates(1);
+
+    // Carrier 2's word is held on the port with carrier 3's pending behind it
+    do begin
+      @(posedge clk_core);
+      #0.1;
+    end while (corr_valid !== 1'b1 || corr_carrier !== 2'd2);
+    ready_request = 1'b0;
     wait_index(400, 450);
 
-    // A request in progress and one during the reset get the not-ready response
+    // A request in progress and one during the reset get the not-ready response. The first edge of
+    // the reset is also the one at which corr_ready would take carrier 2's word and move carrier 3's
+    // to the port, so corr_word must keep carrier 2's word and corr_carrier must still fall to 0.
     fork
       begin
         ring_raw(OP_READ, TRACK_BASE + 16'd9, '0, opcode, data);
@@ -475,6 +483,13 @@
       end
       begin
         repeat (6) @(negedge clk_cfg);
+        @(posedge clk_core);
+        #0.1;
+        if (corr_valid !== 1'b1 || corr_carrier !== 2'd2 || model.queue_lowest() != 3) begin
+          fail("stimulus: carrier 2's word not held with carrier 3's pending at the core reset");
+        end
+        note($sformatf("core reset with carrier 2's word %h held and carrier 3's pending", corr_word));
+        ready_request = 1'b1;
         core_reset_pulse(1400.0, 1'b1);
       end
     join
@@ -592,7 +607,7 @@
     // Reset in the middle of a write frame: no response, no write
     wait_index(300, 400);
     fork
-      ring_send_frame(NODE_ID, OP_WRITE, REG_CONTROL, 64'h9, 12);
+      ring_send_frame(NODE_ID, OP_WRITE, REG_CONTROL, 64'h5A3C_A5C3_6996_7E09, 12);
       begin
         repeat (7) @(negedge clk_cfg);
         #1.0;
@@ -603,6 +618,29 @@
     if (responses.size() != 0) fail("response to a frame cut by the cfg reset");
     responses.delete();
     reg_check(REG_CONTROL);
+
+    // A forwarded frame cut by the reset, then a whole frame for another node inside the reset.
+    // No byte is 0x00, so an output register that misses the reset shows a byte or a frame marker.
+    forwards_cut = 0;
+    fork
+      begin
+        ring.post(JOB_PASS, 8'h17, OP_WRITE, 16'hA55A, 64'hC3A5_5A3C_9669_0FF0, 12, 0, 1'b1);
+        ring.post(JOB_SEND, 8'h17, OP_READ, 16'h3CC3, 64'h1E2D_3C4B_5A69_7887, 12, 0, 1'b0);
+        ring_sync();
+      end
+      begin
+        repeat (7) @(negedge clk_cfg);
+        #1.0;
+        cfg_reset_pulse(220.0);
+      end
+    join
+    if (forwards_cut != 1) fail("stimulus: the cfg reset did not cut a forwarded frame");
+    if (first_edge_last < cfg_reset_edge + 2 || first_edge_last + 12 > cfg_release_edge) begin
+      fail("stimulus: the second frame is not inside the cfg reset");
+    end
+    note($sformatf("cfg reset from edge %0d to %0d, second frame from edge %0d", cfg_reset_edge + 1, cfg_release_edge,
+                   first_edge_last));
+    repeat (20) @(negedge clk_cfg);
 
     // Reset after an access reached the core: it completes, with no response. The reset falls three
     // cycles before the response would start, timed from the same access made just before, because
