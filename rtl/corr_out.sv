@@ -92,8 +92,9 @@ module corr_out (
     end
   end
 
+  // The word register has no reset of its own, so a reset must block the load to keep it held.
   always_ff @(posedge clk) begin
-    if (move) begin
+    if (move && !rst) begin
       corr_word <= pending_word[lowest];
     end
   end
