@@ -133,7 +133,7 @@ Latency plan
 ------------
 
 The budget of the specification at SS is 350 ps at every flop and memory clock pin. The table
-sets it against the release layout (commit 4078973), from extracted wires at SS with the late
+sets it against the layout of commit 7a92749, from extracted wires at SS with the late
 derate of the constraints included, as ``make clock_report`` prints it stage by stage. The region
 tree row runs from the gate's output to the region's sinks, free-running flops included.
 
@@ -148,16 +148,16 @@ tree row runs from the gate's output to the region's sinks, free-running flops i
      - 28
    * - Trunk to the tap output
      - 60
-     - 91 to 147
+     - 95 to 165
    * - Gate
      - 60
-     - 21 to 28
+     - 18 to 27
    * - Region tree
      - 145
-     - 69 to 124
+     - 73 to 145
    * - Margin to the latest pin
      - 45
-     - 67
+     - 43
 
 The trunk takes more than its share, and the gate and the tree take less. The trunk row is a range
 because it carries the delay that brings the regions together. The region trees are built in SLVT
@@ -170,7 +170,7 @@ pointer and the gate enables are clocked at their region's latency, not 100 ps e
 
 The clock tree stage (``flow/cts.tcl``) fixes the target at the latest region's mean gated
 latency, measured after the trees are built, and adds whole buffers until every leg is within half
-a buffer of it. The layout of ``LAGS`` = 32 needed these delay buffers:
+a buffer of it. The layout of commit 7a92749 needed these delay buffers:
 
 .. list-table::
    :header-rows: 1
@@ -180,41 +180,41 @@ a buffer of it. The layout of ``LAGS`` = 32 needed these delay buffers:
      - Tap leg
      - Branch leg
    * - ingress
-     - 224
-     - 2
+     - 217
+     - 4
      - 2
    * - wipeoff
-     - 265
-     - 0
-     - 6
-   * - replica
-     - 251
+     - 285
      - 1
+     - 7
+   * - replica
+     - 246
+     - 3
      - 5
    * - capture
-     - 271
-     - 0
-     - 6
+     - 256
+     - 2
+     - 5
    * - search
-     - 264
-     - 0
+     - 259
+     - 2
      - 5
    * - track
-     - 261
-     - 1
+     - 256
+     - 2
      - 5
    * - seq
-     - 256
-     - 1
-     - 3
+     - 298
+     - 0
+     - 5
    * - egress
-     - 242
-     - 1
-     - 4
-   * - cfg
-     - 249
-     - 1
+     - 256
      - 2
+     - 5
+   * - cfg
+     - 247
+     - 3
+     - 3
 
 The latencies are placement estimates at SS from the clock tree stage. The final insertion
 delays, per region and corner, are in ``reports/finish_clocks.txt`` of the flow.
