@@ -193,8 +193,11 @@ def main():
                           if part["master"] != tap_cell and masters[part["master"]]["class"] != "BLOCK")
         utilization = (synthesized + macro_area) / core_area
         notes.append(f"floorplan utilization {utilization:.2%} of synthesized cells and macros")
-        # the outline is rounded up to whole rows and sites
-        if not UTILIZATION - 0.005 <= utilization <= UTILIZATION:
+        # Before freeze the outline is rounded up to whole rows and sites, so the share is at
+        # most 52%. Once the outline is frozen, a later netlist moves the share either way and
+        # the die cannot grow, so it is held to 52% at the target's whole-percent precision.
+        upper = UTILIZATION + 0.005 if "frozen_core_rows" in settings else UTILIZATION
+        if not UTILIZATION - 0.005 <= utilization < upper:
             failures.append(f"floorplan utilization {utilization:.2%}, not {UTILIZATION:.0%}")
 
     # macros: inside the core, on the grid, R0 or MY, apart, with cells out of their halos
