@@ -1,4 +1,4 @@
-# Hold ECO on the routed layout, in shift mode on extracted wires
+# Slew and hold ECO on the routed layout, in shift mode on extracted wires
 
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -33,22 +33,44 @@ foreach inst [$block getInsts] {
     lappend placed_before $inst
   }
 }
-set names_before [dict create]
+set masters_before [dict create]
 foreach inst [$block getInsts] {
-  dict set names_before [$inst getName] 1
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
+
+# Slew of the scan enable tree
+# Both modes hold scan_en constant by case analysis, so the timer computes no
+# slew on its buffer tree, while sign-off checks every net. On routed wires one
+# INVx1 in the tree drove nine inverters at 355 ps against the 320 ps limit, so
+# the tree is repaired here with the case lifted, and the shift mode's case is
+# set again before the hold repair.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $repair_slew_margin {*}$repair_design_args
+set_case_analysis 1 [get_ports scan_en]
+
 repair_timing -hold -hold_margin $hold_margin_eco
+
+# A resized cell may no longer fit its place, so it is legalized with the new ones.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 detailed_placement
 
-# Every net that reaches a new buffer is routed again.
+# Every net that reaches a new or resized cell is routed again.
 set added 0
-foreach inst [$block getInsts] {
-  if {[dict exists $names_before [$inst getName]]} {
-    continue
+foreach inst $changed {
+  if {![dict exists $masters_before [$inst getName]]} {
+    incr added
   }
-  incr added
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -60,9 +82,9 @@ global_route -end_incremental
 foreach inst $placed_before {
   $inst setPlacementStatus PLACED
 }
-puts "hold eco: $added buffers"
+puts "hold eco: $added buffers added, [expr {[llength $changed] - $added}] cells resized"
 
-if {$added > 0} {
+if {[llength $changed] > 0} {
   detailed_route -output_drc $flow_dir/reports/hold_eco_drc.rpt \
     -bottom_routing_layer $routing_layer_min -top_routing_layer $routing_layer_max -verbose 1
 }
