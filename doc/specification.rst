@@ -530,13 +530,13 @@ Two units sit away from where the plan first drew them. The wipe-off lies at the
 the egress, because its rotated samples go to the egress and the correlators every cycle while its
 input is one 64-bit word from the FIFO. The sequencer's four-carrier multiply, the largest unit,
 fills the south-east quarter between the ``ho_`` pins, the replica and NCO loads, and the
-prediction read registers. Neither costs the block any slack. On the routed layout at SS
-(``make unit_paths``) the wipe-off reaches the egress with 261 ps to spare and ``dmd_i`` leaves
-with 187 ps. The prediction read registers reach the sequencer's multiply with 39 ps, which takes
-two repeaters across the east third, while the worst path there lies inside that multiply at
-30 ps. A trial with the prediction
-pair on the south edge beside the sequencer raised the crossing to 54 ps but left the worst path at
-22 ps, so the plan's placement stays (run record "Prediction memories on the south edge").
+prediction read registers. Neither costs the block any slack. On the routed layout of commit
+95ad958 at SS (``make unit_paths``) the wipe-off reaches the egress with 278 ps to spare and the
+``dmd_`` outputs leave with 155 ps. The prediction read registers reach the sequencer's multiply
+with 39 ps, which takes two repeaters across the east third, while the worst path there lies
+inside that multiply at 17 ps. A trial on an earlier layout, with the prediction pair on the south
+edge beside the sequencer, gained the crossing 14 ps but lost the block 5 ps on its worst path, so
+the plan's placement stays (run record "Prediction memories on the south edge").
 
 Macros keep R0 or MY, sit on a 2.16 um grid (8 rows and 40 sites, which keeps their M4 pins on
 track) with a 2 um halo, and face their pins to the logic that uses them. The core keeps a
