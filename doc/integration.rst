@@ -46,7 +46,7 @@ clk_core passes the test clock mux at its pin and then a planned trunk of placed
 in one gate per region (Landerneau-BSYNC clock trunk plan). The specification caps its insertion
 delay at 350 ps at every flop and memory clock pin at every corner, so that the block matches both
 neighbours. The clock report (``make clock_report``) measured these figures with extracted
-parasitics on the release layout (see the README, Release 1.0):
+parasitics on the layout of commit 95ad958:
 
 .. list-table::
    :header-rows: 1
@@ -55,35 +55,36 @@ parasitics on the release layout (see the README, Release 1.0):
      - Insertion over all regions (ps)
      - Skew (ps)
    * - SS
-     - 255.7 to 283.1
-     - 27.4
+     - 279.5 to 306.7
+     - 27.2
    * - TT
-     - 197.8 to 220.5
-     - 22.7
+     - 214.0 to 233.1
+     - 19.2
    * - FF
-     - 164.2 to 188.5
-     - 24.3
+     - 175.7 to 195.5
+     - 19.9
 
 The ranges of each region at SS and FF are written by the clock report from the same database:
 
 .. include:: clock_regions.rst
 
 Every clk_core budget below counts from the mean arrival of clk_core at the block's registers,
-which sign-off measured at 253.2 ps at SS, 197.3 ps at TT and 167.6 ps at FF in the release run.
+which sign-off measured at 271.8 ps at SS, 210.5 ps at TT and 177.6 ps at FF in the whole run of
+commit 59b0e2e.
 The east neighbour exchanges ``dmd_``, ``corr_`` and ``ho_`` with the block, so it must clock its
 own registers on these ports at the same arrival, with the chip's trunk bringing the edge to both
 clock pins at the same time. Any difference between the two arrivals comes out of the budgets. A
 neighbour clocked later than the block gains setup margin on our outputs and loses the same on
 their hold, and it loses setup margin on the inputs that it drives into us. An earlier one does
 the reverse. The west neighbour meets the block on clk_dfe only, where the same holds against our
-mean clk_dfe arrival (143.5 ps at SS, 92.5 ps at FF).
+mean clk_dfe arrival (138.3 ps at SS, 85.3 ps at FF).
 
 clk_dfe and clk_cfg are asynchronous to clk_core and to each other. Each has its own test clock
 mux at its pin and an ordinary tree. The ingress FIFO and the ring crossing synchronize everything
 that passes between the domains, so the chip needs no phase relation between the three clocks.
 clk_dfe must not run faster than 250 MHz, for which the core's draining of the FIFO is sized
 (Landerneau-BSYNC specification, Sample flow). The mean clk_cfg arrival at the ring registers is
-115.8 ps at SS.
+107.7 ps at SS.
 
 scan_clk is used in shift mode only (see Test). In functional use ``test_mode`` blocks it at the
 three muxes, and it should be held low so that the balance buffers in front of the clk_dfe and
@@ -167,8 +168,9 @@ Every input was timed as driven by a BUFx2_ASAP7_75t_R, the clock pins included,
 with a load of 3 fF. A weaker driver or a longer wire at the top takes its extra delay out of the
 budget, and a buffer next to the pin restores the assumption. Every output comes straight from a
 register, and every clocked input reaches a register through at most one level of logic. In the
-release run the thinnest port margin was hold from ``ho_time`` into the sequencer at FF (+15.7 ps),
-so the east neighbour must respect the minimum delay of 0 on ``ho_*`` exactly.
+layout of commit 59b0e2e the thinnest port margins are hold at FF from ``ho_time`` into the
+sequencer (+17.7 ps) and from ``dfe_data`` into the FIFO (+18.1 ps), by the router's timer on the
+final SPEF, so both neighbours must respect the minimum delay of 0 exactly.
 
 Three interfaces have a protocol beyond sampled data, and the interface document gives their
 rules:
@@ -252,8 +254,8 @@ each chain and toggles, so it should reach only the chip's test logic.
 Power
 -----
 
-On the testbench's sustained workload (functional mode, TT, clk_core at 941 ps) the release run
-gives 46.1 mW for the block:
+On the testbench's sustained workload (functional mode, TT, clk_core at 941 ps) the whole run of
+commit 59b0e2e gives 46.2 mW for the block:
 
 .. list-table::
    :header-rows: 1
@@ -265,13 +267,13 @@ gives 46.1 mW for the block:
    * - Flops
      - 8.1
    * - Other logic
-     - 2.5
+     - 2.6
    * - Memories, from their views on the workload (estimate)
      - 9.5
    * - Memories, the specification's figures for IR analysis (estimate)
      - 21.6
    * - Total
-     - 46.1
+     - 46.2
 
 The memories take 31.1 mW of the total. Sign-off adds the specification's per-memory figures
 for IR analysis to each memory on top of what its view gives, which is why they stand as a row of
@@ -281,8 +283,8 @@ comes from a run without cell delays, so glitch power is left out.
 The static IR drop is computed at that power with ideal supplies on the block's own M9 pin straps,
 so it is the block's part of the chip's drop only. The drops of the levels add, and the
 specification's limit of 3% per rail is the block's share of the chip's limit. The block's own
-drop in the release run is 1.49% on VDD (10.4 mV, at ``u_lag_0/u_ram``) and 1.50% on VSS
-(10.5 mV, at ``u_lag_2/u_ram``), of the 0.7 V supply at TT, so 1.5 points of the block's share
+drop in the whole run of commit 59b0e2e is 1.50% on VDD (10.5 mV, at ``u_lag_0/u_ram``) and
+1.50% on VSS (10.5 mV, at ``u_lag_2/u_ram``), of the 0.7 V supply at TT, so 1.5 points of the block's share
 are left. The chip's grid, from its supply to the block's M9 straps, must stay within the chip's
 limit minus these figures on each rail. Each memory has its own M6 and M7 straps up to the M8 and
 M9 mesh at 21.6 um (run record "Power grid over the memories").

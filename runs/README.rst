@@ -81,3 +81,25 @@ the step that gives the figure.
      - 3 gcell edges
      - 0 (sign-off); 0 router markers
      - 20,515
+   * - ``2026-12-21-scan-enable-slew``
+     - 1458da9
+     - Whole sign-off from a clean checkout, stopped at its electrical failure
+     - +16.9 (flow)
+     - 0
+     - +17.7 (flow)
+     - 4 gcell edges
+     - 0 router markers
+     - 20,737 (flow)
+   * - ``2026-12-21-signoff``
+     - 59b0e2e
+     - Whole sign-off from a clean checkout
+     - +24.1
+     - 0
+     - +16.8
+     - 4 gcell edges
+     - 0 (sign-off); 0 router markers
+     - 20,596
+
+Three records decided something without a flow run of their own: ``2026-12-20-timing-model``
+(the hand-off models against the routed block), ``2026-12-21-mutants`` (three attempts at the
+mutation check) and ``2026-12-21-drc-windows`` (DRC with other seeds).

@@ -1,0 +1,58 @@
+DRC with other seeds
+====================
+
+Sign-off's DRC check runs the deck on 77 of the die's 384 windows, drawn by the run's seed, and
+notes that ``--seed`` draws others. We ran ``signoff run signoff/bsync.toml --only drc --seed N``
+on the final layout of commit 59b0e2e, each seed with its own ``--out``, 4 cores each, beside the
+whole sign-off run and CI. The release run and the whole run keep the default seed, because the
+seed also moves the mutant draw.
+
+Which windows a run checked was read from the window files that it cut: each window's extent on
+the deck's layer 25 gives its column and row in the 24 by 16 grid of windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Result
+     - Markers judged
+     - Stock markers not judged
+     - Time
+     - Windows checked so far
+   * - default (whole run)
+     - pass
+     - 0
+     - 37,671 in 15 rules
+     - 2,980 s (whole run)
+     - 77
+   * - 1
+     - pass
+     - 0
+     - 39,379 in 15 rules
+     - 1,824 s
+     - 130
+   * - 2
+     - pass
+     - 0
+     - 37,880 in 15 rules
+     - 1,557 s
+     - 165
+
+Every run judged 0 markers. The stock markers lie in the same 15 rules in every run, mostly via
+and metal spacing rules (V4.M5.AUX.2, V7.M8.AUX.2, V5.M6.AUX.2, V2.M3.AUX.2, M1.S.2,
+LIG.S.4-5), which sign-off does not judge because stock blocks of the kit break them too.
+
+Result
+------
+
+The 3 runs together checked 165 of the 384 windows (43%), and every one of them
+judged 0 markers. The other 219 windows were not checked by any run. Each seed draws 77
+windows afresh, so the share grows more slowly with every seed, and covering all 384 would take
+several dozen more runs of about half an hour each.
+
+Before the slew ECO, seeds 1 and 2 had also passed on the layout of commit 7a92749, with 39,379
+and 37,880 stock markers and 0 judged. That layout differs from the final one by the 2 slew
+buffers and their rerouted nets, so those runs are not counted above.
+
+Not run: the windows that no seed drew. The memories are black boxes in every run, taken as their
+LEF pins.
