@@ -93,7 +93,8 @@ We then ran the survivors' own proof command lines by hand, from the files of th
 So a longer proof would not have helped. The two gate enable mutants are proved to change an
 output from the proof's all-zero start, and survivor 28 stays undecided at 60 times the check's
 limit. ``signoff/bsync.toml`` now sets ``patience = 4`` from the first two times, with that
-reason. The set-aside analysis of survivor 5 had already found a difference in the release run.
+reason. The mutation check of CI at commit 5d33ff4 ran with that value, and its 67 command lines
+still had the 20 s limit. The set-aside analysis of survivor 5 had already found a difference in the release run.
 
 Every output in every cycle
 ---------------------------
