@@ -1,7 +1,7 @@
 # Sign-off of the flat bsync block
 include = "signoff/bsync.limits.toml"
 design = "design.json"
-# By hand, the mutation check's proofs of the two gate enable survivors needed 70 to 75 s of
+# By hand, the mutation check's proofs of the two gate enable survivors needed 69 to 74 s of
 # CPU, four times the 20 s that each proof gets. With this value set, the proofs still ran
 # with the 20 s limit (runs/2026-12-21-mutants.rst).
 patience = 4
