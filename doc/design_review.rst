@@ -127,3 +127,91 @@ Points below the bar, which the specification settles:
 - M7 straps tie the M6 straps to M8, since M6 and M8 both run horizontally.
 - Memory inputs need about 55 ps of hold, so the pin channels keep room for hold buffers.
 - The cell area may be nearer 9,000 um² than 7,500 um², which the outline at RTL freeze will show.
+
+ECO 1: clearable counters
+-------------------------
+
+The plan of ECO 1 (Landerneau-BSYNC ECO 1) was reviewed in the same way, against the
+requirements and the specification only, before its RTL and flow were written. The rows below are
+its faults, each with the case that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-14
+     - ``rdata_q[0]``'s next-state cone is the whole read mux of bit 0, with inputs from the west,
+       east and north edges. Taken whole from synthesis, it comes without the base's repeaters,
+       and nothing checks that each cone input exists in the base.
+     - Medium
+     - The ECO stops on a cone input that has no same-named register, port or macro pin in the
+       base. The repairs on global routes and on extracted wires buffer and size the new cells, and
+       the ECO's netlist is proved equal to the patched RTL.
+     - ``make eco`` (the cone script was seen to stop on a wrong flop count and a polarity
+       mismatch), ``make eco_checks`` (equivalence of the final netlist), the ECO's sign-off slack
+   * - DR-15
+     - The plan repairs after routing but never places or routes the repaired cells, and
+       resizing a locked base cell overlaps its neighbours.
+     - Medium
+     - Each repair round legalizes the cells it added or resized and routes their nets again.
+       The base's cells outside the changed nets are held, so the repairs neither resize nor move
+       them. Antennas are checked before fill.
+     - ECO sign-off: frozen placement and clock tree, routing and DRC
+   * - DR-16
+     - A new cell placed in a gap under an existing M1 or M2 wire shorts to it or blocks its
+       pins, and only the new nets are routed again.
+     - Medium
+     - Detailed routing mends the conflicts by moving the neighbours' wires, and the stage fails
+       unless its final design rule check shows 0 markers.
+     - ECO stage DRC count, sign-off routing and DRC
+   * - DR-17
+     - The plan gives the clear no budget, and a clear applied in the sum puts about 160 um of
+       wire in series with the 16-bit saturating adder.
+     - Medium
+     - The clear selects at each counter's data input beside the sum, and the plan derives the
+       budget at SS.
+     - ECO sign-off slack at SS
+   * - DR-18
+     - A cfg reset that reaches the core side before it takes the write leaves the bridge idle and
+       nothing is cleared, while the plan claims the clear always acts.
+     - Medium
+     - The interface leaves the order free and states both outcomes. In each the ring gets no
+       response.
+     - Run ``reset_cfg``: a clear cut mid-frame, and one hit by a reset four cycles before its
+       response
+   * - DR-19
+     - The interface's Shared resources table still says that a ring write and a counter update
+       never meet.
+     - Low
+     - The row points to Counter clears from release 1.1.
+     - Interface
+   * - DR-20
+     - The clear's edge cannot be seen at the ports, and a drop is counted only when the next word
+       is taken, so drops from before the clear can show after it.
+     - Low
+     - The interface states that drops are counted with the next word taken, and that an event
+       while the write is on its way is cleared or counted, in either order.
+     - Runs ``ingress_full`` and ``corr_stall``, whose model allows exactly those orders
+   * - DR-21
+     - The plan says both counters read 0 after a core reset, but words dropped during the reset
+       are counted with the first word after it.
+     - Low
+     - The plan is corrected.
+     - Run ``reset_core``, where ``DROPS`` reads the 15 words dropped in the reset
+   * - DR-22
+     - The plan relies on the ingress gate's flush term, which the specification's region table
+       does not list.
+     - Low
+     - The table now lists it. ``clear_drops_soon`` keeps the gate open by itself in any case.
+     - Run ``reset_dfe``: a clear inside a 700 ns dfe reset, read in the first ring cycle after it
+   * - DR-23
+     - The clear is one cycle long only if ``regs_done`` comes one edge after ``regs_req``, which
+       the specification does not state. A later done would clear twice.
+     - Low
+     - The specification states that ``regs_done`` rises at the first edge after ``regs_req``.
+     - Runs ``corr_stall`` (an overrun at the clear's edge must leave 1, not 0)

@@ -578,8 +578,8 @@ Registers
 ~~~~~~~~~
 
 Unused bits read 0 and ignore writes. Writes to a read-only register are acknowledged and change
-nothing. Addresses in 0x0000 to 0x00FF that the table does not list answer with the error
-response.
+nothing, except in ``DROPS`` and ``OVERRUNS`` from release 1.1 (see Counter clears below).
+Addresses in 0x0000 to 0x00FF that the table does not list answer with the error response.
 
 .. list-table::
    :header-rows: 1
@@ -593,8 +593,8 @@ response.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4253594E43000100
-     - Block identifier and version
+     - 0x4253594E43000101
+     - Block identifier [63:24] and version [15:0]: 0x0100 in release 1.0, 0x0101 in release 1.1
    * - 0x01
      - ``CONTROL``
      - RW
@@ -608,12 +608,12 @@ response.
        [3] (sticky, cleared by the next strobe), beam [6:4], block count [31:16]
    * - 0x03
      - ``DROPS``
-     - RO
+     - RO, clear
      - 0
      - Dropped ingress words [15:0], saturating
    * - 0x04
      - ``OVERRUNS``
-     - RO
+     - RO, clear
      - 0
      - Replaced pending words of carrier ``c`` in [16c+15:16c], saturating
    * - 0x05
@@ -656,6 +656,27 @@ response.
      - RW
      - 0x8000
      - Doppler scale [15:0], unsigned, 2^-15
+
+Counter clears
+~~~~~~~~~~~~~~
+
+From release 1.1, a ring write to ``DROPS`` clears it, and a ring write to ``OVERRUNS`` clears all
+four of its fields. The write data is ignored, and the write is acknowledged as every write is,
+with the written data echoed. The clear acts at one clk_core edge, between the request's last
+byte and the response's first. An event at that same edge is counted after the clear, so a single
+overrun there leaves its field at 1. Dropped words are counted when the core takes the next word,
+which carries their number (1 to 15), so a take at the clear's edge leaves ``DROPS`` at that
+number. A saturated field clears like any other. A read returns the value before any clear at its
+edge, and since the ring carries one transaction at a time, a read after the write's response
+never shows a count from before the clear. An event while the write is on its way, from the
+request's last byte to the response's first, is either cleared or counted after the clear: the
+order is free.
+
+A core reset clears the counters itself, and a write that it cuts is answered not ready. A cfg
+reset during the write leaves the ring without a response, and the counters are cleared if the
+core side had taken the request before the reset reached it, and are not cleared otherwise: the
+order is free. Writes to the other read-only registers still change nothing. In release 1.0 the
+writes to ``DROPS`` and ``OVERRUNS`` change nothing either.
 
 Outputs between transfers
 -------------------------
@@ -734,8 +755,9 @@ Where requests meet on one resource, the outcome is as follows.
    * - FIFO
      - At full the presented word is dropped and counted. At empty the core waits.
    * - Registers
-     - A ring write and the hardware's update of a status counter never meet, because status
-       registers are read-only.
+     - In release 1.0 a ring write and the hardware's update of a status counter never meet,
+       because status registers are read-only. From release 1.1 a write to ``DROPS`` or
+       ``OVERRUNS`` meets the counts as Counter clears says.
 
 Figures of the sustained workload
 ---------------------------------

@@ -276,7 +276,9 @@ The bridge issues one access at a time to one target: ``regs``, ``capture``, ``p
 or ``track``. It raises ``<target>_soon`` two cycles before ``<target>_req``, which stays high until
 the target's ``<target>_done`` pulse. ``acc_write``, ``acc_address[15:0]`` and ``acc_wdata[63:0]``
 are shared and stable while a request is high. Each target returns ``<target>_rdata[63:0]`` with
-its done pulse, and ``regs_error`` for an address that the register table does not list.
+its done pulse, and ``regs_error`` for an address that the register table does not list. The
+register file raises ``regs_done`` at the first edge after ``regs_req``, so a register write is
+taken at exactly one edge.
 
 Memories
 --------
@@ -483,7 +485,8 @@ from its own state and the early signals of its inputs (``s_valid_next``, ``load
    * - Region
      - Open when
    * - ingress
-     - The FIFO is not empty or the splitter holds a word
+     - The FIFO is not empty, the splitter holds a word, or a dfe reset is flushing the read side;
+       from release 1.1 also a ring write to ``DROPS``
    * - wipeoff
      - A sample enters N1 next, or one is in N1 to W, or a load or write-back arrives or is pending
    * - replica
@@ -497,7 +500,8 @@ from its own state and the early signals of its inputs (``s_valid_next``, ``load
    * - seq
      - The strobe register is set, the state is not idle, or a ring access to the prediction table
    * - egress
-     - A sample in W, E1 or E2, a word arriving or queued, or ``corr_ready`` with a presented word
+     - A sample in W, E1 or E2, a word arriving or queued, or ``corr_ready`` with a presented word;
+       from release 1.1 also a ring write to ``OVERRUNS``
    * - cfg
      - A ring access on its way (the bridge raises it two cycles before the access)
 
