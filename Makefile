@@ -4,7 +4,7 @@ include tools/tools.mk
 
 TOP := bsync
 THREADS := 8
-DESIGN_JSON := design.json
+DESIGN_JSON ?= design.json
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= build/flow
 PYTHON_EXE ?= python3
@@ -19,7 +19,7 @@ FLOW_SDC ?= $(call json_field,d["flow"]["sdc"])
 
 export TOP THREADS PLATFORM_DIR FLOW_DIR FLOW_SDC
 
-SYNTH_DIR := $(FLOW_DIR)/synth
+SYNTH_DIR ?= $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(FLOW_DIR)/6_place_detail.def
 FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
@@ -27,7 +27,7 @@ FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
 SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(addsuffix *.sdc,$(dir $(FLOW_SDC)))))
 
 .PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place_detail placed \
-        picture picture_routed check check_floorplan equivalence early cells versions tools_check clean ci ci_function FORCE
+        picture picture_routed check check_floorplan equivalence early cells versions tools_check clean ci ci_function ci_eco_function FORCE
 .DELETE_ON_ERROR:
 
 all: placed picture
@@ -137,9 +137,12 @@ $(FLOW_DIR)/12_hold_eco.odb: $(FLOW_DIR)/12_hold_eco.key
 $(FLOW_DIR)/13_finish.odb: $(FLOW_DIR)/13_finish.key
 	$(call timed,$(PNR_RUN) flow/finish.tcl,13_finish)
 
-# The final database, DEF, netlist and SPEF come with the finish stage.
+# The final database, DEF, netlist and SPEF come with the finish stage, and in
+# the ECO's flow folder with the ECO stage.
+ECO_FLOW_DIR := build/eco/flow
+FINAL_STAGE ?= $(FLOW_DIR)/$(if $(filter $(ECO_FLOW_DIR),$(FLOW_DIR)),14_eco,13_finish).odb
 FINAL_DIR := $(FLOW_DIR)/final
-$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FLOW_DIR)/13_finish.odb ;
+$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_STAGE) ;
 
 # a list from the flow settings
 flow_setting = $(shell echo 'source flow/settings.tcl; puts [join [concat $(1)]]' | tclsh)
@@ -177,15 +180,15 @@ $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 	cp $< $@
 
 # The abstract and both timing models are committed in views/ for the level
-# above. make handoff copies them there from the last build, and sign-off
-# holds the committed ones equal to those that make views has just written.
+# above. They come from the ECO's database, the one that is handed off, and
+# make handoff copies them there from its last build. The ECO's sign-off holds
+# the committed ones equal to those that its build has just written.
 .PHONY: handoff view_check
 HANDOFF_DIR := views
-HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
-handoff: $(HANDOFF_FILES)
-$(HANDOFF_FILES): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
-	@mkdir -p $(@D)
-	cp $< $@
+HANDOFF_NAMES := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
+handoff: eco
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(addprefix build/eco/flow/views/,$(HANDOFF_NAMES)) $(HANDOFF_DIR)/
 
 # Each timing model against the routed block with its SPEF, at a few ports and
 # both corners. Like the own checks below, it judges the views as they stand
@@ -265,14 +268,20 @@ check: place_global check_floorplan equivalence
 # The test command of the README: function checks of sign-off, the flow's own
 # checks and the early sign-off of the placed layout.
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-ci: ci_function check early
+ci: ci_function ci_eco_function check early
 
 ci_function:
 	signoff run signoff/bsync.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff-function
 
-check_floorplan: $(FLOW_DIR)/6_place_detail.odb
-	python3 scripts/check_floorplan.py $(PLACED_DEF) $(FLOW_DIR)/5_scan_stitch.chains \
-	  --floorplan-def $(FLOW_DIR)/1_floorplan.def --settings flow/settings.tcl
+# the ECO's patched RTL and testbench
+ci_eco_function: eco_source
+	signoff run signoff/bsync_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff-eco-function
+
+CHECK_PLACED_DEF ?= $(PLACED_DEF)
+CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/1_floorplan.def
+check_floorplan: $(CHECK_PLACED_DEF)
+	python3 scripts/check_floorplan.py $(CHECK_PLACED_DEF) $(FLOW_DIR)/5_scan_stitch.chains \
+	  --floorplan-def $(CHECK_FLOORPLAN_DEF) --settings flow/settings.tcl
 
 # Equivalence of the stitched netlist with the RTL
 CELL_LIBS = $(shell tclsh flow/libraries.tcl slow)
@@ -286,15 +295,15 @@ $(FLOW_DIR)/equivalence/result.txt: $(FLOW_DIR)/5_scan_stitch.odb $(RTL_FILES) $
 # The same proof on the final routed netlist, with its tree, repair and hold
 # buffers. Sign-off's own comparison of that netlist rests some points on
 # random cycles, so this one is a project check.
-EQUIV_FINAL_DIR := build/checks/equivalence_final
+EQUIV_FINAL_DIR = $(CHECKS_DIR)/equivalence_final
 PROJECT_CHECKS += equivalence_final
 .PHONY: equivalence_final
 equivalence_final: $(call missing,$(FINAL_DIR)/$(TOP).odb)
-	@mkdir -p build/checks
-	EQUIV_DATABASE=$(FINAL_DIR)/$(TOP).odb EQUIV_NETLIST=build/checks/final_equivalence.v \
-	  $(PNR_RUN) scripts/equivalence_netlist.tcl > build/checks/final_equivalence.log 2>&1 \
-	  || { tail -5 build/checks/final_equivalence.log; exit 1; }
-	$(call timed,$(EQUIV_RUN) $(EQUIV_FINAL_DIR) build/checks/final_equivalence.v $(SYNTH_DIR)/stages \
+	@mkdir -p $(CHECKS_DIR)
+	EQUIV_DATABASE=$(FINAL_DIR)/$(TOP).odb EQUIV_NETLIST=$(CHECKS_DIR)/final_equivalence.v \
+	  $(PNR_RUN) scripts/equivalence_netlist.tcl > $(CHECKS_DIR)/final_equivalence.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/final_equivalence.log; exit 1; }
+	$(call timed,$(EQUIV_RUN) $(EQUIV_FINAL_DIR) $(CHECKS_DIR)/final_equivalence.v $(SYNTH_DIR)/stages \
 	  $(TOP) $(THREADS) "$(RTL_INCLUDES)" "$(CELL_LIBS) $(MEMORY_LIBS)" $(RTL_FILES),equivalence_final)
 
 # Sign-off of the whole design from a clean build, then the project's own
@@ -306,14 +315,16 @@ SIGNOFF_DIR := build/signoff-full
 # --record renews runs/signoff.csv from this run, --release applies the release bars
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) clean
+	$(MAKE) clean eco_clean
 	$(MAKE) gds views
+	$(MAKE) eco
 	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; start=$$(date +%s); \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(FLOW_DIR)/logs/signoff.log 2>&1 || status=1; \
 	echo "signoff $$(( $$(date +%s) - start )) s exit $$status" | tee $(FLOW_DIR)/logs/signoff.time; \
 	tail -5 $(FLOW_DIR)/logs/signoff.log; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) signoff_eco || status=1; \
 	exit $$status
 
 # Timing and electrical sign-off only, between layouts
@@ -346,14 +357,15 @@ clean:
 # Scan shift, four-state reset, clock tree and gating: the targets that the
 # sign-off command does not measure. They judge the layout files named here as
 # they stand, and make builds those only when they are missing.
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECK_THREADS := 4
 CHECK_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 CHECK_CHAINS ?= $(FLOW_DIR)/5_scan_stitch.chains
 CHECK_DATABASE ?= $(FINAL_DIR)/$(TOP).odb
 CHECK_CORNERS ?= ss tt ff
 CELL_MODELS := $(CHECKS_DIR)/models/cell_models.v
-RTL_MODELS = tb/models/*.v $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram_256x64.v
+BENCH_MODELS ?= tb/models/*.v
+RTL_MODELS = $(BENCH_MODELS) $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram_256x64.v
 
 .PHONY: checks scan_shift reset_xcheck clock_report
 PROJECT_CHECKS += scan_shift reset_xcheck clock_report check_floorplan
@@ -386,6 +398,7 @@ reset_xcheck: $(call missing,$(CHECK_NETLIST))
 GATE_DIR ?= $(CHECKS_DIR)/gate_check
 GATE_ARGS ?=
 GATE_TESTS = $(call json_field,[a.split("=")[1] for a in d["bench"]["plusargs"]])
+GATE_BENCH ?= model/bsync_model.sv tb/bsync_tb.sv tb/bsync_gate_tb.sv
 PROJECT_CHECKS += gate_check
 .PHONY: gate_check
 gate_check:
@@ -394,8 +407,8 @@ gate_check:
 	  $(PLATFORM_DIR)/verilog/fakeram_256x64.v > $(GATE_DIR)/fakeram_plain_write.v
 	@grep -q "| (mem" $(GATE_DIR)/fakeram_plain_write.v && { echo "fakeram copy still ORs its writes"; exit 1; } || true
 	@echo $(GATE_TESTS) | tr ' ' '\n' | xargs -P 4 -I{} sh -c '$(SIM_RUN) $(GATE_DIR)/{}.log bsync_gate_tb \
-	  --cache $(GATE_DIR)/cache $(RTL_FILES) tb/models/*.v $(GATE_DIR)/fakeram_plain_write.v \
-	  model/bsync_model.sv tb/bsync_tb.sv tb/bsync_gate_tb.sv $(GATE_ARGS) +test={} +period_ns=0.941 || true'
+	  --cache $(GATE_DIR)/cache $(RTL_FILES) $(BENCH_MODELS) $(GATE_DIR)/fakeram_plain_write.v \
+	  $(GATE_BENCH) $(GATE_ARGS) +test={} +period_ns=0.941 || true'
 	@status=0; for test in $(GATE_TESTS); do \
 	  if grep -q "BENCH PASS" $(GATE_DIR)/$$test.log && ! grep -q "BENCH FAIL" $(GATE_DIR)/$$test.log; then \
 	    echo "gate_check $$test: pass"; else echo "gate_check $$test: FAIL"; status=1; fi; \
@@ -416,3 +429,90 @@ clock_report: $(call missing,$(CHECK_DATABASE))
 	done; \
 	tclsh scripts/clock_table.tcl $(CHECKS_DIR)/clocks || status=1; \
 	exit $$status
+
+# ECO
+# The ECO works on the base's final database, which make still builds as it
+# was. Its folders are laid out like the base's, so the base's own rules build
+# its synthesis, GDS and views and run its checks, with the names in ECO_MAKE.
+ECO_DIR := build/eco
+ECO_BASE_DIR ?= build/flow
+ECO_SOURCE_DIR := $(ECO_DIR)/source
+ECO_DESIGN_JSON := $(ECO_DIR)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_CONES := $(ECO_DIR)/cones.txt
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SIGNOFF_CONFIG := signoff/bsync_eco.toml
+ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON)
+
+.PHONY: eco_source eco_synth eco eco_checks signoff_eco eco_clean
+
+# sources: a copy with every patch applied, none of them fuzzy or rejected,
+# whose includes name its own files
+eco_source: $(ECO_DESIGN_JSON)
+$(ECO_DIR)/source.key: private KEY_VARS = $(ECO_PATCHES)
+$(ECO_DIR)/source.key: $(ECO_PATCHES) design.json $(sort $(shell find rtl tb model -type f)) scripts/eco_source.py FORCE
+	$(write_key)
+
+$(ECO_DESIGN_JSON): $(ECO_DIR)/source.key
+	rm -rf $(ECO_SOURCE_DIR)
+	mkdir -p $(ECO_SOURCE_DIR)
+	cp -r rtl tb model design.json $(ECO_SOURCE_DIR)
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_source.py $(ECO_SOURCE_DIR) $@
+
+# synthesis of the patched RTL, by the base's rule in the ECO's folders
+eco_synth: eco_source
+	$(ECO_MAKE) synth
+
+# The ECO stage reads the base's final database as it is, and builds it only
+# when it is missing.
+eco: eco_synth $(call missing,$(ECO_BASE_DIR)/final/$(TOP).odb)
+	$(ECO_MAKE) gds views
+
+$(ECO_CONES): $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/registers.txt $(ECO_BASE_DIR)/synth/registers.txt \
+  eco/registers.txt scripts/eco_cones.py
+	python3 scripts/eco_cones.py --netlist $(ECO_SYNTH_DIR)/$(TOP).v --record $(ECO_SYNTH_DIR)/registers.txt \
+	  --base-record $(ECO_BASE_DIR)/synth/registers.txt --registers eco/registers.txt \
+	  --lef $(call flow_setting,$$cell_lefs $$macro_lefs) --liberty $(CELL_LIBS) $(MEMORY_LIBS) --out $@
+
+$(ECO_FLOW_DIR)/14_eco.key: private KEY_VARS = $(TOP) $(FLOW_SDC)
+$(ECO_FLOW_DIR)/14_eco.key: $(ECO_BASE_DIR)/final/$(TOP).odb $(ECO_BASE_DIR)/5_scan_stitch.chains $(ECO_CONES) \
+  flow/eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_key)
+
+$(ECO_FLOW_DIR)/14_eco.odb: $(ECO_FLOW_DIR)/14_eco.key
+	cp $(ECO_BASE_DIR)/5_scan_stitch.chains $(ECO_FLOW_DIR)/5_scan_stitch.chains
+	$(call timed,ECO_BASE_DATABASE=$(ECO_BASE_DIR)/final/$(TOP).odb ECO_CONES=$(ECO_CONES) \
+	  $(PNR_RUN) flow/eco.tcl,14_eco)
+
+# The own checks on the ECO's layout, against the patched RTL and testbench
+ECO_CHECK_ARGS = CHECKS_DIR=$(ECO_CHECKS_DIR) VIEW_CHECK_DIR=$(ECO_CHECKS_DIR)/views \
+  CHECK_PLACED_DEF=$(ECO_FLOW_DIR)/14_eco_unfilled.def CHECK_FLOORPLAN_DEF=$(ECO_BASE_DIR)/1_floorplan.def \
+  BENCH_MODELS='$(addprefix $(ECO_SOURCE_DIR)/,$(BENCH_MODELS))' GATE_BENCH='$(addprefix $(ECO_SOURCE_DIR)/,$(GATE_BENCH))'
+eco_checks:
+	@status=0; \
+	for check in $(PROJECT_CHECKS); do $(ECO_MAKE) $(ECO_CHECK_ARGS) $$check || status=1; done; \
+	exit $$status
+
+# Sign-off of the ECO's layout, then its own checks
+signoff_eco:
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	@status=0; start=$$(date +%s); \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff-eco > $(ECO_FLOW_DIR)/logs/signoff.log 2>&1 || status=1; \
+	echo "signoff_eco $$(( $$(date +%s) - start )) s exit $$status" | tee $(ECO_FLOW_DIR)/logs/signoff.time; \
+	tail -5 $(ECO_FLOW_DIR)/logs/signoff.log; \
+	$(MAKE) eco_checks || status=1; \
+	exit $$status
+
+# The cells that the ECO removes, as the exceptions of its frozen placement.
+# The list is committed, so make eco_except renews it after a change to the ECO.
+.PHONY: eco_except
+eco_except: eco
+	python3 scripts/eco_removed.py $(ECO_FLOW_DIR)/reports/eco_removed.txt signoff/bsync_eco_removed.toml
+
+eco_clean:
+	rm -rf $(ECO_DIR)
