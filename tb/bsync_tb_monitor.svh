@@ -61,9 +61,10 @@
     return int'(sext(value, 10));
   endfunction
 
-  // Quiet window of a core reset: from three edges after assertion to the release
+  // A core reset acts at the first clk_core edge after rst_core_n falls, so every core output is
+  // judged from that edge to the release
   function automatic bit core_quiet();
-    return core_in_reset && core_edge >= core_reset_edge + 3;
+    return core_in_reset && core_edge >= core_reset_edge + 1;
   endfunction
 
   function automatic bit words_match(int expected_i[CARRIERS], int expected_q[CARRIERS]);
@@ -203,11 +204,11 @@
   function automatic void monitor_dmd_fields();
     if (core_quiet()) begin
       if (dmd_carrier !== 2'd0 || dmd_i !== 10'd0 || dmd_q !== 10'd0) begin
-        fail($sformatf("dmd_carrier %0d, dmd_i %h, dmd_q %h during the core reset, expected 0", dmd_carrier, dmd_i, dmd_q));
+        fail($sformatf("dmd_carrier %0d, dmd_i %h, dmd_q %h at edge %0d of the core reset, expected 0",
+                       dmd_carrier, dmd_i, dmd_q, core_edge - core_reset_edge));
       end
       dmd_fields_known = 1'b1;
     end else if (core_in_reset) begin
-      // The clear may land at either of the first two edges of the reset
       dmd_fields_known = 1'b0;
     end else if (dmd_fields_known && dmd_valid === 1'b0) begin
       if (dmd_carrier !== dmd_last_carrier || dmd_i !== dmd_last_i || dmd_q !== dmd_last_q) begin
@@ -222,7 +223,7 @@
 
   function automatic void monitor_dmd();
     if (core_quiet()) begin
-      if (dmd_valid !== 1'b0) fail("dmd_valid is not 0 during the core reset");
+      if (dmd_valid !== 1'b0) fail($sformatf("dmd_valid is not 0 at edge %0d of the core reset", core_edge - core_reset_edge));
       dmd_part = 0;
       return;
     end
@@ -258,7 +259,7 @@
   // and keeps corr_word, whose value is undefined until the first word of the run.
   function automatic void monitor_corr_fields();
     if (core_quiet()) begin
-      if (corr_carrier !== 2'd0) fail($sformatf("corr_carrier %0d during the core reset, expected 0", corr_carrier));
+      if (corr_carrier !== 2'd0) fail($sformatf("corr_carrier %0d at edge %0d of the core reset, expected 0", corr_carrier, core_edge - core_reset_edge));
       corr_carrier_known = 1'b1;
     end else if (core_in_reset) begin
       corr_carrier_known = 1'b0;
@@ -280,7 +281,7 @@
     string message;
     int lowest;
     if (core_quiet()) begin
-      if (corr_valid !== 1'b0) fail("corr_valid is not 0 during the core reset");
+      if (corr_valid !== 1'b0) fail($sformatf("corr_valid is not 0 at edge %0d of the core reset", core_edge - core_reset_edge));
       shown_valid = 1'b0;
       return;
     end

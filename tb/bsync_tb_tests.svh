@@ -513,6 +513,7 @@
     reg_write(REG_CONTROL, 64'd2);
     dfe_enable = 1'b0;
     wait_core(300);
+    check_egress_idle(1'b0);
     core_reset_pulse(100.0, 1'b0);
     strobe(1, {5'd3, 19'd100000});
     if (!strobe_last_ignored || strobe_last_edge != core_release_edge + 1) fail("stimulus: strobe not at the second edge after the reset");
@@ -535,6 +536,30 @@
     if (model.load_word != 0) fail($sformatf("the load after the core reset went to word %0d, not the first", model.load_word));
     check_status();
     reg_check(REG_DROPS);
+
+    // Track until carrier 3's word is taken, then stop the samples and reset the idle core
+    wait_search_done();
+    wait_updates(1);
+    while (corr_valid !== 1'b0 || corr_carrier !== 2'd3 || model.queue_has_pending()) @(negedge clk_core);
+    dfe_enable = 1'b0;
+    wait_core(300);
+    check_egress_idle(1'b1);
+    core_reset_pulse(100.0, 1'b0);
+    wait_core(50);
+  endtask
+
+  // No sample or correction word on its way, so the egress gate is closed, and the last sample
+  // (and word) still shown. The reset's first edge must clear them through that closed gate.
+  task automatic check_egress_idle(bit word_shown);
+    if (dmd_valid !== 1'b0 || dmd_carrier !== 2'd3 || {dmd_i, dmd_q} === 20'd0 || sent.size() != 0) begin
+      fail($sformatf("stimulus: dmd_* not idle on a nonzero sample before the core reset (valid %b carrier %0d i %h q %h)",
+                     dmd_valid, dmd_carrier, dmd_i, dmd_q));
+    end
+    if (corr_valid !== 1'b0 || model.queue_has_pending() || (word_shown && corr_carrier !== 2'd3)) begin
+      fail($sformatf("stimulus: correction port not idle before the core reset (valid %b carrier %0d)", corr_valid, corr_carrier));
+    end
+    note($sformatf("core reset with the egress idle: dmd_carrier %0d, dmd_i %h, dmd_q %h, corr_carrier %0d",
+                   dmd_carrier, dmd_i, dmd_q, corr_carrier));
   endtask
 
   // Dfe reset alone in mid-traffic, a word in the first cycle after it
