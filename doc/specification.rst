@@ -505,7 +505,10 @@ from its own state and the early signals of its inputs (``s_valid_next``, ``load
    * - cfg
      - A ring access on its way (the bridge raises it two cycles before the access)
 
-The enable registers reset to 1, so every region sees the synchronous reset. The search enable
+The enable registers reset to 1, and the reset also opens each gate directly, so every region
+sees the synchronous reset from its first edge, even a region that was idle when the reset came.
+Through the enable register alone, an idle region would take the reset one edge late, and
+``dmd_*`` would keep their last sample for that edge. The search enable
 travels from the sequencer across the block, so it is decided a cycle early and re-registered in
 the gate wrapper beside the gate, and the hop to the ICG only has to beat the gate's own early
 clock.

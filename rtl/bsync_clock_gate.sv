@@ -19,9 +19,11 @@ module bsync_clock_gate (
     end
   end
 
+  // The reset opens the gate at once as well, so a reset asserted while the region is idle
+  // acts at its first edge, as at every other flop, and not one edge later.
   ICGx2_ASAP7_75t_L u_icg (
     .CLK  (clk),
-    .ENA  (enable_q),
+    .ENA  (enable_q | rst),
     .SE   (test_enable),
     .GCLK (gated_clock)
   );
