@@ -3,63 +3,53 @@
 # report; do not edit by hand.
 [frozen]
 except = [
-  'load_slew8257',
-  'rebuffer10228',
-  'rebuffer10256',
-  'rebuffer10288',
-  'rebuffer10488',
-  'rebuffer10489',
-  'rebuffer10578',
-  'rebuffer10595',
-  'rebuffer10611',
-  'rebuffer10622',
-  'rebuffer10626',
-  'rebuffer1655',
-  'rebuffer1656',
-  'rebuffer19793',
-  'rebuffer19810',
-  'rebuffer19817',
-  'rebuffer19818',
-  'rebuffer19819',
-  'rebuffer19823',
-  'rebuffer4398',
-  'rebuffer4947',
-  'rebuffer4948',
-  'rebuffer5315',
-  'rebuffer7753',
-  'remap11771',
-  'remap11772',
-  'remap11879',
-  'remap11880',
-  'remap11891',
-  'remap11892',
-  'remap19836',
-  'remap19837',
-  'remap19849',
-  'remap19850',
-  'u_bridge\/_1093_',
-  'u_bridge\/_1123_',
-  'u_bridge\/_1124_',
-  'u_bridge\/_1155_',
-  'u_bridge\/_1262_',
-  'u_bridge\/_1263_',
-  'u_bridge\/_1355_',
-  'u_bridge\/_1356_',
-  'u_bridge\/_1480_',
-  'u_bridge\/_1599_',
-  'u_bridge\/_1600_',
-  'u_bridge\/_1601_',
-  'u_bridge\/_1602_',
-  'u_bridge\/_1603_',
-  'u_bridge\/_1604_',
-  'u_bridge\/_1733_',
-  'u_bridge\/_1742_',
-  'u_bridge\/_1796_',
-  'u_corr_out\/_1601_',
-  'u_corr_out\/_1602_',
-  'u_corr_out\/_1603_',
-  'u_corr_out\/_1604_',
-  'u_corr_out\/_1605_',
+  'rebuffer10824',
+  'rebuffer10973',
+  'rebuffer1524',
+  'rebuffer1525',
+  'rebuffer3502',
+  'rebuffer3513',
+  'rebuffer4767',
+  'rebuffer5169',
+  'rebuffer5170',
+  'rebuffer7510',
+  'rebuffer8096',
+  'rebuffer9280',
+  'rebuffer9306',
+  'remap11073',
+  'remap11123',
+  'remap11124',
+  'remap11395',
+  'remap11396',
+  'remap11397',
+  'remap11694',
+  'remap11715',
+  'remap11716',
+  'remap11737',
+  'remap11738',
+  'remap11745',
+  'remap11746',
+  'remap11747',
+  'remap11748',
+  'u_bridge\/_0996_',
+  'u_bridge\/_1045_',
+  'u_bridge\/_1046_',
+  'u_bridge\/_1047_',
+  'u_bridge\/_1048_',
+  'u_bridge\/_1049_',
+  'u_bridge\/_1050_',
+  'u_bridge\/_1051_',
+  'u_bridge\/_1052_',
+  'u_bridge\/_1053_',
+  'u_bridge\/_1227_',
+  'u_bridge\/_1236_',
+  'u_bridge\/_1241_',
+  'u_bridge\/_1242_',
+  'u_bridge\/_1243_',
+  'u_bridge\/_1244_',
+  'u_bridge\/_1348_',
+  'u_bridge\/_1349_',
+  'u_bridge\/_1350_',
   'u_corr_out\/_1653_',
   'u_corr_out\/_1654_',
   'u_corr_out\/_1655_',
@@ -82,88 +72,9 @@ except = [
   'u_corr_out\/_1672_',
   'u_corr_out\/_1673_',
   'u_corr_out\/_1674_',
+  'u_corr_out\/_1675_',
+  'u_corr_out\/_1676_',
   'u_corr_out\/_1677_',
-  'u_corr_out\/_1678_',
-  'u_corr_out\/_1679_',
-  'u_corr_out\/_1680_',
-  'u_corr_out\/_1681_',
-  'u_corr_out\/_1682_',
-  'u_corr_out\/_1683_',
-  'u_corr_out\/_1684_',
-  'u_corr_out\/_1686_',
-  'u_corr_out\/_1687_',
-  'u_corr_out\/_1688_',
-  'u_corr_out\/_1689_',
-  'u_corr_out\/_1690_',
-  'u_corr_out\/_1691_',
-  'u_corr_out\/_1692_',
-  'u_corr_out\/_1697_',
-  'u_corr_out\/_1698_',
-  'u_corr_out\/_1699_',
-  'u_corr_out\/_1700_',
-  'u_corr_out\/_1701_',
-  'u_corr_out\/_1702_',
-  'u_corr_out\/_1703_',
-  'u_corr_out\/_1704_',
-  'u_corr_out\/_1705_',
-  'u_corr_out\/_1706_',
-  'u_corr_out\/_1707_',
-  'u_corr_out\/_1708_',
-  'u_corr_out\/_1709_',
-  'u_corr_out\/_1710_',
-  'u_corr_out\/_1711_',
-  'u_corr_out\/_1734_',
-  'u_corr_out\/_1886_',
-  'u_corr_out\/_1887_',
-  'u_corr_out\/_1888_',
-  'u_corr_out\/_1889_',
-  'u_corr_out\/_1890_',
-  'u_corr_out\/_1891_',
-  'u_corr_out\/_1892_',
-  'u_corr_out\/_1893_',
-  'u_corr_out\/_1894_',
-  'u_corr_out\/_1895_',
-  'u_corr_out\/_1896_',
-  'u_corr_out\/_1897_',
-  'u_corr_out\/_1898_',
-  'u_corr_out\/_1899_',
-  'u_corr_out\/_1900_',
-  'u_corr_out\/_1901_',
-  'u_corr_out\/_1902_',
-  'u_corr_out\/_1903_',
-  'u_corr_out\/_1904_',
-  'u_corr_out\/_1905_',
-  'u_corr_out\/_1906_',
-  'u_corr_out\/_1907_',
-  'u_corr_out\/_1908_',
-  'u_corr_out\/_1909_',
-  'u_corr_out\/_1910_',
-  'u_corr_out\/_1911_',
-  'u_corr_out\/_1912_',
-  'u_corr_out\/_1913_',
-  'u_corr_out\/_1917_',
-  'u_corr_out\/_1918_',
-  'u_corr_out\/_1919_',
-  'u_corr_out\/_1920_',
-  'u_corr_out\/_1921_',
-  'u_corr_out\/_1922_',
-  'u_corr_out\/_1923_',
-  'u_corr_out\/_1924_',
-  'u_corr_out\/_1925_',
-  'u_corr_out\/_1926_',
-  'u_corr_out\/_1927_',
-  'u_corr_out\/_1928_',
-  'u_corr_out\/_1929_',
-  'u_corr_out\/_1930_',
-  'u_corr_out\/_1931_',
-  'u_corr_out\/_1932_',
-  'u_corr_out\/_1933_',
-  'u_corr_out\/_1934_',
-  'u_corr_out\/_1935_',
-  'u_corr_out\/_1936_',
-  'u_corr_out\/_1937_',
-  'u_corr_out\/_1938_',
-  'u_corr_out\/_1939_',
   'u_corr_out\/_1940_',
   'u_corr_out\/_1941_',
   'u_corr_out\/_1942_',
@@ -172,12 +83,13 @@ except = [
   'u_corr_out\/_1945_',
   'u_corr_out\/_1946_',
   'u_corr_out\/_1947_',
-  'u_corr_out\/_1948_',
   'u_corr_out\/_1949_',
   'u_corr_out\/_1950_',
   'u_corr_out\/_1951_',
   'u_corr_out\/_1952_',
   'u_corr_out\/_1953_',
+  'u_corr_out\/_1954_',
+  'u_corr_out\/_1955_',
   'u_corr_out\/_1956_',
   'u_corr_out\/_1957_',
   'u_corr_out\/_1958_',
@@ -185,20 +97,73 @@ except = [
   'u_corr_out\/_1960_',
   'u_corr_out\/_1961_',
   'u_corr_out\/_1962_',
-  'u_corr_out\/_1963_',
   'u_corr_out\/_1964_',
   'u_corr_out\/_1965_',
-  'u_corr_out\/_1966_',
-  'u_corr_out\/_1967_',
-  'u_corr_out\/_1968_',
-  'u_corr_out\/_1969_',
-  'u_corr_out\/_1970_',
+  'u_corr_out\/_1974_',
+  'u_corr_out\/_1975_',
+  'u_corr_out\/_1976_',
+  'u_corr_out\/_1977_',
+  'u_corr_out\/_1978_',
+  'u_corr_out\/_1979_',
+  'u_corr_out\/_1980_',
+  'u_corr_out\/_1981_',
+  'u_corr_out\/_1982_',
+  'u_corr_out\/_1983_',
+  'u_corr_out\/_1984_',
+  'u_corr_out\/_1985_',
+  'u_corr_out\/_1991_',
+  'u_corr_out\/_1997_',
+  'u_corr_out\/_1998_',
+  'u_corr_out\/_1999_',
+  'u_corr_out\/_2000_',
+  'u_corr_out\/_2001_',
+  'u_corr_out\/_2002_',
+  'u_corr_out\/_2003_',
+  'u_corr_out\/_2004_',
+  'u_corr_out\/_2005_',
+  'u_corr_out\/_2006_',
+  'u_corr_out\/_2007_',
+  'u_corr_out\/_2008_',
   'u_corr_out\/_2009_',
+  'u_corr_out\/_2010_',
+  'u_corr_out\/_2011_',
+  'u_corr_out\/_2012_',
+  'u_corr_out\/_2015_',
+  'u_corr_out\/_2016_',
+  'u_corr_out\/_2017_',
+  'u_corr_out\/_2018_',
+  'u_corr_out\/_2019_',
+  'u_corr_out\/_2020_',
+  'u_corr_out\/_2021_',
+  'u_corr_out\/_2022_',
+  'u_corr_out\/_2023_',
+  'u_corr_out\/_2024_',
+  'u_corr_out\/_2025_',
+  'u_corr_out\/_2026_',
+  'u_corr_out\/_2027_',
+  'u_corr_out\/_2028_',
+  'u_corr_out\/_2029_',
+  'u_corr_out\/_2030_',
+  'u_corr_out\/_2031_',
+  'u_corr_out\/_2032_',
+  'u_corr_out\/_2033_',
+  'u_corr_out\/_2034_',
+  'u_corr_out\/_2035_',
+  'u_corr_out\/_2037_',
+  'u_corr_out\/_2038_',
+  'u_corr_out\/_2039_',
+  'u_corr_out\/_2040_',
+  'u_corr_out\/_2041_',
+  'u_corr_out\/_2042_',
+  'u_corr_out\/_2043_',
+  'u_corr_out\/_2044_',
+  'u_corr_out\/_2045_',
+  'u_corr_out\/_2046_',
+  'u_corr_out\/_2047_',
+  'u_corr_out\/_2048_',
   'u_corr_out\/_2049_',
   'u_corr_out\/_2050_',
-  'u_corr_out\/_2051_',
   'u_corr_out\/_2052_',
-  'u_corr_out\/_2053_',
   'u_corr_out\/_2054_',
   'u_corr_out\/_2055_',
   'u_corr_out\/_2056_',
@@ -211,8 +176,12 @@ except = [
   'u_corr_out\/_2063_',
   'u_corr_out\/_2064_',
   'u_corr_out\/_2065_',
-  'u_corr_out\/_2066_',
   'u_corr_out\/_2067_',
+  'u_corr_out\/_2068_',
+  'u_corr_out\/_2069_',
+  'u_corr_out\/_2070_',
+  'u_corr_out\/_2071_',
+  'u_corr_out\/_2072_',
   'u_corr_out\/_2073_',
   'u_corr_out\/_2074_',
   'u_corr_out\/_2075_',
@@ -223,53 +192,19 @@ except = [
   'u_corr_out\/_2080_',
   'u_corr_out\/_2081_',
   'u_corr_out\/_2082_',
-  'u_corr_out\/_2155_',
-  'u_corr_out\/_2156_',
-  'u_corr_out\/_2157_',
-  'u_corr_out\/_2158_',
-  'u_corr_out\/_2159_',
-  'u_corr_out\/_2160_',
-  'u_corr_out\/_2161_',
-  'u_corr_out\/_2162_',
-  'u_corr_out\/_2163_',
-  'u_corr_out\/_2164_',
-  'u_corr_out\/_2165_',
-  'u_corr_out\/_2166_',
-  'u_corr_out\/_2167_',
-  'u_corr_out\/_2168_',
-  'u_corr_out\/_2169_',
-  'u_corr_out\/_2170_',
-  'u_corr_out\/_2171_',
-  'u_corr_out\/_2282_',
-  'u_corr_out\/_2283_',
-  'u_corr_out\/_2290_',
-  'u_corr_out\/_2291_',
-  'u_corr_out\/_2292_',
-  'u_corr_out\/_2293_',
-  'u_corr_out\/_2294_',
-  'u_corr_out\/_2295_',
-  'u_corr_out\/_2296_',
-  'u_corr_out\/_2297_',
-  'u_corr_out\/_2298_',
-  'u_corr_out\/_2299_',
-  'u_corr_out\/_2300_',
-  'u_corr_out\/_2301_',
-  'u_corr_out\/_2302_',
-  'u_corr_out\/_2303_',
-  'u_corr_out\/_2304_',
-  'u_corr_out\/_2305_',
-  'u_corr_out\/_2306_',
-  'u_corr_out\/_2307_',
-  'u_corr_out\/_2309_',
-  'u_corr_out\/_2310_',
-  'u_corr_out\/_2311_',
-  'u_corr_out\/_2312_',
+  'u_corr_out\/_2083_',
+  'u_corr_out\/_2084_',
+  'u_corr_out\/_2085_',
+  'u_corr_out\/_2086_',
+  'u_corr_out\/_2143_',
+  'u_corr_out\/_2144_',
+  'u_corr_out\/_2145_',
+  'u_corr_out\/_2146_',
+  'u_corr_out\/_2147_',
+  'u_corr_out\/_2148_',
+  'u_corr_out\/_2149_',
   'u_corr_out\/_2313_',
-  'u_corr_out\/_2314_',
-  'u_corr_out\/_2315_',
   'u_corr_out\/_2316_',
-  'u_corr_out\/_2317_',
-  'u_corr_out\/_2318_',
   'u_corr_out\/_2319_',
   'u_corr_out\/_2320_',
   'u_corr_out\/_2321_',
@@ -279,32 +214,61 @@ except = [
   'u_corr_out\/_2325_',
   'u_corr_out\/_2326_',
   'u_corr_out\/_2327_',
-  'u_corr_out\/_2437_',
-  'u_corr_out\/_2438_',
-  'u_corr_out\/_2439_',
-  'u_corr_out\/_2440_',
-  'u_corr_out\/_2656_',
-  'u_corr_out\/_2773_',
-  'u_corr_out\/_2774_',
-  'u_corr_out\/_2775_',
-  'u_corr_out\/_2776_',
-  'u_corr_out\/_2777_',
-  'u_corr_out\/_2778_',
-  'u_corr_out\/_2779_',
-  'u_corr_out\/_2780_',
-  'u_corr_out\/_2781_',
-  'u_corr_out\/_2782_',
-  'u_corr_out\/_2783_',
-  'u_corr_out\/_2784_',
-  'u_corr_out\/_2785_',
-  'u_corr_out\/_2786_',
-  'u_corr_out\/_2787_',
-  'u_corr_out\/_2788_',
-  'u_corr_out\/_2789_',
-  'u_corr_out\/_2790_',
-  'u_corr_out\/_2791_',
-  'u_corr_out\/_2792_',
-  'u_corr_out\/_2793_',
+  'u_corr_out\/_2328_',
+  'u_corr_out\/_2329_',
+  'u_corr_out\/_2330_',
+  'u_corr_out\/_2331_',
+  'u_corr_out\/_2332_',
+  'u_corr_out\/_2333_',
+  'u_corr_out\/_2334_',
+  'u_corr_out\/_2335_',
+  'u_corr_out\/_2336_',
+  'u_corr_out\/_2337_',
+  'u_corr_out\/_2338_',
+  'u_corr_out\/_2432_',
+  'u_corr_out\/_2433_',
+  'u_corr_out\/_2710_',
+  'u_corr_out\/_2711_',
+  'u_corr_out\/_2712_',
+  'u_corr_out\/_2713_',
+  'u_corr_out\/_2714_',
+  'u_corr_out\/_2716_',
+  'u_corr_out\/_2717_',
+  'u_corr_out\/_2718_',
+  'u_corr_out\/_2719_',
+  'u_corr_out\/_2720_',
+  'u_corr_out\/_2721_',
+  'u_corr_out\/_2722_',
+  'u_corr_out\/_2723_',
+  'u_corr_out\/_2724_',
+  'u_corr_out\/_2725_',
+  'u_corr_out\/_2726_',
+  'u_corr_out\/_2727_',
+  'u_corr_out\/_2728_',
+  'u_corr_out\/_2729_',
+  'u_corr_out\/_2730_',
+  'u_corr_out\/_2731_',
+  'u_corr_out\/_2732_',
+  'u_corr_out\/_2734_',
+  'u_corr_out\/_2735_',
+  'u_corr_out\/_2736_',
+  'u_corr_out\/_2737_',
+  'u_corr_out\/_2738_',
+  'u_corr_out\/_2739_',
+  'u_corr_out\/_2740_',
+  'u_corr_out\/_2741_',
+  'u_corr_out\/_2742_',
+  'u_corr_out\/_2743_',
+  'u_corr_out\/_2744_',
+  'u_corr_out\/_2745_',
+  'u_corr_out\/_2746_',
+  'u_corr_out\/_2747_',
+  'u_corr_out\/_2748_',
+  'u_corr_out\/_2749_',
+  'u_corr_out\/_2750_',
+  'u_corr_out\/_2751_',
+  'u_corr_out\/_2752_',
+  'u_corr_out\/_2753_',
   'u_corr_out\/_2794_',
   'u_corr_out\/_2795_',
   'u_corr_out\/_2796_',
@@ -314,90 +278,133 @@ except = [
   'u_corr_out\/_2800_',
   'u_corr_out\/_2801_',
   'u_corr_out\/_2802_',
-  'u_corr_out\/_2803_',
-  'u_corr_out\/_2804_',
-  'u_corr_out\/_2805_',
-  'u_corr_out\/_2806_',
-  'u_corr_out\/_2807_',
-  'u_corr_out\/_2808_',
-  'u_corr_out\/_2809_',
-  'u_corr_out\/_2810_',
-  'u_corr_out\/_2811_',
-  'u_corr_out\/_2812_',
+  'u_corr_out\/_2856_',
+  'u_corr_out\/_2857_',
+  'u_corr_out\/_2858_',
+  'u_corr_out\/_2859_',
+  'u_corr_out\/_2860_',
+  'u_corr_out\/_2861_',
+  'u_corr_out\/_2862_',
+  'u_corr_out\/_2863_',
+  'u_corr_out\/_2864_',
+  'u_corr_out\/_2881_',
+  'u_corr_out\/_2882_',
+  'u_corr_out\/_2883_',
+  'u_corr_out\/_2884_',
+  'u_corr_out\/_2885_',
+  'u_corr_out\/_2886_',
+  'u_corr_out\/_2887_',
+  'u_corr_out\/_2888_',
+  'u_corr_out\/_2889_',
+  'u_corr_out\/_2890_',
+  'u_corr_out\/_2891_',
+  'u_corr_out\/_2892_',
+  'u_corr_out\/_2893_',
+  'u_corr_out\/_2895_',
+  'u_corr_out\/_2896_',
+  'u_corr_out\/_2897_',
+  'u_corr_out\/_2898_',
+  'u_corr_out\/_2900_',
+  'u_corr_out\/_2901_',
+  'u_corr_out\/_2902_',
+  'u_corr_out\/_2903_',
+  'u_corr_out\/_2904_',
+  'u_corr_out\/_2905_',
+  'u_corr_out\/_2906_',
+  'u_corr_out\/_2907_',
+  'u_corr_out\/_2908_',
+  'u_corr_out\/_2909_',
+  'u_corr_out\/_2910_',
+  'u_corr_out\/_2911_',
+  'u_corr_out\/_2912_',
+  'u_corr_out\/_2913_',
+  'u_corr_out\/_2914_',
+  'u_corr_out\/_2915_',
+  'u_corr_out\/_2916_',
+  'u_corr_out\/_2917_',
+  'u_corr_out\/_2918_',
+  'u_corr_out\/_2919_',
+  'u_corr_out\/_2920_',
+  'u_gate_egress\/_07_',
   'u_gate_egress\/_08_',
-  'u_gate_egress\/_09_',
   'u_gate_egress\/_10_',
   'u_gate_egress\/_11_',
   'u_gate_ingress\/_05_',
-  'u_ingress\/_4222_',
-  'u_ingress\/_4223_',
-  'u_ingress\/_4224_',
-  'u_ingress\/_4225_',
-  'u_ingress\/_4226_',
-  'u_ingress\/_4227_',
-  'u_ingress\/_4228_',
-  'u_ingress\/_4229_',
-  'u_ingress\/_4317_',
-  'u_ingress\/_4318_',
-  'u_ingress\/_4319_',
-  'u_ingress\/_4320_',
-  'u_ingress\/_4321_',
-  'u_ingress\/_4322_',
-  'u_ingress\/_4323_',
-  'u_ingress\/_6208_',
-  'u_ingress\/_6981_',
-  'u_ingress\/_7206_',
-  'u_ingress\/_7207_',
-  'u_ingress\/_7208_',
-  'u_ingress\/_7209_',
-  'u_ingress\/_7210_',
-  'u_ingress\/_7211_',
-  'u_ingress\/_7212_',
-  'u_ingress\/_7213_',
-  'u_ingress\/_7214_',
-  'u_ingress\/_7215_',
-  'u_ingress\/_7216_',
-  'u_ingress\/_7217_',
-  'u_ingress\/_7218_',
-  'u_ingress\/_7219_',
-  'u_ingress\/_7220_',
-  'u_ingress\/_7221_',
-  'u_ingress\/_7222_',
-  'u_ingress\/_7223_',
-  'u_ingress\/_7224_',
-  'u_ingress\/_7225_',
-  'u_ingress\/_7226_',
-  'u_ingress\/_7227_',
-  'u_ingress\/_7228_',
-  'u_ingress\/_7229_',
-  'u_ingress\/_7230_',
-  'u_ingress\/_7231_',
-  'u_ingress\/_7232_',
-  'u_ingress\/_7233_',
-  'u_ingress\/_7234_',
-  'u_ingress\/_7235_',
-  'u_ingress\/_7236_',
-  'u_ingress\/_7237_',
-  'u_ingress\/_7238_',
-  'u_ingress\/_7239_',
-  'u_ingress\/_7240_',
-  'u_ingress\/_7241_',
-  'u_ingress\/_7242_',
-  'u_ingress\/_7243_',
-  'u_ingress\/_7244_',
-  'u_ingress\/_7245_',
-  'u_ingress\/_7246_',
-  'u_ingress\/_7247_',
-  'u_ingress\/_7248_',
-  'u_ingress\/_7249_',
-  'u_ingress\/_7250_',
-  'u_ingress\/_7251_',
-  'u_ingress\/_7252_',
-  'u_ingress\/_7253_',
-  'u_ingress\/_7254_',
-  'u_ingress\/_7255_',
-  'u_ingress\/_7256_',
-  'u_ingress\/_7257_',
-  'u_ingress\/_7263_',
-  'u_ingress\/_7264_',
+  'u_ingress\/_4235_',
+  'u_ingress\/_4236_',
+  'u_ingress\/_4237_',
+  'u_ingress\/_4238_',
+  'u_ingress\/_4239_',
+  'u_ingress\/_4240_',
+  'u_ingress\/_4241_',
+  'u_ingress\/_4242_',
+  'u_ingress\/_4243_',
+  'u_ingress\/_4244_',
+  'u_ingress\/_4245_',
+  'u_ingress\/_4246_',
+  'u_ingress\/_4247_',
+  'u_ingress\/_4248_',
+  'u_ingress\/_5452_',
+  'u_ingress\/_5454_',
+  'u_ingress\/_5455_',
+  'u_ingress\/_5456_',
+  'u_ingress\/_5457_',
+  'u_ingress\/_5458_',
+  'u_ingress\/_5459_',
+  'u_ingress\/_5460_',
+  'u_ingress\/_5461_',
+  'u_ingress\/_5462_',
+  'u_ingress\/_5464_',
+  'u_ingress\/_5465_',
+  'u_ingress\/_5466_',
+  'u_ingress\/_5467_',
+  'u_ingress\/_5468_',
+  'u_ingress\/_5469_',
+  'u_ingress\/_5470_',
+  'u_ingress\/_5471_',
+  'u_ingress\/_5472_',
+  'u_ingress\/_5473_',
+  'u_ingress\/_5568_',
+  'u_ingress\/_5569_',
+  'u_ingress\/_5570_',
+  'u_ingress\/_5573_',
+  'u_ingress\/_5574_',
+  'u_ingress\/_5576_',
+  'u_ingress\/_5577_',
+  'u_ingress\/_5578_',
+  'u_ingress\/_5579_',
+  'u_ingress\/_5580_',
+  'u_ingress\/_5581_',
+  'u_ingress\/_5582_',
+  'u_ingress\/_5583_',
+  'u_ingress\/_5584_',
+  'u_ingress\/_5585_',
+  'u_ingress\/_5586_',
+  'u_ingress\/_5587_',
+  'u_ingress\/_6437_',
+  'u_ingress\/_6438_',
+  'u_ingress\/_6439_',
+  'u_ingress\/_6440_',
+  'u_ingress\/_7026_',
+  'u_ingress\/_7027_',
+  'u_ingress\/_7028_',
+  'u_ingress\/_7029_',
+  'u_ingress\/_7030_',
+  'u_ingress\/_7031_',
+  'u_ingress\/_7032_',
+  'u_ingress\/_7033_',
+  'u_ingress\/_7034_',
+  'u_ingress\/_7035_',
+  'u_ingress\/_7036_',
+  'u_ingress\/_7037_',
+  'u_ingress\/_7038_',
+  'u_ingress\/_7039_',
+  'u_ingress\/_7040_',
+  'u_ingress\/_7041_',
+  'u_ingress\/_7042_',
+  'u_ingress\/_7284_',
+  'u_ingress\/_7285_',
+  'u_ingress\/_7289_',
+  'u_ingress\/_7293_',
+  'u_ingress\/_7294_',
 ]
