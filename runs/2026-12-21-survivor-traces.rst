@@ -383,6 +383,130 @@ it failed in two runs::
 
 The fault was the design's, against the interface, so commit 0315905 opens every region gate with
 the reset itself, and all twelve runs and the gate check pass. The mutant then changes nothing
-that these searches or the test reach, and it stays a survivor. Survivor 13's difference is a
+that these searches or the test reach. In the whole sign-off of commit 677a2f2 the check's own
+proof then showed survivor 5 equivalent and replaced it with mutant 19, the wipeoff gate held
+open, which survived (below). Survivor 13's difference is a
 latency inside the interface's window, which no test of the interface can reject, so it gets no
 test. Both causes are in tb/README.rst (Known weaknesses) and signoff/pending.
+
+Survivor 19 on the RTL with the gate fix
+----------------------------------------
+
+The mutation check of the RTL of commit 0315905 left survivor 19 at ``rtl/bsync_clock_gate.sv``
+line 26, where the ICG enable ``enable_q | rst`` is stuck at 1 for ``u_gate_wipeoff`` alone, so
+the wipeoff region sees every clk_core edge. The check's proof did not replace it. A mutation of
+one instance of a shared module is not a one-line edit of that module. In the mutant copy we
+gave ``bsync_clock_gate`` a parameter ``HELD_OPEN`` (default 0) that replaces the ENA expression
+by ``1'b1``, and set it only on ``u_gate_wipeoff`` in the copy's ``rtl/bsync.sv``. We did not
+tie ``enable_next`` to 1 instead, because ENA would then still depend on the start value of
+``enable_q``, and the parameter gives the mutant in every cycle from the first. In the copy,
+elaborated and flattened, ``u_gate_wipeoff.u_icg.ENA`` is the constant 1 and its ``enable_q``
+is swept, while ``u_gate_egress.u_icg.ENA`` is still ``enable_q | rst``. Each miter has 1,066
+inputs, 54,294 latches and 1.05 million AND nodes, and took 358 to 363 s of CPU to build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 36 20 10 10
+
+   * - Start
+     - Inputs
+     - Result
+     - Depth
+     - Time
+     - CPU
+   * - Zero
+     - Free
+     - No difference
+     - Steps 0 to 48 (edge 24)
+     - 1,204 s
+     - 1,198 s
+   * - Reset
+     - Free
+     - No difference
+     - Steps 0 to 56 (edge 28)
+     - 1,203 s
+     - 1,199 s
+   * - Reset
+     - By hand
+     - No difference in 175 edges
+     - Edge 175
+     - 923 s
+     -
+
+Neither search found a difference, and both stopped at the 1,200 s limit. The last step was
+finished after 544 s from the zero start and 541 s from reset, so the next one did not finish
+in the time left. These are the same depths that survivor 5 reached on this RTL, and they are
+bounds only.
+
+The stimulus replayed by hand drives the wipeoff region through everything its enable has to
+foresee: single words and three words back to back, a handover strobe at edge 20 whose load is
+posted while the ingress is idle and taken by the word of edges 50 to 52 (``load_taken`` after
+edge 56), a dfe reset from edge 90 to 95 (``discard`` high), and a core reset from edge 134 to
+139 with the word of edge 130 still in the pipeline. The prediction macros read a fixed nonzero
+pattern, so the loaded word and those after it leave with a rotated phase (``stimulus.py``
+format, after the four-edge hold, resets high unless named):
+
+::
+
+    1   dut.u_predict_0.u_ram.rd_out=0x0123456789abcdef dut.u_predict_1.u_ram.rd_out=0x0fedcba987654321
+    10  dfe_valid=1 dfe_data=0x0040004000400040
+    11  dfe_valid=0 dfe_data=0
+    20  ho_strobe=1 ho_beam=1 ho_time=0x012345
+    21  ho_strobe=0 ho_beam=0 ho_time=0
+    50  dfe_valid=1 dfe_data=0x7f817f817f817f81      three words
+    53  dfe_valid=0 dfe_data=0
+    70  dfe_valid=1 dfe_data=0x10203040506070ff
+    71  dfe_valid=0 dfe_data=0
+    90  rst_dfe_n=0
+    96  rst_dfe_n=1
+    110 dfe_valid=1 dfe_data=0x0123456789abcdef
+    111 dfe_valid=0 dfe_data=0
+    130 dfe_valid=1 dfe_data=0x8080c0c040407f7f
+    131 dfe_valid=0 dfe_data=0
+    134 rst_core_n=0                               word of edge 130 still in the wipeoff
+    140 rst_core_n=1
+    150 dfe_valid=1 dfe_data=0x00ff00ff11223344
+    151 dfe_valid=0 dfe_data=0
+    end 175
+
+The words leave on ``dmd_*`` after edges 21, 61 to 72, 81, 121 and 161, the same in both copies,
+and the word of edge 130 is cleared by the core reset in both. The original's
+``u_gate_wipeoff.enable_q`` is low between words (after edges 7, 23, 71, 83, 123, 142 and 163),
+so the gate is closed at 90 of the 175 edges. Both copies show the same ``dmd_*`` at every edge,
+and every register of ``u_wipeoff`` has the same value in both at every step. Only the gate's
+own nets (ENA, the latch and the gated clock) differ.
+
+The reason is the gate's look-ahead. An edge reaches the region only if ``enable_next`` was high
+a cycle before it, and ``enable_next`` covers every input that can change a control bit or a
+context: ``s_valid_next`` for the sample at the ingress, the valid bits of N1 to N3,
+``load_soon``, ``load_valid`` and ``load_pending_q``, and ``wb_soon``, ``wb_valid`` and
+``wb_pending_q``. The ingress raises ``s_valid_next`` a cycle before each sample, the sequencer
+raises ``load_soon`` a cycle before ``load_valid``, and the filter raises ``wb_soon`` ahead of
+``wb_valid`` and holds it until then. A core reset opens both gates through ``rst`` and resets the ingress in the
+same edge, so no partial word is left in either copy. At an edge that the original's gate holds
+back, the valid bits, the pending bits, ``word_load_q``, ``word_wb_q``, ``load_taken_q`` and the
+contexts would take the values they already hold. The only registers free to move are the
+datapath fields without reset or load enable (``n1_*`` to ``w_*_q``, ``d_i_q``, ``d_q_q`` and
+``load_word_q``). The gate stays open until a word has drained, and the ingress outputs stay
+constant while it is idle, so these fields also sit at the same values in both copies. They are
+read only under their valid bits in any case (``u_egress`` loads E1 with ``d_valid``,
+``u_capture`` and ``u_track_corr`` use ``w_valid``, and the sequencer reads ``load_word`` with
+``load_taken``).
+
+We found no register of the wipeoff region that takes a value only because its gate is closed,
+so no trace or minimal stimulus can be given. Neither the RTL nor the mutant breaks the
+interface here. The rule that ``dmd_carrier``, ``dmd_i`` and ``dmd_q`` change only at an edge
+after which ``dmd_valid`` is 1 (Landerneau-BSYNC interface, Outputs between transfers) is kept by
+the load enables of ``u_egress`` in both copies, and the core reset acts at its first edge in
+both (Landerneau-BSYNC interface, Clocks and resets). By this reading the mutant changes no port. Its only effect is the clock power of the wipeoff region while it is idle,
+which no functional test can see. It stays a survivor with that reason.
+
+Not run for survivor 19:
+
+- A search deeper than the depths above, or one that starts at a later step.
+- The stimulus from the zero start. It was replayed only on the reset-start miter.
+- Any start but all-zero registers, and memory contents other than the fixed pattern of the
+  prediction macros in the replay.
+- Scan shift, where ``test_enable`` forces both copies' gate open. The miter holds
+  ``scan_en`` at 0.
+- An equivalence proof of the mutant. The reading of the RTL above is not a proof.
