@@ -100,6 +100,26 @@ the step that gives the figure.
      - 0 (sign-off); 0 router markers
      - 20,596
 
-Three records decided something without a flow run of their own: ``2026-12-20-timing-model``
+   * - ``2026-12-21-eco1`` (base)
+     - 677a2f2
+     - Whole sign-off from a clean checkout
+     - +28.2
+     - 0
+     - +17.9
+     - 4 gcell edges
+     - 0 (sign-off); 0 router markers
+     - 20,724
+   * - ``2026-12-21-eco1`` (ECO 1)
+     - 677a2f2
+     - ECO stage on the base's final database, and its whole sign-off
+     - +28.0
+     - 0
+     - +17.9
+     - not run (incremental)
+     - 0 (sign-off); 0 router markers
+     - 20,744
+
+Four records decided something without a flow run of their own: ``2026-12-20-timing-model``
 (the hand-off models against the routed block), ``2026-12-21-mutants`` (three attempts at the
-mutation check) and ``2026-12-21-drc-windows`` (DRC with other seeds).
+mutation check), ``2026-12-21-drc-windows`` (DRC with other seeds) and
+``2026-12-21-survivor-traces`` (traces of the gate enable survivors, which found the reset fault).
