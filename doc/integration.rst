@@ -21,6 +21,27 @@ trees can be balanced against them. The memories have no layout in the kit, so t
 as empty cells under their macro names (``fakeram_256x128``, ``fakeram_256x64``,
 ``fakeregfile_64x64``, ``fakeram7_128x64``), and the chip's GDS merge must supply them.
 
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 (Landerneau-BSYNC ECO 1), made on the routed database that main builds from
+its RTL. For the level above only the register map changes: a ring write to ``DROPS`` or
+``OVERRUNS`` now clears it, and ``ID`` reads 0x4253594E43000101 (Landerneau-BSYNC interface,
+Counter clears). The ports, pin shapes, pin order, outline, placed cells and clock tree are those
+of the base database, which the ECO's sign-off holds against it. The hand-off views come from the
+ECO's database. Its LEF abstract differs from the base's only in routing obstructions, and its
+Liberty models are written again from the ECO's wires, where the new logic loads two input ports
+(``test_mode`` and ``corr_ready``) and some of the registers behind the ports.
+
+Against release 1.0 (commit 4078973) the base itself has changed in three ways that the level
+above can see. A core reset no longer loads a pending correction word into ``corr_word``. A core
+reset now acts at its first clk_core edge in every output, as the interface says, where an idle
+region took it one edge late. The scan enable tree was repaired for slew. Each of these rebuilt
+the base, and the pin placer orders the pins within each edge from the synthesized netlist, so pin
+positions and scan chain ends moved within their edges (Pin positions, written from the ECO's
+database of commit 677a2f2). The level above must take release 1.1's abstract. Each paragraph
+below names the run that its figures come from.
+
 Outline and pins
 ----------------
 
@@ -45,8 +66,8 @@ Clocks
 clk_core passes the test clock mux at its pin and then a planned trunk of placed buffers that ends
 in one gate per region (Landerneau-BSYNC clock trunk plan). The specification caps its insertion
 delay at 350 ps at every flop and memory clock pin at every corner, so that the block matches both
-neighbours. The clock report (``make clock_report``) measured these figures with extracted
-parasitics on the layout of commit 95ad958:
+neighbours. The clock report (``make eco_checks``) measured these figures with extracted
+parasitics on the ECO's layout of commit 677a2f2, the one handed off:
 
 .. list-table::
    :header-rows: 1
@@ -55,36 +76,36 @@ parasitics on the layout of commit 95ad958:
      - Insertion over all regions (ps)
      - Skew (ps)
    * - SS
-     - 279.5 to 306.7
-     - 27.2
+     - 248.7 to 275.8
+     - 27.1
    * - TT
-     - 214.0 to 233.1
-     - 19.2
-   * - FF
-     - 175.7 to 195.5
+     - 192.2 to 212.1
      - 19.9
+   * - FF
+     - 161.7 to 179.9
+     - 18.1
 
 The ranges of each region at SS and FF are written by the clock report from the same database:
 
 .. include:: clock_regions.rst
 
 Every clk_core budget below counts from the mean arrival of clk_core at the block's registers,
-which sign-off measured at 271.8 ps at SS, 210.5 ps at TT and 177.6 ps at FF in the whole run of
-commit 59b0e2e.
+which sign-off measured at 243.5 ps at SS, 189.8 ps at TT and 161.3 ps at FF on the ECO's layout
+in the whole run of commit 677a2f2.
 The east neighbour exchanges ``dmd_``, ``corr_`` and ``ho_`` with the block, so it must clock its
 own registers on these ports at the same arrival, with the chip's trunk bringing the edge to both
 clock pins at the same time. Any difference between the two arrivals comes out of the budgets. A
 neighbour clocked later than the block gains setup margin on our outputs and loses the same on
 their hold, and it loses setup margin on the inputs that it drives into us. An earlier one does
 the reverse. The west neighbour meets the block on clk_dfe only, where the same holds against our
-mean clk_dfe arrival (138.3 ps at SS, 85.3 ps at FF).
+mean clk_dfe arrival (148.9 ps at SS, 90.0 ps at FF, same run).
 
 clk_dfe and clk_cfg are asynchronous to clk_core and to each other. Each has its own test clock
 mux at its pin and an ordinary tree. The ingress FIFO and the ring crossing synchronize everything
 that passes between the domains, so the chip needs no phase relation between the three clocks.
 clk_dfe must not run faster than 250 MHz, for which the core's draining of the FIFO is sized
 (Landerneau-BSYNC specification, Sample flow). The mean clk_cfg arrival at the ring registers is
-107.7 ps at SS.
+110.6 ps at SS (same run).
 
 scan_clk is used in shift mode only (see Test). In functional use ``test_mode`` blocks it at the
 three muxes, and it should be held low so that the balance buffers in front of the clk_dfe and
