@@ -5,6 +5,7 @@
     "rtl/bsync_reset_sync.sv",
     "rtl/bsync_clock_gate.sv",
     "rtl/bsync_clock_mux.sv",
+    "rtl/bsync_id_bit.sv",
     "rtl/bsync_mem_capture.sv",
     "rtl/bsync_mem_predict.sv",
     "rtl/bsync_mem_lag.sv",

@@ -8,9 +8,12 @@ a ring write to ``OVERRUNS`` clears all four of its fields. The write data is ig
 is acknowledged as before. ``ID`` reads 0x4253594E43000101, so software can tell the patched block
 from 1.0. The rules at the ports are in the Landerneau-BSYNC interface (Registers).
 
-The change is made as an ECO on the routed release 1.0 database. The RTL and scripts of 1.0 stay
-as they are, so make still rebuilds that database exactly. The RTL change is a patch in
-``eco/rtl.patch``, the testbench's a patch in ``eco/bench.patch``, and make applies both to a copy.
+Release 1.1 made the change as an ECO on the routed release 1.0 database, with the RTL and
+testbench changes as patches that make applied to a copy. Commit 677a2f2 holds the patches, the
+ECO stage and its sign-off, and ``make signoff`` there rebuilds release 1.1. Release 1.2 builds the
+same change into rtl/ and tb/ and lays the block out again, so the clear path, the gate terms and
+the counting rules below hold for it unchanged, while the sections on the registers and the ECO
+flow describe release 1.1 only.
 
 Clear path
 ----------

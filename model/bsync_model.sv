@@ -12,6 +12,8 @@ package bsync_model;
   localparam int SPLITTER_TO_DMD = 6;
   localparam int DUMP_AFTER_SPLITTER = 5;
   localparam int FILTER_POST_EDGES = 200;
+  localparam int WORDS_DUE_EDGES = 420;
+  localparam int DROPS_SLACK_EDGES = 16;
 
   // Register ring
   localparam bit [7:0] NODE_ID = 8'h42;
@@ -42,7 +44,7 @@ package bsync_model;
   localparam bit [15:0] LAG_BASE = 16'h3000;
   localparam bit [15:0] TRACK_BASE = 16'h4000;
 
-  localparam bit [63:0] ID_VALUE = 64'h4253_594E_4300_0100;
+  localparam bit [63:0] ID_VALUE = 64'h4253_594E_4300_0102;
 
   typedef enum int {
     STATE_IDLE = 0,
@@ -56,10 +58,12 @@ package bsync_model;
   typedef bit code_array_t[];
 
   // What a ring response must carry
+  localparam int READ_CHOICES = 64;
+
   typedef struct {
     bit [7:0] opcode;
-    int choices;                  // 0: data not checked
-    bit [63:0] data[4];
+    int choices;                  // 0: data not checked, -1 or above READ_CHOICES: undecided
+    bit [63:0] data[READ_CHOICES];
     bit [63:0] mask;
   } ring_expect_t;
 
@@ -156,6 +160,129 @@ package bsync_model;
     return {doppler, rate, delay, fraction, beam, sequence_number};
   endfunction
 
+  // DROPS and OVERRUNS. Neither an event nor the edge of a ring clear is known exactly at the
+  // ports, only an edge window for each, so after a clear every cut between the events that the
+  // windows allow stays possible until a read shows which one it was.
+  localparam int COUNT_KEEP_EDGES = 2048;
+
+  typedef struct {
+    int field;
+    int amount;
+    int first;
+    int last;
+  } count_event_t;
+
+  class status_counter;
+    bit [15:0] base[CARRIERS];
+    count_event_t events[$];
+    bit clear_open;
+    int clear_first;
+    int clear_last;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      foreach (base[f]) base[f] = '0;
+      events.delete();
+      clear_open = 1'b0;
+    endfunction
+
+    static function bit [15:0] saturate(bit [15:0] value, int amount);
+      return (int'(value) + amount > 16'hFFFF) ? 16'hFFFF : value + 16'(amount);
+    endfunction
+
+    // Events come in their order. Once no clear can meet an event, it joins the base.
+    function void add(int field, int amount, int first, int last);
+      events.push_back('{field: field, amount: amount, first: first, last: last});
+      while (!clear_open && events[0].last < first - COUNT_KEEP_EDGES) begin
+        base[events[0].field] = saturate(base[events[0].field], events[0].amount);
+        void'(events.pop_front());
+      end
+    endfunction
+
+    // A clear taken at one edge from first to last. An event at that edge counts after it.
+    function void clear(int first, int last);
+      count_event_t kept[$];
+      foreach (events[i]) if (events[i].last >= first) kept.push_back(events[i]);
+      events = kept;
+      foreach (base[f]) base[f] = '0;
+      clear_open = 1'b1;
+      clear_first = first;
+      clear_last = last;
+    endfunction
+
+    // Cuts: events before the cut are cleared, or not yet seen by a read
+    function int clear_cut_last();
+      int cut;
+      if (!clear_open) return 0;
+      cut = 0;
+      while (cut < events.size() && events[cut].first < clear_last) cut++;
+      return cut;
+    endfunction
+
+    function void read_cuts(int first, int last, output int low, output int high);
+      low = events.size();
+      while (low > 0 && events[low - 1].last >= first) low--;
+      high = 0;
+      while (high < events.size() && events[high].first < last) high++;
+    endfunction
+
+    function bit [63:0] value(int cut, int read_cut);
+      bit [15:0] fields[CARRIERS];
+      foreach (fields[f]) fields[f] = clear_open ? 16'h0000 : base[f];
+      for (int i = cut; i < read_cut; i++) begin
+        fields[events[i].field] = saturate(fields[events[i].field], events[i].amount);
+      end
+      return {fields[3], fields[2], fields[1], fields[0]};
+    endfunction
+
+    // Every value that a read taken at one edge from first to last may return
+    function void expect_values(int first, int last, output bit [63:0] values[$]);
+      int low;
+      int high;
+      bit [63:0] candidate;
+      bit known;
+      values.delete();
+      read_cuts(first, last, low, high);
+      for (int cut = 0; cut <= clear_cut_last(); cut++) begin
+        for (int read_cut = (low > cut) ? low : cut; read_cut <= high; read_cut++) begin
+          candidate = value(cut, read_cut);
+          known = 1'b0;
+          foreach (values[i]) known |= values[i] == candidate;
+          if (!known) values.push_back(candidate);
+        end
+      end
+    endfunction
+
+    // A read showed the value: keep the clear's cut that gives it, where only one does
+    function void settle(bit [63:0] seen, int first, int last);
+      int low;
+      int high;
+      int found;
+      if (!clear_open) return;
+      read_cuts(first, last, low, high);
+      found = -1;
+      for (int cut = 0; cut <= clear_cut_last(); cut++) begin
+        for (int read_cut = (low > cut) ? low : cut; read_cut <= high; read_cut++) begin
+          if (value(cut, read_cut) == seen) begin
+            if (found >= 0 && found != cut) return;
+            found = cut;
+          end
+        end
+      end
+      if (found < 0) return;
+      repeat (found) void'(events.pop_front());
+      clear_open = 1'b0;
+    endfunction
+
+    // The value with every event so far counted and the earliest cut
+    function bit [63:0] latest();
+      return value(0, events.size());
+    endfunction
+  endclass
+
   // Core model, one word at a time
   class core_model;
 
@@ -168,8 +295,8 @@ package bsync_model;
     bit [63:0] starts[CARRIERS];
     bit [19:0] length[CARRIERS];
     bit [15:0] scale[CARRIERS];
-    bit [15:0] drops;
-    bit [15:0] overruns[CARRIERS];
+    status_counter drops;
+    status_counter overruns;
     bit [7:0] ho_latency;
     bit [63:0] peak[CARRIERS];
     bit [63:0] peak_value[CARRIERS];
@@ -284,6 +411,8 @@ package bsync_model;
 
     function new();
       for (int k = 0; k < 256; k++) sine[k] = sine_entry(k);
+      drops = new();
+      overruns = new();
       foreach (predict[e]) predict[e] = '0;
       foreach (capture[c, a]) begin
         capture[c][a] = '0;
@@ -322,7 +451,6 @@ package bsync_model;
         starts[c] = '0;
         length[c] = 20'd1023;
         scale[c] = 16'h8000;
-        overruns[c] = '0;
         peak[c] = '0;
         theta[c] = '0;
         doppler_fraction[c] = '0;
@@ -334,7 +462,8 @@ package bsync_model;
         pending_word[c] = '0;
         search_delta[c] = 0;
       end
-      drops = '0;
+      drops.reset();
+      overruns.reset();
       ho_latency = '0;
       continuity_lost = 1'b0;
       status_beam = '0;
@@ -494,11 +623,10 @@ package bsync_model;
       end
     endfunction
 
-    // Words dropped at a full FIFO, counted with the next word that the core takes
-    function void count_drops(int count);
-      int added;
-      added = (count > 15) ? 15 : count;
-      drops = (int'(drops) + added > 16'hFFFF) ? 16'hFFFF : drops + 16'(added);
+    // Words dropped at a full FIFO, counted with the next word that the core takes, which
+    // enters the splitter at edge at_edge
+    function void count_drops(int count, int at_edge);
+      drops.add(0, (count > 15) ? 15 : count, at_edge - DROPS_SLACK_EDGES, at_edge + DROPS_SLACK_EDGES);
       lose_continuity();
     endfunction
 
@@ -888,7 +1016,7 @@ package bsync_model;
     // Correction queue
     function void queue_update(int dump_edge, bit [95:0] words[CARRIERS]);
       for (int c = 0; c < CARRIERS; c++) begin
-        if (pending_valid[c] && overruns[c] != 16'hFFFF) overruns[c]++;
+        if (pending_valid[c]) overruns.add(c, 1, dump_edge, dump_edge + WORDS_DUE_EDGES);
         pending_valid[c] = 1'b1;
         pending_word[c] = words[c];
       end
@@ -953,18 +1081,18 @@ package bsync_model;
       return STATE_TRACK;
     endfunction
 
-    // Register ring: expected response to a read
-    function ring_expect_t read_expect(bit [15:0] address);
+    // Register ring: expected response to a read. The counters take the edge window of the
+    // read, and without one they count every event so far.
+    function ring_expect_t read_expect(bit [15:0] address, int read_first = 32'h7FFF_FFFF,
+                                       int read_last = 32'h7FFF_FFFF);
       ring_expect_t result;
+      bit [63:0] values[$];
       int c;
       int a;
       result.opcode = OP_READ_RESPONSE;
       result.choices = 1;
       result.mask = '1;
-      result.data[0] = '0;
-      result.data[1] = '0;
-      result.data[2] = '0;
-      result.data[3] = '0;
+      foreach (result.data[i]) result.data[i] = '0;
       if (address < 16'h0100) begin
         if (address >= REG_TAPS && address < REG_TAPS + 8 * CARRIERS && address[2:0] <= 3'd4) begin
           c = (address - REG_TAPS) / 8;
@@ -987,8 +1115,13 @@ package bsync_model;
               result.data[0] = {48'b0, 9'b0, status_beam, continuity_lost, 3'b0};
               result.mask = 64'hFFFF_FFFF_0000_FFF8;
             end
-            REG_DROPS: result.data[0] = {48'b0, drops};
-            REG_OVERRUNS: result.data[0] = {overruns[3], overruns[2], overruns[1], overruns[0]};
+            REG_DROPS, REG_OVERRUNS: begin
+              if (address == REG_DROPS) drops.expect_values(read_first, read_last, values);
+              else overruns.expect_values(read_first, read_last, values);
+              // No value at all is a fault of the windows, and never a pass
+              result.choices = (values.size() == 0) ? -1 : values.size();
+              foreach (values[i]) if (i < READ_CHOICES) result.data[i] = values[i];
+            end
             REG_HO_LATENCY: result.data[0] = {56'b0, ho_latency};
             REG_SEARCH_CYCLES: result.mask = 64'hFFFF_FFFF_FFFF_0000;
             default: begin
@@ -1035,8 +1168,9 @@ package bsync_model;
       return result;
     endfunction
 
-    // Register ring: a write, with the response it must get
-    function bit [7:0] write(bit [15:0] address, bit [63:0] data);
+    // Register ring: a write, with the response it must get. A clear of a counter takes the
+    // edge window of the write.
+    function bit [7:0] write(bit [15:0] address, bit [63:0] data, int write_first = 0, int write_last = 0);
       int c;
       int a;
       if (address < 16'h0100) begin
@@ -1057,7 +1191,15 @@ package bsync_model;
             dwell = data[3:0];
             return OP_WRITE_RESPONSE;
           end
-          REG_ID, REG_STATUS, REG_DROPS, REG_OVERRUNS, REG_HO_LATENCY, REG_SEARCH_CYCLES: return OP_WRITE_RESPONSE;
+          REG_DROPS: begin
+            drops.clear(write_first, write_last);
+            return OP_WRITE_RESPONSE;
+          end
+          REG_OVERRUNS: begin
+            overruns.clear(write_first, write_last);
+            return OP_WRITE_RESPONSE;
+          end
+          REG_ID, REG_STATUS, REG_HO_LATENCY, REG_SEARCH_CYCLES: return OP_WRITE_RESPONSE;
           default: return OP_ERROR;
         endcase
       end

@@ -156,11 +156,15 @@ module bsync #(
   logic corr_out_enable;
   logic cfg_enable;
   logic regs_enable;
+  logic clear_drops;
+  logic clear_overruns;
+  logic clear_drops_soon;
+  logic clear_overruns_soon;
 
   bsync_clock_gate u_gate_ingress (
     .clk         (core_clock),
     .rst         (rst_core),
-    .enable_next (ingress_enable),
+    .enable_next (ingress_enable | clear_drops_soon),
     .test_enable (scan_en),
     .gated_clock (ingress_clock)
   );
@@ -216,7 +220,7 @@ module bsync #(
   bsync_clock_gate u_gate_egress (
     .clk         (core_clock),
     .rst         (rst_core),
-    .enable_next (egress_enable | corr_out_enable),
+    .enable_next (egress_enable | corr_out_enable | clear_overruns_soon),
     .test_enable (scan_en),
     .gated_clock (egress_clock)
   );
@@ -422,6 +426,7 @@ module bsync #(
     .s_q            (s_q),
     .continuity_gap (continuity_gap),
     .drops          (drops),
+    .clear_drops    (clear_drops),
     .enable_next    (ingress_enable)
   );
 
@@ -665,19 +670,20 @@ module bsync #(
   );
 
   corr_out u_corr_out (
-    .clk          (egress_clock),
-    .rst          (rst_core),
-    .word_soon    (word_soon),
-    .word_valid   (word_valid),
-    .word_carrier (word_carrier),
-    .word_data    (word_data),
-    .discard      (discard),
-    .corr_ready   (corr_ready),
-    .corr_valid   (corr_valid),
-    .corr_carrier (corr_carrier),
-    .corr_word    (corr_word),
-    .overruns     (overruns),
-    .enable_next  (corr_out_enable)
+    .clk            (egress_clock),
+    .rst            (rst_core),
+    .word_soon      (word_soon),
+    .word_valid     (word_valid),
+    .word_carrier   (word_carrier),
+    .word_data      (word_data),
+    .discard        (discard),
+    .corr_ready     (corr_ready),
+    .corr_valid     (corr_valid),
+    .corr_carrier   (corr_carrier),
+    .corr_word      (corr_word),
+    .overruns       (overruns),
+    .clear_overruns (clear_overruns),
+    .enable_next    (corr_out_enable)
   );
 
   sequencer #(
@@ -829,6 +835,10 @@ module bsync #(
     .starts                 (starts),
     .lengths                (lengths),
     .scales                 (scales),
+    .clear_drops            (clear_drops),
+    .clear_overruns         (clear_overruns),
+    .clear_drops_soon       (clear_drops_soon),
+    .clear_overruns_soon    (clear_overruns_soon),
     .enable_next            (regs_enable)
   );
 

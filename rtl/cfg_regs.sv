@@ -39,10 +39,31 @@ module cfg_regs (
   output logic [79:0]  lengths,
   output logic [63:0]  scales,
 
+  // counter clears and the gate terms ahead of them
+  output logic         clear_drops,
+  output logic         clear_overruns,
+  output logic         clear_drops_soon,
+  output logic         clear_overruns_soon,
+
   output logic         enable_next
 );
 
-  localparam logic [63:0] BLOCK_ID = 64'h4253594E43000100;
+  // release 1.2
+  localparam logic [15:0] VERSION = 16'h0102;
+
+  logic [15:0] version;
+  logic [63:0] block_id;
+
+  // The version field comes from tie cells, so a change of metal alone can set it.
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_version
+    bsync_id_bit #(
+      .VALUE (VERSION[bit_index])
+    ) u_id_bit (
+      .bit_value (version[bit_index])
+    );
+  end
+
+  assign block_id = {48'h4253594E4300, version};
 
   logic [63:0] read_value;
   logic        unlisted;
@@ -89,7 +110,7 @@ module cfg_regs (
       endcase
     end else begin
       case (acc_address)
-        8'h00: read_value = BLOCK_ID;
+        8'h00: read_value = block_id;
         8'h01: begin
           read_value = {60'd0, dwell};
           writable = 1'b1;
@@ -114,6 +135,15 @@ module cfg_regs (
 
   // The request stays high until the cycle after done, so done is a single pulse.
   assign write_now = regs_req & ~regs_done & acc_write & writable;
+
+  // Counter clears
+  // A write to DROPS or OVERRUNS clears the counters at the edge that takes it. The counters sit
+  // behind the ingress and egress gates, so the soon terms open those gates from the edge
+  // before, while the address is already held.
+  assign clear_drops = regs_req & ~regs_done & acc_write & acc_address == 8'h03;
+  assign clear_overruns = regs_req & ~regs_done & acc_write & acc_address == 8'h04;
+  assign clear_drops_soon = regs_soon & acc_write & acc_address == 8'h03;
+  assign clear_overruns_soon = regs_soon & acc_write & acc_address == 8'h04;
 
   always_ff @(posedge clk) begin
     if (rst) begin

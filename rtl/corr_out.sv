@@ -21,6 +21,7 @@ module corr_out (
   output logic [95:0] corr_word,
 
   output logic [63:0] overruns,
+  input  logic        clear_overruns,
   output logic        enable_next
 );
 
@@ -31,6 +32,7 @@ module corr_out (
   logic        move;
   logic [3:0]  arrive;
   logic [3:0]  leave;
+  logic [3:0]  overrun;
 
   // lowest pending carrier
   always_comb begin
@@ -68,12 +70,15 @@ module corr_out (
     end
 
     // A word that replaces one still pending is an overrun, unless the old one moves to the
-    // port at the same edge.
+    // port at the same edge. An overrun at the edge of a clear is counted after it.
+    assign overrun[carrier] = arrive[carrier] & pending_valid[carrier] & ~leave[carrier];
+
     always_ff @(posedge clk) begin
       if (rst) begin
         overruns[16 * carrier +: 16] <= 16'd0;
-      end else if (arrive[carrier] && pending_valid[carrier] && !leave[carrier]
-                   && overruns[16 * carrier +: 16] != 16'hFFFF) begin
+      end else if (clear_overruns) begin
+        overruns[16 * carrier +: 16] <= {15'd0, overrun[carrier]};
+      end else if (overrun[carrier] && overruns[16 * carrier +: 16] != 16'hFFFF) begin
         overruns[16 * carrier +: 16] <= overruns[16 * carrier +: 16] + 16'd1;
       end
     end

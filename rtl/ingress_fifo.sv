@@ -28,6 +28,7 @@ module ingress_fifo (
 
   output logic        continuity_gap,
   output logic [15:0] drops,
+  input  logic        clear_drops,
   output logic        enable_next
 );
 
@@ -188,7 +189,11 @@ module ingress_fifo (
       gap_q <= 1'b0;
     end else begin
       gap_q <= take && slot_drops != 4'd0;
-      if (take) begin
+      // The clear comes from across the block, so it selects at the register beside the sum
+      // rather than feeding it. A take at the clear's edge keeps only its own drops.
+      if (clear_drops) begin
+        drops_q <= take ? {12'd0, slot_drops} : 16'd0;
+      end else if (take) begin
         drops_q <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
       end
     end

@@ -19,6 +19,7 @@
   longint words_dropped = 0;
   int word_edge_previous = 0;
   int word_edge_latest = 0;
+  int splitter_edge_latest = 0;
   int block_start_edge = 0;
 
   // Words that the FIFO accepted, with the time at which the core took each
@@ -56,6 +57,7 @@
   bit grace_valid[CARRIERS];
   bit [95:0] grace_word[CARRIERS];
   int corr_wait_limit = 420;
+  int corr_present_edge[CARRIERS];
 
   function automatic int sext10(bit [9:0] value);
     return int'(sext(value, 10));
@@ -104,6 +106,7 @@
     int commits_before;
 
     splitter_edge = dmd_first_edge - SPLITTER_TO_DMD;
+    splitter_edge_latest = splitter_edge;
     if (sent.size() == 0) begin
       fail($sformatf("word on dmd_* at edge %0d with no word sent", dmd_first_edge));
       return;
@@ -164,15 +167,14 @@
     if (entry.restart) gate_continuity(splitter_edge);
     if (core_drops_pending) begin
       core_drops_pending = 1'b0;
-      model.drops = (model.drops > 16'hFFF0) ? 16'hFFFF : model.drops + 16'd15;
-      model.lose_continuity();
+      model.count_drops(15, splitter_edge);
       gate_continuity(splitter_edge);
     end
 
     // Words that a full FIFO dropped reach the core as a count with the next word it takes
     if (fifo_drops_open && chosen > 0 && !entry.restart) begin
       model.tear_update(splitter_edge);
-      model.count_drops(chosen);
+      model.count_drops(chosen, splitter_edge);
       gate_continuity(splitter_edge);
     end
     words_seen++;
@@ -302,6 +304,7 @@
         end
       end else begin
         message = model.queue_present(corr_carrier, corr_word);
+        corr_present_edge[corr_carrier] = core_edge;
         if (message != "") begin
           lowest = -1;
           for (int c = CARRIERS - 1; c >= 0; c--) begin

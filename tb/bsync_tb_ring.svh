@@ -4,6 +4,7 @@
     bit [7:0] bytes[16];
     int length;
     int start_edge;
+    int core_edge;
   } frame_t;
 
   frame_t responses[$];
@@ -15,14 +16,28 @@
   int first_edge_last = 0;
   int ring_bytes_sent = 0;
 
-  // Ring line as the node takes it at each clk_cfg edge
+  // Ring line as the node takes it at each clk_cfg edge, and the clk_core edges seen by then
   bit cfg_in_frame_taken = 1'b0;
   bit [7:0] cfg_in_data_taken = 8'h00;
+  int core_edge_at_cfg = 0;
+  real cfg_edge_time = 0.0;
+  real core_edge_time = 0.0;
 
   always @(posedge clk_cfg) begin
     cfg_in_frame_taken <= cfg_in_frame;
     cfg_in_data_taken <= cfg_in_data;
+    core_edge_at_cfg = core_edge;
+    cfg_edge_time = $realtime;
   end
+
+  always @(posedge clk_core) core_edge_time = $realtime;
+
+  // The value of core_edge_at_cfg at a later clk_cfg edge, with both clocks at their periods
+  function automatic int core_edge_at_cfg_edge(int cfg_edge_number);
+    real at;
+    at = cfg_edge_time + 10.0 * real'(cfg_edge_number - cfg_edge);
+    return core_edge + int'($floor((at - core_edge_time) / (core_low_ns + core_high_ns)));
+  endfunction
 
   // Ring output in every cycle. The first edge of a reset is not judged, because a netlist
   // starts from a random state, and the node stays in reset up to the second edge after release.
@@ -75,6 +90,7 @@
         out_active = 1'b1;
         out_frame.length = 0;
         out_frame.start_edge = cfg_edge;
+        out_frame.core_edge = core_edge_at_cfg;
       end
       if (out_frame.length < 16) out_frame.bytes[out_frame.length] = cfg_out_data;
       out_frame.length++;
@@ -129,7 +145,12 @@
     forwards_cut++;
   endfunction
 
-  // Bytes are driven at the falling edge; the idle cycle before a frame is kept by the first wait
+  // Bytes are driven at the falling edge; the idle cycle before a frame is kept by the first wait.
+  // An access to the core can be taken from the clk_core edge after the last byte's clk_cfg edge.
+  int request_core_edge = 0;
+  int job_first_core;
+  int job_last_core;
+
   task automatic ring_send(input bit [7:0] bytes[16], input int length, input int start_edge,
                            output int first_edge, output int last_edge);
     @(negedge clk_cfg);
@@ -140,12 +161,13 @@
       if (i == 0) begin
         first_edge = cfg_edge + 1;
         first_edge_last = first_edge;
-        if (bytes[0] == NODE_ID) gate_ring_start({bytes[3], bytes[2]}, length);
+        if (bytes[0] == NODE_ID) gate_ring_start(bytes[1], {bytes[3], bytes[2]}, length);
       end
       ring_bytes_sent++;
       @(negedge clk_cfg);
     end
     last_edge = cfg_edge;
+    request_core_edge = core_edge_at_cfg + 1;
     cfg_in_frame = 1'b0;
     cfg_in_data = '0;
   endtask
@@ -222,6 +244,8 @@
     end
     if (response.length != 12) fail($sformatf("response of %0d bytes: %s", response.length, frame_text(response)));
     job_latency = latency;
+    job_first_core = request_core_edge;
+    job_last_core = response.core_edge;
     if ({response.bytes[3], response.bytes[2]} != address) begin
       fail($sformatf("response carries address %h, request had %h", {response.bytes[3], response.bytes[2]}, address));
     end
@@ -243,9 +267,39 @@
   frame_t job_response;
   bit job_got;
 
+  // The counters are judged on the read's own edge window, from the request's last byte to the
+  // response's first, and the read then tells the model where an earlier clear fell
   function automatic void check_read(bit [15:0] address, bit [7:0] opcode, bit [63:0] data);
     ring_expect_t expect_after;
+    bit [63:0] lowest;
+    bit [63:0] highest;
     model.apply_strobes(core_edge - 16);
+    if (address == REG_DROPS || address == REG_OVERRUNS) begin
+      expect_after = model.read_expect(address, job_first_core, job_last_core);
+      if (expect_after.choices < 0 || expect_after.choices > READ_CHOICES) begin
+        fail($sformatf("read of %h: the model's edge windows allow %0d values, which it cannot judge", address,
+                       expect_after.choices));
+      end else if (!expect_matches(expect_after, opcode, data)) begin
+        lowest = expect_after.data[0];
+        highest = expect_after.data[0];
+        for (int i = 1; i < expect_after.choices; i++) begin
+          if (expect_after.data[i] < lowest) lowest = expect_after.data[i];
+          if (expect_after.data[i] > highest) highest = expect_after.data[i];
+        end
+        if (expect_after.choices == 1) begin
+          fail($sformatf("read of %h: opcode %h data %h, expected opcode %h data %h", address, opcode, data,
+                         expect_after.opcode, lowest));
+        end else begin
+          fail($sformatf("read of %h: opcode %h data %h, expected opcode %h and one of %0d values from %h to %h",
+                         address, opcode, data, expect_after.opcode, expect_after.choices, lowest, highest));
+        end
+      end else if (address == REG_DROPS) begin
+        model.drops.settle(data, job_first_core, job_last_core);
+      end else begin
+        model.overruns.settle(data, job_first_core, job_last_core);
+      end
+      return;
+    end
     expect_after = model.read_expect(address);
     if (!expect_matches(expect_at_end, opcode, data) && !expect_matches(expect_after, opcode, data)) begin
       fail($sformatf("read of %h: opcode %h data %h, expected opcode %h data %h (or %h) under mask %h",
@@ -255,7 +309,7 @@
 
   function automatic void check_write(bit [15:0] address, bit [63:0] data, bit [7:0] opcode, bit [63:0] echo);
     bit [7:0] expected;
-    expected = model.write(address, data);
+    expected = model.write(address, data, job_first_core, job_last_core);
     if (opcode != expected) fail($sformatf("write of %h to %h: response %h, expected %h", data, address, opcode, expected));
     if (opcode == OP_WRITE_RESPONSE && echo != data) fail($sformatf("write of %h to %h echoed %h", data, address, echo));
   endfunction

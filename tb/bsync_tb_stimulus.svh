@@ -25,6 +25,7 @@
   real signal_residual[CARRIERS];
   int planted[CARRIERS];
   real signal_amplitude = 40.0;
+  bit signal_counting = 1'b0;
   bit [31:0] noise_state = 32'h2545_F491;
 
   function automatic int noise();
@@ -59,6 +60,9 @@
       word[16 * c +: 8] = sat8(xi);
       word[16 * c + 8 +: 8] = sat8(xq);
     end
+    // In a fast burst neighbouring words differ only by noise, so carrier 3's I counts the words
+    // and the monitor can tell which ones the FIFO dropped
+    if (signal_counting) word[55:48] = n[7:0];
     return word;
   endfunction
 

@@ -120,6 +120,204 @@
     gate_cfg_reset(1'b1);
   endtask
 
+  // Short clk_dfe periods fill the FIFO, so the words presented at full are dropped and counted
+  // and end any tracking. Words sent until the FIFO has drained again may be lost.
+  localparam real BURST_HALF_NS = 0.1;
+
+  task automatic dfe_burst_start(real half_ns);
+    dfe_may_until_edge = 32'h7FFF_FFFF;
+    fifo_drops_open = 1'b1;
+    signal_counting = 1'b1;
+    dfe_half_ns = half_ns;
+  endtask
+
+  // A pause in the words drains the FIFO at once. The first word after it carries the count of
+  // the last words dropped.
+  task automatic dfe_burst_stop();
+    dfe_half_ns = 2.0;
+    @(negedge clk_dfe);
+    dfe_enable = 1'b0;
+    wait_core(120);
+    dfe_enable = 1'b1;
+    @(negedge clk_dfe);
+    dfe_may_until_edge = dfe_edge;
+    signal_counting = 1'b0;
+    wait_core(40);
+    fifo_drops_open = 1'b0;
+  endtask
+
+  task automatic dfe_burst(real half_ns, real length_ns);
+    dfe_burst_start(half_ns);
+    #(length_ns);
+    dfe_burst_stop();
+  endtask
+
+  // Clears of DROPS in bursts that drop words at every word the core takes, one every four edges.
+  // The clear's own edge follows the edge after the request's last byte by a fixed count, give or
+  // take one, so stepping that edge through the four phases of the word grid puts some clear at
+  // the edge of a counted word. The first clear uses the burst that is running.
+  task automatic clear_drops_sweep(int steps);
+    int start;
+    int phase;
+    int phases_seen;
+    int request_edge;
+    int response_edge;
+    bit [63:0] value;
+    phases_seen = 0;
+    for (int step = 0; step < steps; step++) begin
+      if (step > 0) begin
+        dfe_burst_start(BURST_HALF_NS);
+        wait_core(300);
+      end
+
+      // Ten and a half edges to a clk_cfg cycle make three phases repeat for a while
+      start = cfg_edge + 3;
+      for (int tries = 0; tries < 40; tries++) begin
+        if (positive_mod(core_edge_at_cfg_edge(start + 11) + 1 - splitter_edge_latest, 4) == step % 4) break;
+        start++;
+      end
+      ring_job(JOB_WRITE, NODE_ID, OP_WRITE, REG_DROPS, 64'(step), 12, start, 1'b0);
+      request_edge = job_first_core;
+      response_edge = job_last_core;
+      phase = positive_mod(request_edge - splitter_edge_latest, 4);
+      phases_seen |= 1 << phase;
+      dfe_burst_stop();
+      reg_read(REG_DROPS, value);
+      note($sformatf("DROPS clear %0d in a burst: request edge %0d, word grid phase %0d, response edge %0d, DROPS %0d",
+                     step, request_edge, phase, response_edge, value[15:0]));
+    end
+    if (phases_seen != 4'hF) fail($sformatf("stimulus: DROPS clears at word grid phases %b only", phases_seen));
+  endtask
+
+  // Clears of OVERRUNS at updates that replace all four pending words, with corr_ready low.
+  // Neither the clear's edge nor the overruns' edges show at the ports, so the sweep steers each
+  // request by the last outcome: four fields at 1 mean that the clear came first, four at 0 that
+  // it came last, and a mix that it met them. Only every other update gets a clear, so that each
+  // field holds a count when the clear arrives. The latency is the width of a register access's
+  // edge window.
+  task automatic clear_overruns_sweep(int steps, int latency);
+    int words_due;
+    int low;
+    int high;
+    int target;
+    int offset;
+    int best;
+    int start;
+    int gap;
+    int words_left;
+    int dump_predicted;
+    int request_edge;
+    int response_edge;
+    int hits;
+    bit [3:0] met;
+    bit [63:0] value;
+    int cleared;
+
+    // With the port free, the first word after a dump shows when the update hands out its words
+    wait_updates(1);
+    wait_core(WORDS_DUE_EDGES);
+    words_due = corr_present_edge[0] - model.update_dump_edge;
+    wait_index(500, 600);
+    ready_request = 1'b0;
+    wait_updates(2);
+
+    // The last offset of the request edge from dump + words_due at which the clear still comes
+    // before all four overruns lies in low to high. Each overrun then takes about one edge, and
+    // the sweep aims at the middle of the four.
+    low = -latency - 8;
+    high = 8;
+    hits = 0;
+    met = '0;
+    for (int step = 0; step < steps; step++) begin
+      wait_updates(1);
+      wait_index(900, 900);
+      words_left = BLOCK_WORDS - 1 - int'((model.word_count - 1) % BLOCK_WORDS);
+      dump_predicted = splitter_edge_latest + int'($floor(real'(words_left) * 4.0 / (core_low_ns + core_high_ns))) + 3 +
+                       DUMP_AFTER_SPLITTER;
+
+      // A clk_cfg cycle is ten and a half edges, so a gap of one or two words, each of which
+      // delays the dump by four edges, brings the request within about an edge of the target
+      target = (low + high) / 2 + CARRIERS / 2;
+      best = 1 << 30;
+      start = 0;
+      gap = 0;
+      for (int words = 0; words < 3; words++) begin
+        for (int candidate = cfg_edge + 3; candidate < cfg_edge + 80; candidate++) begin
+          offset = core_edge_at_cfg_edge(candidate + 11) + 1 - (dump_predicted + words_due) -
+                   int'($floor(real'(words) * 4.0 / (core_low_ns + core_high_ns)));
+          if ((offset > target ? offset - target : target - offset) < best) begin
+            best = (offset > target ? offset - target : target - offset);
+            start = candidate;
+            gap = words;
+          end
+        end
+      end
+      if (gap > 0) begin
+        @(negedge clk_dfe);
+        dfe_enable = 1'b0;
+        repeat (gap) @(negedge clk_dfe);
+        dfe_enable = 1'b1;
+      end
+      ring_job(JOB_WRITE, NODE_ID, OP_WRITE, REG_OVERRUNS, 64'(step), 12, start, 1'b0);
+      request_edge = job_first_core;
+      response_edge = job_last_core;
+      wait_index(200, 600);
+      offset = request_edge - (model.update_dump_edge + words_due);
+      reg_read(REG_OVERRUNS, value);
+
+      cleared = 0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (value[16 * c +: 16] == 16'd0) cleared++;
+      end
+      if (cleared == 0) begin
+        if (offset > low) low = offset;
+      end else if (cleared == CARRIERS) begin
+        if (offset - CARRIERS < high) high = offset - CARRIERS;
+      end else begin
+        hits++;
+        met |= 1 << cleared;
+        low = offset - cleared - 1;
+        high = offset - cleared + 1;
+      end
+      if (low > high) begin
+        low = low - 4;
+        high = high + 4;
+      end
+      note($sformatf("OVERRUNS clear %0d: request %0d edges off a free port's first word (aim %0d, gap %0d words), response %0d edges later, OVERRUNS %h",
+                     step, offset, target, gap, response_edge - request_edge, value));
+    end
+    if (hits == 0) fail("stimulus: no OVERRUNS clear met the overruns of an update");
+    note($sformatf("OVERRUNS clears that met an update's overruns: %0d of %0d, seen with 1, 2, 3 fields cleared: %b %b %b",
+                   hits, steps, met[1], met[2], met[3]));
+  endtask
+
+  // Writes to the read-only registers other than the counters: each reads the same before and
+  // after. STATUS is compared in its fields, because its block count moves.
+  task automatic check_read_only_writes();
+    bit [15:0] addresses[8];
+    bit [63:0] mask;
+    bit [63:0] value_before;
+    bit [63:0] value_after;
+    addresses = '{REG_ID, REG_STATUS, REG_HO_LATENCY, REG_SEARCH_CYCLES, REG_PEAK, REG_PEAK + 16'd1, REG_PEAK + 16'd2,
+                  REG_PEAK + 16'd3};
+    foreach (addresses[i]) begin
+      mask = (addresses[i] == REG_STATUS) ? 64'h0000_0000_0000_FFFF : '1;
+      reg_read(addresses[i], value_before);
+      reg_write(addresses[i], ~value_before);
+      reg_read(addresses[i], value_after);
+      if ((value_after & mask) != (value_before & mask)) begin
+        fail($sformatf("write of %h to read-only %h changed it from %h to %h", ~value_before, addresses[i], value_before,
+                       value_after));
+      end
+    end
+
+    // Unlisted addresses that share the counters' low bits
+    reg_write(16'h0083, '1);
+    reg_write(16'h0084, '1);
+    reg_write(16'h0103, '1);
+    reg_write(16'h0104, '1);
+  endtask
+
   // Pilot codes
   function automatic void post_gold_codes();
     bit [13:0] phase_taps[CARRIERS];

@@ -216,7 +216,7 @@
   // corr_ready low for three blocks, then a strobe while a word waits on the port
   task automatic run_corr_stall();
     int taken_before;
-    start_run(130);
+    start_run(220);
     standard_setup();
     set_dwell(1);
     set_planted(0, 1, -1, 2);
@@ -236,6 +236,12 @@
     wait_updates(2);
     wait_index(500, 600);
     reg_check(REG_OVERRUNS);
+
+    // Other read-only registers and DROPS ignore writes, and OVERRUNS keeps its counts
+    check_read_only_writes();
+    reg_write(REG_DROPS, '1);
+    reg_check(REG_OVERRUNS);
+    wait_index(500, 600);
     taken_before = words_taken.size();
     ready_request = 1'b1;
     wait_core(40);
@@ -245,10 +251,31 @@
     reg_check(REG_OVERRUNS);
     reg_check(TRACK_BASE + 16'd17);
 
-    // A word held on the port survives the strobe; the pending ones do not
+    // A clear in traffic, away from the updates, then clears that meet an update's overruns
+    wait_index(500, 600);
+    reg_write(REG_OVERRUNS, 64'hFFFF_FFFF_0000_0000);
+    reg_check(REG_OVERRUNS);
+    clear_overruns_sweep(8, job_last_core - job_first_core);
+
+    // A clear with no sample and no word queued or presented, so the egress gate opens for the
+    // clear alone
+    wait_updates(1);
+    wait_index(500, 600);
+    ready_request = 1'b1;
+    wait_core(40);
+    dfe_enable = 1'b0;
+    wait_core(300);
+    if (model.overruns.latest() == 64'd0) fail("stimulus: no overrun counted before the idle clear");
+    reg_check(REG_OVERRUNS);
+    reg_write(REG_OVERRUNS, '0);
+    reg_check(REG_OVERRUNS);
+    dfe_enable = 1'b1;
+
+    // A word held on the port survives the strobe; the pending ones do not. The second update
+    // leaves overruns for the core reset below.
     wait_index(500, 600);
     ready_request = 1'b0;
-    wait_updates(1);
+    wait_updates(2);
     wait_index(300, 400);
     set_planted(0, 0, 0, 0);
     handover(6, 9, 0);
@@ -268,7 +295,7 @@
     // A core reset with no sample and no word on its way still clears OVERRUNS
     dfe_enable = 1'b0;
     wait_core(300);
-    if (model.overruns[0] == 16'd0) fail("stimulus: no overrun counted before the core reset");
+    if (model.overruns.latest() == 64'd0) fail("stimulus: no overrun counted before the core reset");
     core_reset_pulse(100.0, 1'b0);
     wait_core(50);
     reg_check(REG_OVERRUNS);
@@ -398,7 +425,7 @@
 
   // Replica registers of every kind, and an ingress FIFO that fills while the block tracks
   task automatic run_ingress_full();
-    start_run(150);
+    start_run(170);
     post_code_set(0);
     post_scales();
     post_gains();
@@ -426,12 +453,32 @@
     #3000.0;
     dfe_may_until_edge = dfe_edge;
     wait_core(200);
-    note($sformatf("clk_dfe at 3.5 ns: %0d words dropped, DROPS %0d", words_dropped, model.drops));
+    note($sformatf("clk_dfe at 3.5 ns: %0d words dropped, DROPS %0d", words_dropped, model.drops.latest()));
     if (words_dropped == 0) fail("stimulus: no word was dropped at 3.5 ns");
     reg_check(REG_DROPS);
     check_status();
     reg_check(REG_OVERRUNS);
     fifo_drops_open = 1'b0;
+
+    // Other read-only registers and OVERRUNS ignore writes, and DROPS keeps its count
+    check_read_only_writes();
+    reg_write(REG_OVERRUNS, '1);
+    reg_check(REG_DROPS);
+
+    // A clear with no word arriving, so the ingress gate opens for the clear alone
+    dfe_enable = 1'b0;
+    wait_core(300);
+    reg_write(REG_DROPS, 64'h0123_4567_89AB_CDEF);
+    reg_check(REG_DROPS);
+    dfe_enable = 1'b1;
+
+    // Fifteen dropped words with every word the core takes: DROPS saturates and stays at 0xFFFF,
+    // and the first clear of the sweep meets the saturated count
+    dfe_burst_start(BURST_HALF_NS);
+    while (model.drops.latest() != 64'hFFFF) wait_core(200);
+    wait_core(1000);
+    reg_check(REG_DROPS);
+    clear_drops_sweep(8);
 
     // The sequencer is idle, so the registers may change; then a handover with the other set
     post_code_set(1);
@@ -471,15 +518,20 @@
     ready_request = 1'b0;
     wait_index(400, 450);
 
-    // A request in progress and one during the reset get the not-ready response. The first edge of
-    // the reset is also the one at which corr_ready would take carrier 2's word and move carrier 3's
-    // to the port, so corr_word must keep carrier 2's word and corr_carrier must still fall to 0.
+    // A request in progress and those during the reset get the not-ready response, and the clears
+    // among them clear nothing. The first edge of the reset is also the one at which corr_ready
+    // would take carrier 2's word and move carrier 3's to the port, so corr_word must keep carrier
+    // 2's word and corr_carrier must still fall to 0.
     fork
       begin
+        ring_raw(OP_WRITE, REG_DROPS, '1, opcode, data);
+        if (opcode != OP_NOT_READY) fail($sformatf("DROPS clear in progress at the core reset answered %h", opcode));
         ring_raw(OP_READ, TRACK_BASE + 16'd9, '0, opcode, data);
-        if (opcode != OP_NOT_READY) fail($sformatf("request in progress at the core reset answered with %h", opcode));
+        if (opcode != OP_NOT_READY) fail($sformatf("request during the core reset answered with %h", opcode));
         ring_raw(OP_WRITE, REG_CONTROL, 64'h7, opcode, data);
         if (opcode != OP_NOT_READY) fail($sformatf("request during the core reset answered with %h", opcode));
+        ring_raw(OP_WRITE, REG_OVERRUNS, '1, opcode, data);
+        if (opcode != OP_NOT_READY) fail($sformatf("OVERRUNS clear during the core reset answered with %h", opcode));
       end
       begin
         repeat (6) @(negedge clk_cfg);
@@ -490,7 +542,7 @@
         end
         note($sformatf("core reset with carrier 2's word %h held and carrier 3's pending", corr_word));
         ready_request = 1'b1;
-        core_reset_pulse(1400.0, 1'b1);
+        core_reset_pulse(2000.0, 1'b1);
       end
     join
     ready_request = 1'b1;
@@ -507,6 +559,10 @@
     reg_check(TRACK_BASE + 16'd2);
     reg_check(TRACK_BASE + 16'd9);
     reg_check(LAG_BASE + 16'd5);
+
+    // The fifteen words dropped in the reset are counted, and a clear in traffic takes them
+    reg_write(REG_DROPS, '0);
+    reg_check(REG_DROPS);
 
     // Strobe at the second edge after the release: ignored. The last access before this reset is
     // a register write, and lag word 0x3001, which shares its low address byte, keeps its energy.
@@ -567,6 +623,11 @@
     int taken_before;
     start_run(120);
     standard_setup();
+
+    // Dropped words, which DROPS keeps through every dfe reset below
+    dfe_burst(BURST_HALF_NS, 100.0);
+    if (model.drops.latest() == 64'd0) fail("stimulus: no word dropped in the burst");
+    reg_check(REG_DROPS);
     set_dwell(1);
     set_planted(-1, 2, -3, 4);
     handover(1, 3, 100000);
@@ -615,13 +676,64 @@
     wait_core(400);
     check_filter_words();
     reg_check(REG_STATUS);
+
+    // A DROPS clear taken while the dfe reset flushes the FIFO, and a read in the first ring cycle
+    // after the reset
+    reg_check(REG_DROPS);
+    fork
+      dfe_reset_pulse(700.0);
+      begin
+        #50.0;
+        reg_write(REG_DROPS, '1);
+      end
+    join
+    if (job_first_core <= dfe_reset_core_edge || job_last_core >= core_edge) begin
+      fail("stimulus: the DROPS clear was not inside the dfe reset");
+    end
+    reg_check(REG_DROPS);
   endtask
 
   // Cfg reset alone: a frame cut short, an access already issued, and a frame in the first cycle after
   task automatic run_reset_cfg();
     int respond_after;
+    int request_edge;
     start_run(120);
     standard_setup();
+
+    // A DROPS clear cut in its frame by a cfg reset: no response, and DROPS keeps its count
+    dfe_burst(BURST_HALF_NS, 100.0);
+    if (model.drops.latest() == 64'd0) fail("stimulus: no word dropped in the burst");
+    reg_check(REG_DROPS);
+    fork
+      ring_send_frame(NODE_ID, OP_WRITE, REG_DROPS, '1, 12);
+      begin
+        repeat (7) @(negedge clk_cfg);
+        #1.0;
+        cfg_reset_pulse(80.0);
+      end
+    join
+    repeat (70) @(negedge clk_cfg);
+    if (responses.size() != 0) fail("response to a DROPS clear cut by the cfg reset");
+    responses.delete();
+    reg_check(REG_DROPS);
+
+    // A DROPS clear that reached the core before the cfg reset: it clears, with no response. A
+    // clear in traffic gives the response time first, and a read in the first ring cycle after
+    // the reset shows the result.
+    reg_write(REG_DROPS, '0);
+    respond_after = job_latency;
+    reg_check(REG_DROPS);
+    dfe_burst(BURST_HALF_NS, 100.0);
+    if (model.drops.latest() == 64'd0) fail("stimulus: no word dropped in the burst");
+    reg_check(REG_DROPS);
+    ring_send_frame(NODE_ID, OP_WRITE, REG_DROPS, '1, 12);
+    request_edge = request_core_edge;
+    while (cfg_edge < job_last_edge + respond_after - 4) @(posedge clk_cfg);
+    #1.0;
+    void'(model.write(REG_DROPS, '1, request_edge, core_edge_at_cfg_edge(job_last_edge + respond_after)));
+    cfg_reset_pulse(60.0);
+    reg_check_at(REG_DROPS, cfg_release_edge + 2);
+    if (first_edge_last != cfg_release_edge + 2) fail("stimulus: DROPS read not at the third cfg edge after the reset");
     set_dwell(1);
     set_planted(4, 4, -4, -4);
     handover(6, 9, 0);
