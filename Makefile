@@ -21,13 +21,16 @@ export TOP THREADS PLATFORM_DIR FLOW_DIR FLOW_SDC
 
 SYNTH_DIR ?= $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
-PLACED_DEF := $(FLOW_DIR)/6_place_detail.def
+PLACED_DEF := $(FLOW_DIR)/7_place_detail.def
 FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
+# release 1.1's pins, which the floorplan stage places (flow/settings.tcl)
+PIN_FILE ?= flow/pins.txt
+export PIN_FILE
 # the mode SDC sources its neighbours
 SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(addsuffix *.sdc,$(dir $(FLOW_SDC)))))
 
-.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place_detail placed \
-        picture picture_routed check check_floorplan equivalence early cells versions tools_check clean ci ci_function ci_eco_function FORCE
+.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch spares place_detail placed \
+        picture picture_routed check check_floorplan equivalence early cells versions tools_check clean ci ci_function FORCE
 .DELETE_ON_ERROR:
 
 all: placed picture
@@ -38,13 +41,14 @@ pdn: $(FLOW_DIR)/2_pdn.odb
 scan_swap: $(FLOW_DIR)/3_scan_swap.odb
 place_global: $(FLOW_DIR)/4_place_global.odb
 scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
-place_detail placed: $(FLOW_DIR)/6_place_detail.odb
-clock_trunk: $(FLOW_DIR)/7_clock_trunk.odb
-cts: $(FLOW_DIR)/8_cts.odb
-scan_clock: $(FLOW_DIR)/9_scan_clock.odb
-route_global: $(FLOW_DIR)/10_route_global.odb
-route_detail: $(FLOW_DIR)/11_route_detail.odb
-finish routed: $(FLOW_DIR)/13_finish.odb
+spares: $(FLOW_DIR)/6_spares.odb
+place_detail placed: $(FLOW_DIR)/7_place_detail.odb
+clock_trunk: $(FLOW_DIR)/8_clock_trunk.odb
+cts: $(FLOW_DIR)/9_cts.odb
+scan_clock: $(FLOW_DIR)/10_scan_clock.odb
+route_global: $(FLOW_DIR)/11_route_global.odb
+route_detail: $(FLOW_DIR)/12_route_detail.odb
+finish routed: $(FLOW_DIR)/14_finish.odb
 
 # Content keys: a stage runs again only when the key of its inputs changes.
 # The key holds a digest of the input files and of the settings named in
@@ -75,7 +79,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.key
 	$(call timed,SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" $(SYNTH_RUN),synth)
 
 # layout stages, each from the checkpoint before it
-$(FLOW_DIR)/1_floorplan.key: $(NETLIST) $(SDC_FILES) flow/floorplan.tcl $(FLOW_SCRIPTS) FORCE
+$(FLOW_DIR)/1_floorplan.key: $(NETLIST) $(SDC_FILES) flow/floorplan.tcl $(FLOW_SCRIPTS) $(PIN_FILE) FORCE
 	$(write_key)
 $(FLOW_DIR)/2_pdn.key: $(FLOW_DIR)/1_floorplan.def flow/pdn.tcl $(FLOW_SCRIPTS) FORCE
 	$(write_key)
@@ -85,7 +89,9 @@ $(FLOW_DIR)/4_place_global.key: $(FLOW_DIR)/3_scan_swap.def flow/place_global.tc
 	$(write_key)
 $(FLOW_DIR)/5_scan_stitch.key: $(FLOW_DIR)/4_place_global.def flow/scan_stitch.tcl $(FLOW_SCRIPTS) FORCE
 	$(write_key)
-$(FLOW_DIR)/6_place_detail.key: $(FLOW_DIR)/5_scan_stitch.def flow/place_detail.tcl $(FLOW_SCRIPTS) FORCE
+$(FLOW_DIR)/6_spares.key: $(FLOW_DIR)/5_scan_stitch.def flow/spares.tcl $(FLOW_SCRIPTS) FORCE
+	$(write_key)
+$(FLOW_DIR)/7_place_detail.key: $(FLOW_DIR)/6_spares.def flow/place_detail.tcl $(FLOW_SCRIPTS) FORCE
 	$(write_key)
 
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
@@ -100,47 +106,47 @@ $(FLOW_DIR)/4_place_global.odb: $(FLOW_DIR)/4_place_global.key
 	$(call timed,$(PNR_RUN) flow/place_global.tcl,4_place_global)
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/5_scan_stitch.key
 	$(call timed,$(PNR_RUN) flow/scan_stitch.tcl,5_scan_stitch)
-$(FLOW_DIR)/6_place_detail.odb: $(FLOW_DIR)/6_place_detail.key
-	$(call timed,$(PNR_RUN) flow/place_detail.tcl,6_place_detail)
+$(FLOW_DIR)/6_spares.odb: $(FLOW_DIR)/6_spares.key
+	$(call timed,$(PNR_RUN) flow/spares.tcl,6_spares)
+$(FLOW_DIR)/7_place_detail.odb: $(FLOW_DIR)/7_place_detail.key
+	$(call timed,$(PNR_RUN) flow/place_detail.tcl,7_place_detail)
 
 # clock trunk, trees, routing and finish, timed at both corners
 .PHONY: clock_trunk cts scan_clock route_global route_detail finish routed gds views signoff signoff_layout
 LATE_SCRIPTS := $(FLOW_SCRIPTS) flow/corners.tcl
 
-$(FLOW_DIR)/7_clock_trunk.key: $(FLOW_DIR)/6_place_detail.def flow/clock_trunk.tcl $(LATE_SCRIPTS) FORCE
+$(FLOW_DIR)/8_clock_trunk.key: $(FLOW_DIR)/7_place_detail.def flow/clock_trunk.tcl $(LATE_SCRIPTS) FORCE
 	$(write_key)
-$(FLOW_DIR)/8_cts.key: $(FLOW_DIR)/7_clock_trunk.def flow/cts.tcl $(LATE_SCRIPTS) FORCE
+$(FLOW_DIR)/9_cts.key: $(FLOW_DIR)/8_clock_trunk.def flow/cts.tcl $(LATE_SCRIPTS) FORCE
 	$(write_key)
-$(FLOW_DIR)/9_scan_clock.key: $(FLOW_DIR)/8_cts.def flow/scan_clock.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+$(FLOW_DIR)/10_scan_clock.key: $(FLOW_DIR)/9_cts.def flow/scan_clock.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
 	$(write_key)
-$(FLOW_DIR)/10_route_global.key: $(FLOW_DIR)/9_scan_clock.def flow/route_global.tcl $(LATE_SCRIPTS) FORCE
+$(FLOW_DIR)/11_route_global.key: $(FLOW_DIR)/10_scan_clock.def flow/route_global.tcl $(LATE_SCRIPTS) FORCE
 	$(write_key)
-$(FLOW_DIR)/11_route_detail.key: $(FLOW_DIR)/10_route_global.def flow/route_detail.tcl $(LATE_SCRIPTS) FORCE
+$(FLOW_DIR)/12_route_detail.key: $(FLOW_DIR)/11_route_global.def flow/route_detail.tcl $(LATE_SCRIPTS) FORCE
 	$(write_key)
-$(FLOW_DIR)/12_hold_eco.key: $(FLOW_DIR)/11_route_detail.def flow/hold_eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+$(FLOW_DIR)/13_hold_eco.key: $(FLOW_DIR)/12_route_detail.def flow/hold_eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
 	$(write_key)
-$(FLOW_DIR)/13_finish.key: $(FLOW_DIR)/12_hold_eco.def flow/finish.tcl $(LATE_SCRIPTS) FORCE
+$(FLOW_DIR)/14_finish.key: $(FLOW_DIR)/13_hold_eco.def flow/finish.tcl $(LATE_SCRIPTS) FORCE
 	$(write_key)
 
-$(FLOW_DIR)/7_clock_trunk.odb: $(FLOW_DIR)/7_clock_trunk.key
-	$(call timed,$(PNR_RUN) flow/clock_trunk.tcl,7_clock_trunk)
-$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/8_cts.key
-	$(call timed,$(PNR_RUN) flow/cts.tcl,8_cts)
-$(FLOW_DIR)/9_scan_clock.odb: $(FLOW_DIR)/9_scan_clock.key
-	$(call timed,$(PNR_RUN) flow/scan_clock.tcl,9_scan_clock)
-$(FLOW_DIR)/10_route_global.odb: $(FLOW_DIR)/10_route_global.key
-	$(call timed,$(PNR_RUN) flow/route_global.tcl,10_route_global)
-$(FLOW_DIR)/11_route_detail.odb: $(FLOW_DIR)/11_route_detail.key
-	$(call timed,$(PNR_RUN) flow/route_detail.tcl,11_route_detail)
-$(FLOW_DIR)/12_hold_eco.odb: $(FLOW_DIR)/12_hold_eco.key
-	$(call timed,$(PNR_RUN) flow/hold_eco.tcl,12_hold_eco)
-$(FLOW_DIR)/13_finish.odb: $(FLOW_DIR)/13_finish.key
-	$(call timed,$(PNR_RUN) flow/finish.tcl,13_finish)
+$(FLOW_DIR)/8_clock_trunk.odb: $(FLOW_DIR)/8_clock_trunk.key
+	$(call timed,$(PNR_RUN) flow/clock_trunk.tcl,8_clock_trunk)
+$(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts.key
+	$(call timed,$(PNR_RUN) flow/cts.tcl,9_cts)
+$(FLOW_DIR)/10_scan_clock.odb: $(FLOW_DIR)/10_scan_clock.key
+	$(call timed,$(PNR_RUN) flow/scan_clock.tcl,10_scan_clock)
+$(FLOW_DIR)/11_route_global.odb: $(FLOW_DIR)/11_route_global.key
+	$(call timed,$(PNR_RUN) flow/route_global.tcl,11_route_global)
+$(FLOW_DIR)/12_route_detail.odb: $(FLOW_DIR)/12_route_detail.key
+	$(call timed,$(PNR_RUN) flow/route_detail.tcl,12_route_detail)
+$(FLOW_DIR)/13_hold_eco.odb: $(FLOW_DIR)/13_hold_eco.key
+	$(call timed,$(PNR_RUN) flow/hold_eco.tcl,13_hold_eco)
+$(FLOW_DIR)/14_finish.odb: $(FLOW_DIR)/14_finish.key
+	$(call timed,$(PNR_RUN) flow/finish.tcl,14_finish)
 
-# The final database, DEF, netlist and SPEF come with the finish stage, and in
-# the ECO's flow folder with the ECO stage.
-ECO_FLOW_DIR := build/eco/flow
-FINAL_STAGE ?= $(FLOW_DIR)/$(if $(filter $(ECO_FLOW_DIR),$(FLOW_DIR)),14_eco,13_finish).odb
+# The final database, DEF, netlist and SPEF come with the finish stage.
+FINAL_STAGE ?= $(FLOW_DIR)/14_finish.odb
 FINAL_DIR := $(FLOW_DIR)/final
 $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_STAGE) ;
 
@@ -180,15 +186,14 @@ $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 	cp $< $@
 
 # The abstract and both timing models are committed in views/ for the level
-# above. They come from the ECO's database, the one that is handed off, and
-# make handoff copies them there from its last build. The ECO's sign-off holds
-# the committed ones equal to those that its build has just written.
+# above. make handoff copies them there from the last build, and sign-off
+# holds the committed ones equal to those that its build has just written.
 .PHONY: handoff view_check
 HANDOFF_DIR := views
 HANDOFF_NAMES := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
-handoff: eco
+handoff: $(addprefix $(VIEWS_DIR)/,$(HANDOFF_NAMES))
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(addprefix build/eco/flow/views/,$(HANDOFF_NAMES)) $(HANDOFF_DIR)/
+	cp $^ $(HANDOFF_DIR)/
 
 # Each timing model against the routed block with its SPEF, at a few ports and
 # both corners. Like the own checks below, it judges the views as they stand
@@ -213,6 +218,24 @@ view_check: $(foreach file,$(VIEW_CHECK_FILES),$(if $(wildcard $(file)),,$(file)
 	tclsh scripts/view_check.tcl $(VIEW_CHECK_DIR) > $(VIEW_CHECK_DIR)/table.txt || status=1; \
 	cat $(VIEW_CHECK_DIR)/table.txt; \
 	exit $$status
+
+# Signal pins and supply straps of the built abstract against the pin file,
+# each exact to the nanometre. Like view_check, it judges the abstract as it
+# stands.
+PIN_CHECK_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+PROJECT_CHECKS += pin_check
+.PHONY: pin_check pin_file
+pin_check: $(call missing,$(PIN_CHECK_LEF))
+	python3 scripts/pin_check.py $(PIN_CHECK_LEF) --pins $(PIN_FILE)
+
+# The pin file lists release 1.1's pins, which later releases keep. It is
+# written from that release's abstract as committed, never from views/.
+PIN_RELEASE := 677a2f2
+pin_file:
+	@mkdir -p build/pin_file
+	git show $(PIN_RELEASE):views/$(TOP).lef > build/pin_file/release_1.1.lef
+	python3 scripts/pin_file.py build/pin_file/release_1.1.lef flow/pins.txt \
+	  --source "release 1.1's abstract, views/$(TOP).lef of commit $(PIN_RELEASE)"
 
 # Outline, pin map and scan chain tables of doc/integration.rst. They are read
 # from the database as it stands, which make does not build here.
@@ -254,9 +277,9 @@ ir_layers: $(call missing,$(IR_LAYOUT))
 # pictures of the placed design: the router's view, and the cells coloured by unit
 CELL_LEFS = $(shell PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/libraries.tcl lefs)
 picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/placed_units.png
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/6_place_detail.odb flow/picture.tcl
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/7_place_detail.odb flow/picture.tcl
 	$(call timed,QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl,picture)
-$(FLOW_DIR)/placed_units.png: $(FLOW_DIR)/6_place_detail.odb scripts/layout_picture.py
+$(FLOW_DIR)/placed_units.png: $(FLOW_DIR)/7_place_detail.odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(PLACED_DEF) $@ --lef $(CELL_LEFS)
 picture_routed: $(FLOW_DIR)/final/$(TOP).def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(FLOW_DIR)/final/$(TOP).def doc/images/routed_units.png --lef $(CELL_LEFS)
@@ -268,14 +291,10 @@ check: place_global check_floorplan equivalence
 # The test command of the README: function checks of sign-off, the flow's own
 # checks and the early sign-off of the placed layout.
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-ci: ci_function ci_eco_function check early
+ci: ci_function check early
 
 ci_function:
 	signoff run signoff/bsync.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff-function
-
-# the ECO's patched RTL and testbench
-ci_eco_function: eco_source
-	signoff run signoff/bsync_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff-eco-function
 
 CHECK_PLACED_DEF ?= $(PLACED_DEF)
 CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/1_floorplan.def
@@ -306,6 +325,29 @@ equivalence_final: $(call missing,$(FINAL_DIR)/$(TOP).odb)
 	$(call timed,$(EQUIV_RUN) $(EQUIV_FINAL_DIR) $(CHECKS_DIR)/final_equivalence.v $(SYNTH_DIR)/stages \
 	  $(TOP) $(THREADS) "$(RTL_INCLUDES)" "$(CELL_LIBS) $(MEMORY_LIBS)" $(RTL_FILES),equivalence_final)
 
+# A metal-only change of the ID's version on a copy of the final database:
+# each bit that differs moves its wire to the other tie cell of its pair, and
+# the copy's netlist is proved equal to the RTL with that version, with the
+# register hints of that RTL's own synthesis. VERSION_TRIAL
+# is the new version in hex, and VERSION_TRIAL_NETLIST_FROM=unchanged proves
+# the unchanged netlist against it instead, which must fail.
+VERSION_TRIAL ?= 8103
+VERSION_TRIAL_DIR = $(CHECKS_DIR)/version_trial
+VERSION_TRIAL_RTL = $(subst rtl/cfg_regs.sv,$(VERSION_TRIAL_DIR)/rtl/cfg_regs.sv,$(RTL_FILES))
+PROJECT_CHECKS += version_trial
+.PHONY: version_trial
+version_trial: $(call missing,$(FINAL_DIR)/$(TOP).odb)
+	@mkdir -p $(VERSION_TRIAL_DIR)/rtl
+	sed "s/VERSION = 16'h[0-9A-Fa-f]*;/VERSION = 16'h$(VERSION_TRIAL);/" rtl/cfg_regs.sv > $(VERSION_TRIAL_DIR)/rtl/cfg_regs.sv
+	@grep -q "VERSION = 16'h$(VERSION_TRIAL);" $(VERSION_TRIAL_DIR)/rtl/cfg_regs.sv || { echo "no VERSION in the RTL copy"; exit 1; }
+	TRIAL_DATABASE=$(FINAL_DIR)/$(TOP).odb TRIAL_VERSION=$(if $(filter unchanged,$(VERSION_TRIAL_NETLIST_FROM)),0102,$(VERSION_TRIAL)) \
+	  TRIAL_NETLIST=$(VERSION_TRIAL_DIR)/netlist.v $(PNR_RUN) scripts/version_trial.tcl > $(VERSION_TRIAL_DIR)/edit.log 2>&1 \
+	  || { tail -5 $(VERSION_TRIAL_DIR)/edit.log; exit 1; }
+	@grep "^version " $(VERSION_TRIAL_DIR)/edit.log
+	$(MAKE) SYNTH_DIR=$(VERSION_TRIAL_DIR)/synth RTL_FILES="$(VERSION_TRIAL_RTL)" $(VERSION_TRIAL_DIR)/synth/$(TOP).v
+	$(call timed,$(EQUIV_RUN) $(VERSION_TRIAL_DIR)/proof $(VERSION_TRIAL_DIR)/netlist.v $(VERSION_TRIAL_DIR)/synth/stages \
+	  $(TOP) $(THREADS) "$(RTL_INCLUDES)" "$(CELL_LIBS) $(MEMORY_LIBS)" $(VERSION_TRIAL_RTL),version_trial)
+
 # Sign-off of the whole design from a clean build, then the project's own
 # checks, each a make target that another part of the Makefile may add to
 # PROJECT_CHECKS. A failed check does not stop the others, and the target
@@ -315,16 +357,14 @@ SIGNOFF_DIR := build/signoff-full
 # --record renews runs/signoff.csv from this run, --release applies the release bars
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) clean eco_clean
+	$(MAKE) clean
 	$(MAKE) gds views
-	$(MAKE) eco
 	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; start=$$(date +%s); \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(FLOW_DIR)/logs/signoff.log 2>&1 || status=1; \
 	echo "signoff $$(( $$(date +%s) - start )) s exit $$status" | tee $(FLOW_DIR)/logs/signoff.time; \
 	tail -5 $(FLOW_DIR)/logs/signoff.log; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
-	$(MAKE) signoff_eco || status=1; \
 	exit $$status
 
 # Timing and electrical sign-off only, between layouts
@@ -332,7 +372,7 @@ signoff_layout: $(FINAL_DIR)/$(TOP).def
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical --out build/signoff-layout
 
 # early sign-off on the placed layout
-early: $(FLOW_DIR)/6_place_detail.odb
+early: $(FLOW_DIR)/7_place_detail.odb
 	test -f signoff/bsync.toml
 	signoff run signoff/bsync.toml -j $(THREADS) --early $(PLACED_DEF) --out build/signoff-early
 
@@ -370,7 +410,7 @@ RTL_MODELS = $(BENCH_MODELS) $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFOR
 .PHONY: checks scan_shift reset_xcheck clock_report
 PROJECT_CHECKS += scan_shift reset_xcheck clock_report check_floorplan
 
-checks: scan_shift reset_xcheck clock_report check_floorplan view_check gate_check equivalence_final
+checks: scan_shift reset_xcheck clock_report check_floorplan view_check gate_check equivalence_final pin_check spare_check version_trial
 
 
 # cell models of the netlist, written again when the netlist is newer
@@ -430,89 +470,40 @@ clock_report: $(call missing,$(CHECK_DATABASE))
 	tclsh scripts/clock_table.tcl $(CHECKS_DIR)/clocks || status=1; \
 	exit $$status
 
-# ECO
-# The ECO works on the base's final database, which make still builds as it
-# was. Its folders are laid out like the base's, so the base's own rules build
-# its synthesis, GDS and views and run its checks, with the names in ECO_MAKE.
-ECO_DIR := build/eco
-ECO_BASE_DIR ?= build/flow
-ECO_SOURCE_DIR := $(ECO_DIR)/source
-ECO_DESIGN_JSON := $(ECO_DIR)/design.json
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_CONES := $(ECO_DIR)/cones.txt
-ECO_CHECKS_DIR := $(ECO_DIR)/checks
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SIGNOFF_CONFIG := signoff/bsync_eco.toml
-ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON)
+# Spare cells: their table in the integration notes, written from the final
+# database, and the check of a database against that table. Both read the
+# database as it stands, which make does not build here.
+SPARE_TABLE_DB ?= $(FINAL_DIR)/$(TOP).odb
+SPARE_TABLE_FILE ?= doc/integration_spares.rst
+SPARE_CHECK_DB ?= $(SPARE_TABLE_DB)
+# spares that a metal fix has used, one instance name a line (none if empty)
+SPARES_USED ?=
+.PHONY: spare_table spare_check
+spare_table:
+	SPARE_DB=$(SPARE_TABLE_DB) SPARE_TABLE=$(SPARE_TABLE_FILE) SPARES_USED="$(SPARES_USED)" $(PNR_RUN) scripts/spare_table.tcl
 
-.PHONY: eco_source eco_synth eco eco_checks signoff_eco eco_clean
+PROJECT_CHECKS += spare_check
+spare_check:
+	@mkdir -p $(CHECKS_DIR)
+	@log=$(CHECKS_DIR)/spare_check.log; \
+	SPARE_DB=$(SPARE_CHECK_DB) SPARE_TABLE=$(SPARE_TABLE_FILE) SPARES_USED="$(SPARES_USED)" \
+	  $(PNR_RUN) scripts/spare_check.tcl > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|spare_check|SPARE CHECK)' $$log; \
+	if [ $$status -eq 0 ] && grep -q '^SPARE CHECK PASS$$' $$log; then exit 0; fi; \
+	grep -q '^SPARE CHECK FAIL' $$log || { tail -5 $$log; echo "SPARE CHECK FAIL: exit status $$status"; }; \
+	exit 1
 
-# sources: a copy with every patch applied, none of them fuzzy or rejected,
-# whose includes name its own files
-eco_source: $(ECO_DESIGN_JSON)
-$(ECO_DIR)/source.key: private KEY_VARS = $(ECO_PATCHES)
-$(ECO_DIR)/source.key: $(ECO_PATCHES) design.json $(sort $(shell find rtl tb model -type f)) scripts/eco_source.py FORCE
-	$(write_key)
-
-$(ECO_DESIGN_JSON): $(ECO_DIR)/source.key
-	rm -rf $(ECO_SOURCE_DIR)
-	mkdir -p $(ECO_SOURCE_DIR)
-	cp -r rtl tb model design.json $(ECO_SOURCE_DIR)
-	@for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \
-	done
-	python3 scripts/eco_source.py $(ECO_SOURCE_DIR) $@
-
-# synthesis of the patched RTL, by the base's rule in the ECO's folders
-eco_synth: eco_source
-	$(ECO_MAKE) synth
-
-# The ECO stage reads the base's final database as it is, and builds it only
-# when it is missing.
-eco: eco_synth $(call missing,$(ECO_BASE_DIR)/final/$(TOP).odb)
-	$(ECO_MAKE) gds views
-
-$(ECO_CONES): $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/registers.txt $(ECO_BASE_DIR)/synth/registers.txt \
-  eco/registers.txt scripts/eco_cones.py
-	python3 scripts/eco_cones.py --netlist $(ECO_SYNTH_DIR)/$(TOP).v --record $(ECO_SYNTH_DIR)/registers.txt \
-	  --base-record $(ECO_BASE_DIR)/synth/registers.txt --registers eco/registers.txt \
-	  --lef $(call flow_setting,$$cell_lefs $$macro_lefs) --liberty $(CELL_LIBS) $(MEMORY_LIBS) --out $@
-
-$(ECO_FLOW_DIR)/14_eco.key: private KEY_VARS = $(TOP) $(FLOW_SDC)
-$(ECO_FLOW_DIR)/14_eco.key: $(ECO_BASE_DIR)/final/$(TOP).odb $(ECO_BASE_DIR)/5_scan_stitch.chains $(ECO_CONES) \
-  flow/eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
-	$(write_key)
-
-$(ECO_FLOW_DIR)/14_eco.odb: $(ECO_FLOW_DIR)/14_eco.key
-	cp $(ECO_BASE_DIR)/5_scan_stitch.chains $(ECO_FLOW_DIR)/5_scan_stitch.chains
-	$(call timed,ECO_BASE_DATABASE=$(ECO_BASE_DIR)/final/$(TOP).odb ECO_CONES=$(ECO_CONES) \
-	  $(PNR_RUN) flow/eco.tcl,14_eco)
-
-# The own checks on the ECO's layout, against the patched RTL and testbench
-ECO_CHECK_ARGS = CHECKS_DIR=$(ECO_CHECKS_DIR) VIEW_CHECK_DIR=$(ECO_CHECKS_DIR)/views \
-  CHECK_PLACED_DEF=$(ECO_FLOW_DIR)/14_eco_unfilled.def CHECK_FLOORPLAN_DEF=$(ECO_BASE_DIR)/1_floorplan.def \
-  BENCH_MODELS='$(addprefix $(ECO_SOURCE_DIR)/,$(BENCH_MODELS))' GATE_BENCH='$(addprefix $(ECO_SOURCE_DIR)/,$(GATE_BENCH))'
-eco_checks:
-	@status=0; \
-	for check in $(PROJECT_CHECKS); do $(ECO_MAKE) $(ECO_CHECK_ARGS) $$check || status=1; done; \
-	exit $$status
-
-# Sign-off of the ECO's layout, then its own checks
-signoff_eco:
-	@mkdir -p $(ECO_FLOW_DIR)/logs
-	@status=0; start=$$(date +%s); \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff-eco > $(ECO_FLOW_DIR)/logs/signoff.log 2>&1 || status=1; \
-	echo "signoff_eco $$(( $$(date +%s) - start )) s exit $$status" | tee $(ECO_FLOW_DIR)/logs/signoff.time; \
-	tail -5 $(ECO_FLOW_DIR)/logs/signoff.log; \
-	$(MAKE) eco_checks || status=1; \
-	exit $$status
-
-# The cells that the ECO removes, as the exceptions of its frozen placement.
-# The list is committed, so make eco_except renews it after a change to the ECO.
-.PHONY: eco_except
-eco_except: eco
-	python3 scripts/eco_removed.py $(ECO_FLOW_DIR)/reports/eco_removed.txt signoff/bsync_eco_removed.toml
-
-eco_clean:
-	rm -rf $(ECO_DIR)
+# Search for a trace that tells a mutant of the RTL (MUTANT_RTL, a folder with
+# the mutated copy of rtl/) from the RTL, and replay of a hand-written stimulus
+# (STIMULUS) on the miter that the search built
+MUTANT_TRACE_DIR ?= build/mutant_trace
+MUTANT_START ?= reset
+MUTANT_INPUTS ?= free
+MUTANT_SECONDS ?= 1200
+.PHONY: mutant_trace mutant_replay
+mutant_trace:
+	@test -d "$(MUTANT_RTL)" || { echo "MUTANT_RTL names no folder"; exit 1; }
+	sh scripts/mutant_trace/trace.sh $(MUTANT_RTL) $(MUTANT_TRACE_DIR) $(MUTANT_START) $(MUTANT_INPUTS) $(MUTANT_SECONDS)
+mutant_replay:
+	sh scripts/mutant_trace/replay.sh $(MUTANT_TRACE_DIR) $(STIMULUS)

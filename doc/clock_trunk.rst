@@ -103,7 +103,8 @@ Each free-running clk_core flop belongs to one branch. A flop of a unit goes to 
 region. The three reset synchronizers of the core go by the interface that they flush:
 ``u_rst_dfe_core`` to ingress and ``u_rst_cfg_core`` to cfg. ``u_rst_core`` serves every
 region, so it goes to the search tap, which is the nearest to the middle of the block. The clock
-trunk stage stops if any flop on the root matches no pattern.
+trunk stage stops if any other flop on the root matches no pattern. The spare flops (specification,
+Spare cells) go to the branch of the nearest tap instead, and the stage's log lists each.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +128,10 @@ trunk stage stops if any flop on the root matches no pattern.
      - gate enable
      - 1 each
 
-These 66 flops are 0.5% of the clk_core flops, well under the 15% that the gating target leaves.
+These 66 flops and the 72 clk_core spare flops are 1.0% of the clk_core flops, well under the 15%
+that the gating target leaves. The spare flops sit mostly on the ingress, egress, replica and track
+branches, whose taps lie nearest the spare modules. doc/integration_spares.rst gives their count
+per branch on the final layout.
 
 Latency plan
 ------------

@@ -133,7 +133,10 @@ ECO 1: clearable counters
 
 The plan of ECO 1 (Landerneau-BSYNC ECO 1) was reviewed in the same way, against the
 requirements and the specification only, before its RTL and flow were written. The rows below are
-its faults, each with the case that shows it.
+its faults, each with the case that shows it. Release 1.2 merged the change into the RTL and
+lays the block out from it, so DR-14 to DR-16, which concern the ECO stage, were covered by release
+1.1's runs at commit 677a2f2 and no longer apply. The others are covered on release 1.2 by the
+same testbench runs and by its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +178,7 @@ its faults, each with the case that shows it.
      - Medium
      - The clear selects at each counter's data input beside the sum, and the plan derives the
        budget at SS.
-     - ECO sign-off slack at SS
+     - Sign-off slack at SS (the ECO's in release 1.1, the block's from release 1.2)
    * - DR-18
      - A cfg reset that reaches the core side before it takes the write leaves the bridge idle and
        nothing is cleared, while the plan claims the clear always acts.
@@ -215,3 +218,99 @@ its faults, each with the case that shows it.
      - Low
      - The specification states that ``regs_done`` rises at the first edge after ``regs_req``.
      - Runs ``corr_stall`` (an overrun at the clear's edge must leave 1, not 0)
+
+Release 1.2: re-spin with spares
+--------------------------------
+
+The plan of release 1.2 (the counter clears merged into the RTL, fixed pins, spare cells and a
+version field in tie cells, in the specification's Pins, Spare cells and Version bits) was
+reviewed against the requirements and the specification by a reviewer who had no part in it. The
+rows below are its findings. The reviewer also recomputed the module pitch, the spare count and
+area (95 um², about 0.3 point of routed utilization), the tie cells' load, the gated share with the
+spares (99.0%) and the unchanged SLVT share, and found them right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-24
+     - Release 1.1's abstract has 263 signal pins and two supplies of eleven M9 straps each, not
+       265 signal pins. A file of 265 entries stops the floorplan on VDD and VSS, and a check of
+       signal pins alone leaves the straps that the chip's grid lands on unchecked.
+     - Medium
+     - The file lists the 263 signal ports, which the floorplan places, and the straps, which the
+       power grid draws. The pin check holds both against the file, which is generated from the
+       abstract of commit 677a2f2 and never from views/.
+     - ``make pin_check``, seen to fail on a moved pin and on a moved strap
+   * - DR-25
+     - Eight of the 35 grid points fall on memories. Moved straight up or down, six capture points
+       crowd onto two spots, and the west band beside the capture memories ends up 32 to 51 um
+       from a module. Even with the best move, the strip east of the tracking memory is 27 to
+       28 um from one.
+     - Medium
+     - A point moves to the nearest free spot in any direction, one module to a spot, and the
+       stage adds modules where a cell would still be more than 25 um from one. The check measures
+       the largest distance on the final layout.
+     - ``make spare_check``, seen to fail on a module moved away
+   * - DR-26
+     - The spare flops are all on clk_core. A fix in clk_dfe (1,112 flops) or clk_cfg (129 flops)
+       that needs a register finds none on its clock, and a clk_core spare there would make an
+       unsynchronized crossing.
+     - Medium
+     - Two more SDFHx1 on clk_dfe beside the FIFO's write side and two on clk_cfg beside the ring
+       node, off the chains like the others.
+     - ``make spare_check``, the clock report and the scan clock balance
+   * - DR-27
+     - Synthesis may fold a version bit's constant into the read logic and still keep both tie
+       cells. A check of the pairs alone then passes, but no metal change can set the bit.
+     - Medium
+     - The tie cells' nets are kept, and the check requires a load on the used cell's net and no
+       load on the other cell's output.
+     - ``make spare_check``. The synthesized netlist was read for the loads of bits 0, 1 and 8
+   * - DR-28
+     - A check that reads only a table written from the final database passes after repair has
+       removed a spare, and fails on every spare that a later metal fix uses.
+     - Medium
+     - The check also holds the layout to the module recipe of the flow settings, and takes a
+       list of the spares that a fix uses.
+     - ``make spare_check``, seen to fail on a spare wired in
+   * - DR-29
+     - The final netlist holds about 75 registers and 700 open outputs that the RTL lacks, and the
+       plan does not say how the equivalence proofs treat them.
+     - Medium
+     - The proofs compare outputs and the RTL's registers, and a spare is a register that no
+       output reads. Both the project's proof and sign-off's are run on the layout with spares.
+     - ``make equivalence_final`` and sign-off's equivalence on the release 1.2 layout
+   * - DR-30
+     - The floorplan and scan check fails on 70 scan flops that are on no chain, and after a metal
+       fix a used spare flop is a functional flop off the chains.
+     - Low
+     - The check admits exactly the spares off the chains, by the spare stage's names.
+     - ``make check_floorplan``
+   * - DR-31
+     - The clock trunk stage stops on a free-running flop that matches no region pattern, which
+       the spare flops don't.
+     - Low
+     - Spare flops go to the ungated branch of the nearest tap. The trunk plan gives their count
+       per region.
+     - The clock trunk stage on the release 1.2 build
+   * - DR-32
+     - DR-14 to DR-17 name runs of the ECO stage, which release 1.2 removes.
+     - Low
+     - DR-14 to DR-16 apply to release 1.1. DR-17 now points to the block's sign-off at SS.
+     - This table
+   * - DR-33
+     - Synthesis of the merged RTL gives 68,938 cells against 70,131 for release 1.0's RTL, though
+       the change only adds logic.
+     - Low
+     - None needed. Both syntheses have 14,586 registers. The units that the change touches grew
+       (``u_corr_out`` +79 cells, ``u_regs`` +27, ``u_ingress`` +25, ``u_bridge`` +11), and units
+       that it leaves alone shrank, most in ``u_filter`` (-376) and ``u_seq`` (-348). Synthesis
+       maps for the clock over the whole block, so any change moves its result by about 2%. The
+       cell area fell by 75 um², to 52.2% of the frozen core.
+     - ``make cells`` on commit 677a2f2's RTL and on release 1.2's, and sign-off's RTL match

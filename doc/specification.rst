@@ -126,6 +126,10 @@ the only modules that name a macro or a kit cell.
      - ``u_rst_*``
      - Reset synchronizer: asynchronous assertion, release after two edges, held released when
        ``test_mode`` is 1
+   * - ``bsync_id_bit``
+     - ``u_regs/g_version[k].u_id_bit``
+     - One bit of the ``ID`` version field: a TIEHI and a TIELO cell (``u_tie_high``,
+       ``u_tie_low``), of which the bit's value picks one to drive it, both kept
 
 Every memory output is registered in its wrapper before any logic, so a read issued at edge ``t``
 gives its data in a register at edge ``t + 2``. A wrapper's ports are ``clk``, ``enable``,
@@ -555,6 +559,105 @@ memory also has its own M6 straps at 2.7 um and M7 straps at 5.4 um over it, bec
 draws up to 4 mW from a small area. The two memories of a back-to-back pair stand at least
 0.072 um apart, the M4 spacing to wide metal, which the script reads from the technology LEF.
 Signals route on M1 to M7.
+
+Pins
+~~~~
+
+Every pin stands where release 1.1 put it, so the level above keeps its wiring. flow/pins.txt
+lists the 263 signal ports (edge, layer, centre and size) and the eleven M9 straps of each supply,
+and scripts/pin_file.py generated it once from release 1.1's abstract, the one of commit 677a2f2
+(``make pin_file``). The floorplan stage places each signal port from the file and stops on a port
+that the file lacks or an entry that the netlist lacks. The power grid stage draws the straps.
+The east and west pins are on M4, the north and south pins on M5, and clk_core and rst_core_n stay
+at the middle of the north edge. ``make pin_check`` holds the built abstract's pins and straps to
+the file.
+
+Spare cells
+~~~~~~~~~~~
+
+A fault found after the base layers are made must be fixable by a change of metal alone, so the
+layout carries spare cells. We size them for a fix of a few gates and up to two flops anywhere in
+the core.
+
+The spares come in equal modules, first on a grid of 7 columns by 5 rows over the core, 32.8 um
+apart across and 30.7 um up. Half the diagonal of one grid cell is 22.5 um, so over free rows no
+point lies more than about 25 um from a module. Eight grid points fall on memories, and a point
+that falls on a memory or its halo moves to the nearest free point in any direction, one module to
+a spot and clear of the rows in front of a memory's pins (5 um from the pin edge, halo included),
+where the memory's hold buffers and first logic sit. Where a standard cell would still be more
+than 25 um from a module, as east of the tracking memory, the stage adds a module, and
+``make spare_check`` measures the largest distance on the final layout. A module holds these 23
+cells, so the 35 grid modules alone hold 805, about 0.9% of the 86,000 cells of release 1.1's
+routed layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - Enables, qualifiers and small decodes
+   * - AOI21x1, OAI21x1
+     - 2 each
+     - The and-or terms that most next-state fixes need
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - Wider and-or terms
+   * - AO22x1
+     - 1
+     - A 2:1 multiplexer, with one of the inverters
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - Compares and parity
+   * - INVx2, BUFx2
+     - 2 each
+     - Polarity, and a repeater for a fix that crosses a region
+   * - SDFHx1
+     - 2
+     - The layout's register cell (a plain flop with the scan mux, reset in the logic before it)
+   * - TIELOx1
+     - 3
+     - Tie the module's inputs, 16 pins at most on one
+   * - TIEHIx1
+     - 1
+     - Output open, a constant 1 for a fix
+
+The cells are RVT, the flavour of four fifths of the synthesized cells and of nearly every flop,
+and a change of metal can't change a threshold. The sizes are those that synthesis uses most. A stage of its own inserts the spares after global placement and the scan stitch and
+before detailed placement, which legalizes them among the logic. Every input goes to one of the
+module's TIELO cells and every output is left open. Cells and tie nets are dont_touch, so repair
+neither sizes nor removes them. The spare flops are on no scan chain, with D, SE and SI tied low.
+Each one's clock pin is on clk_core, on the ungated branch of the region whose tap is nearest, so
+a fix can use it without a change to the clock tree. Such a flop then takes every clk_core edge,
+and a fix that needs a region's gating builds the enable from spare gates. The module nearest the
+FIFO's write side has two more SDFHx1 on clk_dfe, and the module nearest the ring node two more on
+clk_cfg, each pair with a TIELOx1 of its own, so a fix in those domains also finds two flops on
+its own clock.
+
+The clk_core spare flops are clock sinks, so the clock report counts them in insertion and skew
+and as ungated flops in the gated share, where 72 of about 13,400 flops take about half a point.
+They are on no scan chain, and the floorplan and scan check admits exactly the spares off the
+chains. The equivalence proofs see them as registers that no output reads. The floorplan check's
+52% still measures the logic and memories at the frozen outline, without the spares.
+``make spare_table`` writes the list of spares (name, kind, location and tie) from the final
+database into the integration notes. ``make spare_check`` holds the layout to that list and to the
+module recipe of the flow settings: each spare present, placed, tied and without a load, none
+missing and none extra. A metal fix that uses spares lists them, and the check then holds those
+connected and the rest as before.
+
+Version bits
+~~~~~~~~~~~~
+
+The ``ID`` register's version field [15:0] comes from 16 ``bsync_id_bit`` instances in
+``cfg_regs``. Each holds a TIEHI and a TIELO cell, and the bit's value in the RTL picks the cell
+that drives it. Both cells are dont_touch in synthesis and layout, and the spare stage places the
+unused one beside the used one, so a change of metal alone sets any version. Release 1.2 reads
+0x0102. Synthesis keeps the tie cells' nets, so each bit reaches the ring's read logic as a signal
+and not as a constant folded into it. ``make spare_check`` also holds each pair present and side
+by side, the used cell's net with at least one load and the other cell's output with no load.
 
 Hazards
 -------

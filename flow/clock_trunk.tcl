@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-load_checkpoint 6_place_detail
+load_checkpoint 7_place_detail
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
@@ -42,6 +42,19 @@ proc new_buffer {name master} {
   return [odb::dbInst_create [ord::get_db_block] $lib_master $name]
 }
 
+# Spare cells are dont_touch, which also bars a change of their pins' nets,
+# so the mark is lifted while a spare flop's clock pin moves.
+proc move_spare_clock {iterm net} {
+  set inst [$iterm getInst]
+  $inst setDoNotTouch 0
+  if {$net eq "NULL"} {
+    $iterm disconnect
+  } else {
+    $iterm connect $net
+  }
+  $inst setDoNotTouch 1
+}
+
 set core [$block getCoreArea]
 set core_x0 [micron [$core xMin]]
 set core_y0 [micron [$core yMin]]
@@ -56,6 +69,7 @@ set mux [find_instance $trunk_mux]
 set root_net [[$mux findITerm Y] getNet]
 set gates [dict create]
 set free [dict create]
+set spare_flops {}
 foreach region $trunk_regions {
   dict set free $region {}
 }
@@ -74,6 +88,11 @@ foreach iterm [$root_net getITerms] {
   }
   if {![[$inst getMaster] isSequential]} {
     error "clk_core root drives $name ([[$inst getMaster] getName]), which is neither a gate nor a flop"
+  }
+  if {[string match $spare_prefix* $name]} {
+    move_spare_clock $iterm NULL
+    lappend spare_flops $iterm
+    continue
   }
   set owner ""
   foreach {region patterns} $trunk_free_flops {
@@ -186,6 +205,30 @@ foreach region $trunk_regions {
     [plain_name $gate] [llength [dict get $free $region]]]
 }
 
+# Spare flops
+# Each spare flop goes on the ungated branch of the region whose tap, as
+# placed above, is nearest to it.
+set spare_count [dict create]
+foreach iterm $spare_flops {
+  set box [[$iterm getInst] getBBox]
+  set nearest Inf
+  foreach region $trunk_regions {
+    set tap_box [[find_instance clock_tap_$region] getBBox]
+    set distance [expr {hypot([$box xCenter] - [$tap_box xCenter], [$box yCenter] - [$tap_box yCenter])}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set owner $region
+    }
+  }
+  move_spare_clock $iterm [$block findNet clock_branch_$owner]
+  dict incr spare_count $owner
+  puts [format "spare flop %-22s at %6.1f %6.1f: %s branch, tap %.1f um away" [plain_name [$iterm getInst]] \
+    [micron [$box xCenter]] [micron [$box yCenter]] $owner [micron $nearest]]
+}
+dict for {region count} $spare_count {
+  puts "spare flops on the $region branch: $count"
+}
+
 # Muxes of the other domains
 # Each stands at its own clock port, so that its tree starts there.
 foreach {port name} $domain_muxes {
@@ -215,4 +258,4 @@ foreach net $trunk_nets {
 
 check_placement -report_file_name $flow_dir/reports/clock_trunk_legality.rpt
 check_supplies legal
-write_checkpoint 7_clock_trunk
+write_checkpoint 8_clock_trunk

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners 7_clock_trunk 0
+load_corners 8_clock_trunk 0
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $trunk_layer_min-$trunk_layer_max
 set_wire_rc -clock -layer $cts_wire_layer
@@ -120,4 +120,4 @@ global_connect
 check_supplies legal
 check_endpoints $flow_dir/reports/cts_endpoints.rpt
 report_stage cts
-write_checkpoint 8_cts
+write_checkpoint 9_cts

@@ -9,6 +9,28 @@ read_constraints
 check_endpoints $flow_dir/reports/floorplan_endpoints.rpt
 set_dont_use $dont_use_cells
 
+# Version bits
+# Both tie cells of each pair and their nets stay as synthesis left them, for
+# every later stage. Repair would otherwise hand a driving tie's loads to a
+# neighbouring tie and remove it, and the version could no longer be set by a
+# change of metal alone.
+set block [ord::get_db_block]
+for {set bit 0} {$bit < $version_bits} {incr bit} {
+  foreach cell {u_tie_high u_tie_low} {
+    set name [format $version_bit_instance $bit]/$cell
+    set inst [$block findInst [string map {/ \\/ [ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      error "no instance $name"
+    }
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # Outline from the synthesized area. Cells and memories fill the core to the
 # planned utilization, and the core is a 3:2 rectangle on the row and site grid.
 set cell_area 0.0
@@ -163,34 +185,88 @@ check_macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins. The west edge takes the samples below the capture row, the east edge
-# the demodulator, correction and handover ports, and the south edge the ring
-# in the channel between the lag pairs and the test ports west of them.
-set die [[ord::get_db_block] getDieArea]
-set die_x1 [micron [$die xMax]]
-set die_y1 [micron [$die yMax]]
-set west_top [expr {$capture_y - $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:0-$west_top
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:*
-set_io_pin_constraint -pin_names [get_ports $ring_pins] -region bottom:$ring_x0-$ring_x1
-set_io_pin_constraint -pin_names [get_ports $test_pins] -region bottom:0-[expr {$lag_x0 - $macro_halo}]
-
-# clk_core and rst_core_n enter at the middle of the north edge.
-set pin_x $clock_entry_x
-foreach port $north_pins {
-  place_pin -pin_name $port -layer $pin_layer_vertical -location [list $pin_x $die_y1] -force_to_die_boundary
-  set pin_x [expr {$pin_x + 1.0}]
+# Pins
+# Every signal pin keeps the place and shape that it has in release 1.1's
+# abstract, as the pin file lists them, so that a rebuild moves none.
+set pin_entries [dict create]
+set stream [open $pin_file]
+foreach line [split [read $stream] "\n"] {
+  if {[string trim $line] eq "" || [string match "#*" $line]} {
+    continue
+  }
+  if {[llength $line] != 7} {
+    error "pin file $pin_file: unreadable line: $line"
+  }
+  # supply straps, which the power grid draws
+  if {[lindex $line 1] eq "grid"} {
+    continue
+  }
+  if {[dict exists $pin_entries [lindex $line 0]]} {
+    error "pin file $pin_file: repeated line: $line"
+  }
+  dict set pin_entries [lindex $line 0] [lrange $line 1 end]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+close $stream
 
-set unplaced {}
+set ports {}
 foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+set faults {}
+foreach port $ports {
+  if {![dict exists $pin_entries $port]} {
+    lappend faults "port $port has no line in $pin_file"
+  }
+}
+foreach port [dict keys $pin_entries] {
+  if {$port ni $ports} {
+    lappend faults "$pin_file lists $port, which the netlist does not have"
+  }
+}
+foreach fault $faults {
+  puts "FLOW-ERROR: $fault"
+}
+if {[llength $faults] > 0} {
+  error "[llength $faults] mismatches between the ports and $pin_file"
+}
+
+dict for {port entry} $pin_entries {
+  lassign $entry edge layer x y width height
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+
+# place_pin takes a shape off the die edge without complaint, so each pin
+# must equal its line and touch the edge that the line names. A changed
+# outline fails here.
+set die [[ord::get_db_block] getDieArea]
+set die_edges [dict create north [$die yMax] east [$die xMax] south [$die yMin] west [$die xMin]]
+set unplaced {}
+set moved {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set port [$bterm getName]
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    lappend unplaced [$bterm getName]
+    lappend unplaced $port
+    continue
+  }
+  if {![dict exists $pin_entries $port]} {
+    continue
+  }
+  lassign [dict get $pin_entries $port] edge layer x y width height
+  set box [$bterm getBBox]
+  set edges [dict create north [$box yMax] east [$box xMax] south [$box yMin] west [$box xMin]]
+  set shape [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$box dx] [$box dy]]
+  set listed [lmap value [list $x $y $width $height] {dbu $value}]
+  if {$shape ne $listed || [dict get $edges $edge] != [dict get $die_edges $edge]} {
+    lappend moved $port
   }
 }
 if {[llength $unplaced] > 0} {
   error "unplaced pins: $unplaced"
+}
+if {[llength $moved] > 0} {
+  error "pins off their place in $pin_file: $moved"
 }
 
 report_design_area

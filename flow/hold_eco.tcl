@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] corners.tcl]
 # the FIFO missed by 1.5 ps at FF in sign-off), so the routed layout is timed in
 # shift mode on its own wires, and endpoints under the margin get buffers.
 set ::env(FLOW_SDC) $shift_sdc
-load_corners 11_route_detail
+load_corners 12_route_detail
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $trunk_layer_min-$trunk_layer_max
 set block [ord::get_db_block]
@@ -91,4 +91,4 @@ if {[llength $changed] > 0} {
 global_connect
 check_supplies legal
 extract_wires
-write_checkpoint 12_hold_eco
+write_checkpoint 13_hold_eco

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $::env(FLOW_DIR)/6_place_detail.def
+read_def $::env(FLOW_DIR)/7_place_detail.def
 
 # The straps above M4 would hide the cells, so only the rails and the memory pins show.
 set options {}

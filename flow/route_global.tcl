@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners 9_scan_clock
+load_corners 10_scan_clock
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $trunk_layer_min-$trunk_layer_max
 set_global_routing_layer_adjustment $routing_layer_min-$routing_layer_max $route_adjustment
@@ -27,4 +27,4 @@ global_connect
 check_supplies legal
 check_endpoints $flow_dir/reports/route_global_endpoints.rpt
 report_stage route_global
-write_checkpoint 10_route_global
+write_checkpoint 11_route_global

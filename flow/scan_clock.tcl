@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] corners.tcl]
 # core's mean arrival. In functional mode scan_clk is not selected, so they
 # change nothing there.
 set ::env(FLOW_SDC) $shift_sdc
-load_corners 8_cts
+load_corners 9_cts
 set block [ord::get_db_block]
 
 # The core's gates pass no edge in this timer while their test enable is held
@@ -84,4 +84,4 @@ detailed_placement
 check_placement -report_file_name $flow_dir/reports/scan_clock_legality.rpt
 global_connect
 check_supplies legal
-write_checkpoint 9_scan_clock
+write_checkpoint 10_scan_clock

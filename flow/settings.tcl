@@ -60,8 +60,10 @@ set trunk_gap 10.0
 set tap_distance 25
 
 # pins
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
+# Release 1.1's pins, from its abstract (make pin_file). PIN_FILE names
+# another file for a trial.
+set pin_file [expr {[info exists ::env(PIN_FILE)] ? $::env(PIN_FILE) : "flow/pins.txt"}]
+# sides of the specification, which the floorplan check holds the pins to
 set west_pins {dfe_data* dfe_valid clk_dfe rst_dfe_n}
 set east_pins {dmd_* corr_* ho_*}
 set ring_pins {cfg_* clk_cfg rst_cfg_n}
@@ -87,6 +89,59 @@ set routing_layer_max M7
 set clock_layer_min M4
 set place_density 0.60
 set place_seed 1
+
+# spare cells
+# Equal modules on a grid of columns by rows over the core, each with these
+# cells. Every input goes to one of the module's low ties, and the high tie
+# stays open for a fix.
+set spare_prefix spare_
+set spare_columns 7
+set spare_rows 5
+set spare_cells {
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AOI21x1_ASAP7_75t_R 2
+  OAI21x1_ASAP7_75t_R 2
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  XOR2x2_ASAP7_75t_R 1
+  XNOR2x2_ASAP7_75t_R 1
+  INVx2_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 2
+  SDFHx1_ASAP7_75t_R 2
+  TIELOx1_ASAP7_75t_R 3
+  TIEHIx1_ASAP7_75t_R 1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 16
+# The module nearest each of these clocks' flops also takes these cells, its
+# flops on that clock. They bring a tie of their own, because the module's
+# three ties already hold 46 of their 48 pins.
+set spare_domain_clocks {clk_dfe clk_cfg}
+set spare_domain_cells {
+  SDFHx1_ASAP7_75t_R 2
+  TIELOx1_ASAP7_75t_R 1
+}
+# Every row point lies within spare_reach of a module centre. Where the grid
+# leaves one farther, the stage adds modules (spare_a0_ and on), at most
+# spare_added_max, and stops if that is not enough.
+set spare_reach 25.0
+set spare_added_max 12
+# No module within 5 um of a memory's pin edge, over the memory's rows: the
+# 2 um halo and 3 um of rows. The memory's hold buffers and the first cells on
+# its pins gather there, and its M4 pins leave through those rows. A wider
+# band shuts modules out of the 13 um channel between the prediction and
+# tracking memories' pin edges.
+set spare_pin_band 5.0
+# largest distance from a module's centre to one of its cells after detailed
+# placement, beyond which the spare check takes the cell for a stray
+set spare_module_spread 8.0
+# step between the row points sampled for the largest distance to a module
+set spare_sample_step 2.0
+# version bits of the ID register, one pair of tie cells each
+set version_bits 16
+set version_bit_instance {u_regs/g_version[%d].u_id_bit}
 
 # repair at placement
 set max_fanout 24

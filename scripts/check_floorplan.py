@@ -326,6 +326,8 @@ def check_scan(design, masters, settings, chains_path, failures, notes):
         return re.match(r"(BUF|INV|HB)", master(inst)) is not None
 
     scan_flops = {name for name in components if is_scan_flop(name)}
+    # Spare flops stay off the chains and the scan enable tree, with SE and SI tied low.
+    spare_flops = {name for name in scan_flops if name.startswith(settings["spare_prefix"])}
     plain_flops = sorted(name for name in components if master(name).startswith(("DFFHQN", "DFFLQN", "DFFHQx", "DFFLQx")))
     fail_list(failures, "flops left out of scan", plain_flops)
 
@@ -435,7 +437,8 @@ def check_scan(design, masters, settings, chains_path, failures, notes):
         if recorded.get(chain, (None, []))[1] != flops or recorded[chain][0] != expected_root:
             failures.append(f"scan chain {chain} differs from the chain list")
         notes.append(f"scan chain {chain}: {expected_root}, {len(flops)} flops")
-    fail_list(failures, "scan flops on no chain", sorted(scan_flops - stitched))
+    fail_list(failures, "scan flops on no chain", sorted(scan_flops - stitched - spare_flops))
+    notes.append(f"spare flops off the chains: {len(spare_flops - stitched)}")
 
     # scan enable reaches every scan flop through a buffer tree with bounded fanout
     max_fanout = int(settings["max_fanout"])
@@ -455,7 +458,7 @@ def check_scan(design, masters, settings, chains_path, failures, notes):
                         tree_nets.append(pin_net.get((inst, output)))
             elif is_scan_flop(inst) and pin == "SE":
                 enabled.add(inst)
-    fail_list(failures, "scan flops whose SE is off the scan enable tree", sorted(scan_flops - enabled))
+    fail_list(failures, "scan flops whose SE is off the scan enable tree", sorted(scan_flops - enabled - spare_flops))
     notes.append(f"scan enable tree: {len(tree_nets)} nets")
 
 

@@ -65,21 +65,23 @@ proc is_clock_gate {master} {
 
 # clk_core network
 # Walk from the port through the mux, buffers and gates. Each sink is a flop or
-# memory clock pin with the gate above it, if any.
+# memory clock pin with the gate above it, if any, and the ungated branch that
+# it hangs on, if any.
 set sinks {}
 set gates {}
 set clock_nets {}
 set widest 0
 set widest_net ""
-set stack [list [list [[$block findBTerm clk_core] getNet] ""]]
+set stack [list [list [[$block findBTerm clk_core] getNet] "" ""]]
 set seen [dict create]
 while {[llength $stack] > 0} {
-  lassign [lindex $stack end] net gate
+  lassign [lindex $stack end] net gate branch
   set stack [lrange $stack 0 end-1]
   if {[dict exists $seen [$net getName]]} {
     continue
   }
   dict set seen [$net getName] 1
+  regexp {^clock_branch_([a-z]+)$} [plain_name $net] -> branch
   lappend clock_nets $net
   set loads 0
   foreach iterm [$net getITerms] {
@@ -95,13 +97,13 @@ while {[llength $stack] > 0} {
         continue
       }
       lappend gates $inst
-      lappend stack [list [[$inst findITerm GCLK] getNet] $inst]
+      lappend stack [list [[$inst findITerm GCLK] getNet] $inst ""]
     } elseif {[$master isBlock] || [$master isSequential]} {
-      lappend sinks [list $iterm $gate]
+      lappend sinks [list $iterm $gate $branch]
     } else {
       foreach output [$inst getITerms] {
         if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend stack [list [$output getNet] $gate]
+          lappend stack [list [$output getNet] $gate $branch]
         }
       }
     }
@@ -172,7 +174,8 @@ foreach line [split $annotation "\n"] {
 
 # Region of each sink
 # Gated sinks belong to their gate's region. The free-running flops belong to
-# the region whose ungated branch the trunk plan gives them.
+# the region whose ungated branch the trunk plan gives them, and a spare flop
+# to the region of the branch that it hangs on.
 set gate_regions [dict create]
 foreach gate $gates {
   set region ""
@@ -211,7 +214,7 @@ set earliest Inf
 set flops 0
 set gated_flops 0
 foreach sink $sinks {
-  lassign $sink iterm gate
+  lassign $sink iterm gate branch
   set pin [sta::db_to_sta_pin $iterm]
   set name [get_full_name $pin]
   set memory [[[$iterm getInst] getMaster] isBlock]
@@ -241,7 +244,17 @@ foreach sink $sinks {
   }
   set earliest [expr {min($earliest, $arrival)}]
 
-  set region [expr {$gate eq "" ? [free_region [plain_name [$iterm getInst]]] : [dict get $gate_regions $gate]}]
+  set inst_name [plain_name [$iterm getInst]]
+  if {$gate ne ""} {
+    set region [dict get $gate_regions $gate]
+  } elseif {[string match $spare_prefix* $inst_name]} {
+    set region $branch
+    if {$region eq ""} {
+      fault "spare flop $inst_name hangs on no ungated branch"
+    }
+  } else {
+    set region [free_region $inst_name]
+  }
   if {$region ne ""} {
     dict set regions $region count [expr {[dict get $regions $region count] + 1}]
     dict set regions $region low [expr {min([dict get $regions $region low], $arrival)}]
