@@ -507,3 +507,8 @@ mutant_trace:
 	sh scripts/mutant_trace/trace.sh $(MUTANT_RTL) $(MUTANT_TRACE_DIR) $(MUTANT_START) $(MUTANT_INPUTS) $(MUTANT_SECONDS)
 mutant_replay:
 	sh scripts/mutant_trace/replay.sh $(MUTANT_TRACE_DIR) $(STIMULUS)
+
+# The wipe-off's quarter-wave sine table, a generated RTL file
+.PHONY: sine_table
+sine_table:
+	python3 scripts/gen_sine_table.py rtl/sine_table.sv
