@@ -305,8 +305,8 @@ spares (99.0%) and the unchanged SLVT share, and found them right.
      - DR-14 to DR-16 apply to release 1.1. DR-17 now points to the block's sign-off at SS.
      - This table
    * - DR-33
-     - Synthesis of the merged RTL gives 68,938 cells against 70,131 for release 1.0's RTL, though
-       the change only adds logic.
+     - Synthesis of the merged RTL gives 68,938 cells against 70,142 for release 1.1's base RTL
+       (``make cells``), though the change only adds logic.
      - Low
      - None needed. Both syntheses have 14,586 registers. The units that the change touches grew
        (``u_corr_out`` +79 cells, ``u_regs`` +27, ``u_ingress`` +25, ``u_bridge`` +11), and units

@@ -21,26 +21,22 @@ trees can be balanced against them. The memories have no layout in the kit, so t
 as empty cells under their macro names (``fakeram_256x128``, ``fakeram_256x64``,
 ``fakeregfile_64x64``, ``fakeram7_128x64``), and the chip's GDS merge must supply them.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is ECO 1 (Landerneau-BSYNC ECO 1), made on the routed database that main builds from
-its RTL. For the level above only the register map changes: a ring write to ``DROPS`` or
-``OVERRUNS`` now clears it, and ``ID`` reads 0x4253594E43000101 (Landerneau-BSYNC interface,
-Counter clears). The ports, pin shapes, pin order, outline, placed cells and clock tree are those
-of the base database, which the ECO's sign-off holds against it. The hand-off views come from the
-ECO's database. Its LEF abstract differs from the base's only in routing obstructions, and its
-Liberty models are written again from the ECO's wires, where the new logic loads two input ports
-(``test_mode`` and ``corr_ready``) and some of the registers behind the ports.
+Release 1.2 is the block laid out again from its RTL, which now holds the counter clears that
+release 1.1 added as ECO 1. For the level above, three things differ from release 1.1:
 
-Against release 1.0 (commit 4078973) the base itself has changed in three ways that the level
-above can see. A core reset no longer loads a pending correction word into ``corr_word``. A core
-reset now acts at its first clk_core edge in every output, as the interface says, where an idle
-region took it one edge late. The scan enable tree was repaired for slew. Each of these rebuilt
-the base, and the pin placer orders the pins within each edge from the synthesized netlist, so pin
-positions and scan chain ends moved within their edges (Pin positions, written from the ECO's
-database of commit 677a2f2). The level above must take release 1.1's abstract. Each paragraph
-below names the run that its figures come from.
+- ``ID`` reads 0x4253594E43000102. Its version field comes from tie cells, each with a tie cell of
+  the other kind beside it, so a later fix by a change of metal alone also sets a new version
+  (Landerneau-BSYNC interface, Registers).
+- The pins are unchanged. Every signal pin keeps release 1.1's edge, layer, centre and shape, and
+  the M9 supply straps stay where they were (see Outline and pins).
+- The layout carries spare cells for fixes by a change of metal alone (see Spare cells).
+
+The register behaviour, the port timing and the clock arrivals are otherwise as in release 1.1.
+Every figure in these notes comes from the run of release 1.2 that the README names, unless a
+paragraph names another.
 
 Outline and pins
 ----------------
@@ -52,8 +48,13 @@ database, so they follow the layout. ``PIN_MAP_DB`` points the target at another
 
 The west edge carries the samples below the capture memories, the east edge the demodulator,
 correction and handover ports, and the south edge the ring near its middle with the test ports
-west of it. The router placed the pins of each edge for short wires, so the bits of a bus are not
-in order. Their positions are listed under Pin positions and in the LEF abstract.
+west of it. The pin placer of release 1.1 placed the pins of each edge for short wires, so the bits
+of a bus are not in order. From release 1.2 every pin stays there: flow/pins.txt lists each signal
+pin's edge, layer, centre and shape and each supply strap, written by ``make pin_file`` from
+release 1.1's abstract (commit 677a2f2) and never edited by hand. The floorplan places every port
+from it and stops on a port that the file lacks or an entry that the netlist lacks, and
+``make pin_check`` holds the built abstract's pins and straps to the file to the nanometre. Their
+positions are listed under Pin positions and in the LEF abstract.
 
 Signals use no layer above M7 inside the block. M8 and M9 carry the power grid, and its top
 straps on M9 are the VDD and VSS pins in the table above. They run the height of the core, and the
@@ -66,8 +67,8 @@ Clocks
 clk_core passes the test clock mux at its pin and then a planned trunk of placed buffers that ends
 in one gate per region (Landerneau-BSYNC clock trunk plan). The specification caps its insertion
 delay at 350 ps at every flop and memory clock pin at every corner, so that the block matches both
-neighbours. The clock report (``make eco_checks``) measured these figures with extracted
-parasitics on the ECO's layout of commit 677a2f2, the one handed off:
+neighbours. The clock report (``make clock_report``) measured these figures with extracted
+parasitics on release 1.2's layout in its whole run:
 
 .. list-table::
    :header-rows: 1
@@ -76,36 +77,36 @@ parasitics on the ECO's layout of commit 677a2f2, the one handed off:
      - Insertion over all regions (ps)
      - Skew (ps)
    * - SS
-     - 248.7 to 275.8
-     - 27.1
+     - 249.1 to 281.0
+     - 31.9
    * - TT
-     - 192.2 to 212.1
-     - 19.9
+     - 194.1 to 219.1
+     - 25.0
    * - FF
-     - 161.7 to 179.9
-     - 18.1
+     - 161.8 to 186.2
+     - 24.4
 
 The ranges of each region at SS and FF are written by the clock report from the same database:
 
 .. include:: clock_regions.rst
 
 Every clk_core budget below counts from the mean arrival of clk_core at the block's registers,
-which sign-off measured at 243.5 ps at SS, 189.8 ps at TT and 161.3 ps at FF on the ECO's layout
-in the whole run of commit 677a2f2.
+which sign-off measured at 245.3 ps at SS, 191.3 ps at TT and 162.7 ps at FF in release 1.2's
+whole run.
 The east neighbour exchanges ``dmd_``, ``corr_`` and ``ho_`` with the block, so it must clock its
 own registers on these ports at the same arrival, with the chip's trunk bringing the edge to both
 clock pins at the same time. Any difference between the two arrivals comes out of the budgets. A
 neighbour clocked later than the block gains setup margin on our outputs and loses the same on
 their hold, and it loses setup margin on the inputs that it drives into us. An earlier one does
 the reverse. The west neighbour meets the block on clk_dfe only, where the same holds against our
-mean clk_dfe arrival (148.9 ps at SS, 90.0 ps at FF, same run).
+mean clk_dfe arrival (142.8 ps at SS, 87.4 ps at FF, same run).
 
 clk_dfe and clk_cfg are asynchronous to clk_core and to each other. Each has its own test clock
 mux at its pin and an ordinary tree. The ingress FIFO and the ring crossing synchronize everything
 that passes between the domains, so the chip needs no phase relation between the three clocks.
 clk_dfe must not run faster than 250 MHz, for which the core's draining of the FIFO is sized
 (Landerneau-BSYNC specification, Sample flow). The mean clk_cfg arrival at the ring registers is
-110.6 ps at SS (same run).
+112.9 ps at SS (same run).
 
 scan_clk is used in shift mode only (see Test). In functional use ``test_mode`` blocks it at the
 three muxes, and it should be held low so that the balance buffers in front of the clk_dfe and
@@ -188,10 +189,10 @@ since the chains carry no data in that mode.
 Every input was timed as driven by a BUFx2_ASAP7_75t_R, the clock pins included, and every output
 with a load of 3 fF. A weaker driver or a longer wire at the top takes its extra delay out of the
 budget, and a buffer next to the pin restores the assumption. Every output comes straight from a
-register, and every clocked input reaches a register through at most one level of logic. In the
-layout of commit 59b0e2e the thinnest port margins are hold at FF from ``ho_time`` into the
-sequencer (+17.7 ps) and from ``dfe_data`` into the FIFO (+18.1 ps), by the router's timer on the
-final SPEF, so both neighbours must respect the minimum delay of 0 exactly.
+register, and every clocked input reaches a register through at most one level of logic. In
+release 1.2's whole run the thinnest port margin, and the block's worst hold path, is hold at FF
+from ``ho_time[1]`` into the sequencer (+14.5 ps), and the thinnest output margin is hold at FF on
+``dmd_valid`` (+50.1 ps), so the east neighbour must respect the minimum delay of 0 exactly.
 
 Three interfaces have a protocol beyond sampled data, and the interface document gives their
 rules:
@@ -262,6 +263,9 @@ The ten chains, traced through the final database by ``make pin_map``:
 
 .. include:: integration_chains.rst
 
+The 76 spare flops (see Spare cells) are on no chain, with their scan inputs tied low, so a scan
+test covers neither them nor the spare gates until a fix puts them to use.
+
 While the chains shift, the tester must hold every functional input steady at any value and ignore
 every functional output, as the shift constraints assume. The reset pins have no effect while
 ``test_mode`` is 1. The memories are not protected in shift mode, because their enables come from
@@ -275,8 +279,8 @@ each chain and toggles, so it should reach only the chip's test logic.
 Power
 -----
 
-On the testbench's sustained workload (functional mode, TT, clk_core at 941 ps) the whole run of
-commit 59b0e2e gives 46.2 mW for the block:
+On the testbench's sustained workload (functional mode, TT, clk_core at 941 ps) release 1.2's
+whole run gives 46.6 mW for the block:
 
 .. list-table::
    :header-rows: 1
@@ -284,17 +288,17 @@ commit 59b0e2e gives 46.2 mW for the block:
    * - Part
      - Power (mW)
    * - Clock network
-     - 4.4
+     - 4.6
    * - Flops
      - 8.1
    * - Other logic
-     - 2.6
+     - 2.7
    * - Memories, from their views on the workload (estimate)
      - 9.5
    * - Memories, the specification's figures for IR analysis (estimate)
      - 21.6
    * - Total
-     - 46.2
+     - 46.6
 
 The memories take 31.1 mW of the total. Sign-off adds the specification's per-memory figures
 for IR analysis to each memory on top of what its view gives, which is why they stand as a row of
@@ -304,11 +308,31 @@ comes from a run without cell delays, so glitch power is left out.
 The static IR drop is computed at that power with ideal supplies on the block's own M9 pin straps,
 so it is the block's part of the chip's drop only. The drops of the levels add, and the
 specification's limit of 3% per rail is the block's share of the chip's limit. The block's own
-drop in the whole run of commit 59b0e2e is 1.50% on VDD (10.5 mV, at ``u_lag_0/u_ram``) and
-1.50% on VSS (10.5 mV, at ``u_lag_2/u_ram``), of the 0.7 V supply at TT, so 1.5 points of the block's share
-are left. The chip's grid, from its supply to the block's M9 straps, must stay within the chip's
+drop in release 1.2's whole run is 1.49% on VDD (10.5 mV, at ``u_lag_0/u_ram``) and 1.50% on VSS
+(10.5 mV, at ``u_lag_2/u_ram``), of the 0.7 V supply at TT, so 1.5 points of the block's share are
+left. The chip's grid, from its supply to the block's M9 straps, must stay within the chip's
 limit minus these figures on each rail. Each memory has its own M6 and M7 straps up to the M8 and
 M9 mesh at 21.6 um (run record "Power grid over the memories").
+
+Spare cells
+-----------
+
+The layout carries spare cells for a fix by a change of metal alone (Landerneau-BSYNC
+specification, Spare cells). They come in modules of 23 cells (NAND, NOR, AOI, OAI, AO22, XOR,
+XNOR, inverters, buffers, two SDFHx1 flops and their tie cells), with every input tied low and
+every output open. The clk_core spare flops hang on the ungated branch of the nearest region tap,
+and the module nearest each other domain's flops holds two flops on that domain's tree, so a fix
+needs no change to a clock tree. A fix lists the spares that it uses in a file that
+``make spare_check SPARES_USED=FILE`` takes. The check then holds those connected and every other
+spare as released.
+
+The version field of ``ID`` is set the same way. ``make version_trial`` moves the wires of bits 0
+and 15 to the other tie cell of their pairs on a copy of the final database, which gives version
+0x8103 with no cell added or moved, and proves the copy's netlist equal to the RTL with that
+version. With the netlist left unchanged, the same proof ends without an answer and the target
+fails.
+
+.. include:: integration_spares.rst
 
 Estimates
 ---------

@@ -530,24 +530,23 @@ Samples enter at the west and leave at the east. The macros are placed by the fl
 and the standard cells by the placer, which puts each unit near the pins and memories it talks to
 most. The FIFO stands in the west band beside the ``dfe_`` pins. The capture memories stand along
 the north edge west of the clock entry as two back-to-back pairs with pins outward, and the
-capture packer sits in their pin channels. The lag search fills the south-west and the middle
-under them, and the lag memories stand along the south edge under the energy path, also as two
-back-to-back pairs. The ring node is at the middle of the south edge between the lag pairs. The
-replica bank and the tracking correlators fill the middle north of the search, the filter lies
-east of them under the prediction memories, and the prediction pair and the tracking memory
-stand along the north edge of the east third.
+capture packer sits in their pin channels. The lag search fills the south-west, and the lag
+memories stand along the south edge under the energy path, also as two back-to-back pairs. The
+ring node is at the middle of the south edge between the lag pairs. The prediction pair and the
+tracking memory stand along the north edge of the east third, with the filter around and under
+them, and the egress holds the east edge beside the ``dmd_`` and ``corr_`` pins.
 
-Two units sit away from where the plan first drew them. The wipe-off lies at the east edge beside
-the egress, because its rotated samples go to the egress and the correlators every cycle while its
-input is one 64-bit word from the FIFO. The sequencer's four-carrier multiply, the largest unit,
-fills the south-east quarter between the ``ho_`` pins, the replica and NCO loads, and the
-prediction read registers. Neither costs the block any slack. On the routed layout of commit
-95ad958 at SS (``make unit_paths``) the wipe-off reaches the egress with 278 ps to spare and the
-``dmd_`` outputs leave with 155 ps. The prediction read registers reach the sequencer's multiply
-with 39 ps, which takes two repeaters across the east third, while the worst path there lies
-inside that multiply at 17 ps. A trial on an earlier layout, with the prediction pair on the south
-edge beside the sequencer, gained the crossing 14 ps but lost the block 5 ps on its worst path, so
-the plan's placement stays (run record "Prediction memories on the south edge").
+The placer does not keep the middle units where the plan first drew them, and each layout shows
+where they went. In release 1.2 (the picture in the README) the sequencer's four-carrier
+multiply, the largest unit after the search, fills the middle between the search and the filter,
+the wipe-off lies north of it beside the clock entry, and the replica bank with the tracking
+correlators fills the south-east quarter. None of this costs the block slack. On release 1.2's
+routed layout at SS (``make unit_paths``) the wipe-off reaches the egress with 363 ps to spare,
+the ``dmd_`` outputs leave with 32 ps or more, the prediction read registers reach the
+sequencer's multiply with 48 ps and the sequencer's loads reach the replicas with 85 ps, while the
+block's worst path is 20 ps. A trial on an earlier layout, with the prediction pair on the south
+edge beside the sequencer, gained that crossing 14 ps but lost the block 5 ps on its worst path,
+so the plan's placement stays (run record "Prediction memories on the south edge").
 
 Macros keep R0 or MY, sit on a 2.16 um grid (8 rows and 40 sites, which keeps their M4 pins on
 track) with a 2 um halo, and face their pins to the logic that uses them. The core keeps a
@@ -586,9 +585,10 @@ that falls on a memory or its halo moves to the nearest free point in any direct
 a spot and clear of the rows in front of a memory's pins (5 um from the pin edge, halo included),
 where the memory's hold buffers and first logic sit. Where a standard cell would still be more
 than 25 um from a module, as east of the tracking memory, the stage adds a module, and
-``make spare_check`` measures the largest distance on the final layout. A module holds these 23
-cells, so the 35 grid modules alone hold 805, about 0.9% of the 86,000 cells of release 1.1's
-routed layout:
+``make spare_check`` measures the largest distance on the final layout. A module holds the 23
+cells below, so the 35 grid modules alone hold 805, about 0.9% of the 86,000 cells of release
+1.1's routed layout. Release 1.2's layout has 36 modules and 834 spare cells
+(doc/integration_spares.rst).
 
 .. list-table::
    :header-rows: 1
@@ -626,8 +626,10 @@ routed layout:
      - Output open, a constant 1 for a fix
 
 The cells are RVT, the flavour of four fifths of the synthesized cells and of nearly every flop,
-and a change of metal can't change a threshold. The sizes are those that synthesis uses most. A stage of its own inserts the spares after global placement and the scan stitch and
-before detailed placement, which legalizes them among the logic. Every input goes to one of the
+and a change of metal can't change a threshold. The sizes are those that synthesis uses most.
+
+A stage of its own inserts the spares after global placement and the scan stitch and before
+detailed placement, which legalizes them among the logic. Every input goes to one of the
 module's TIELO cells and every output is left open. Cells and tie nets are dont_touch, so repair
 neither sizes nor removes them. The spare flops are on no scan chain, with D, SE and SI tied low.
 Each one's clock pin is on clk_core, on the ungated branch of the region whose tap is nearest, so

@@ -118,8 +118,19 @@ the step that gives the figure.
      - not run (incremental)
      - 0 (sign-off); 0 router markers
      - 20,744
+   * - ``2026-12-21-release-1.2``
+     - f3f5125
+     - Whole sign-off from a clean checkout (re-spin with pins, spares and version ties)
+     - +28.4
+     - 0
+     - +14.5
+     - 2 gcell edges, each with free tracks
+     - 0 (sign-off); 0 router markers
+     - 20,730
 
-Four records decided something without a flow run of their own: ``2026-12-20-timing-model``
+Five records decided something without a flow run of their own: ``2026-12-20-timing-model``
 (the hand-off models against the routed block), ``2026-12-21-mutants`` (three attempts at the
-mutation check), ``2026-12-21-drc-windows`` (DRC with other seeds) and
-``2026-12-21-survivor-traces`` (traces of the gate enable survivors, which found the reset fault).
+mutation check), ``2026-12-21-drc-windows`` and ``2026-12-21-drc-windows-1.2`` (DRC with other
+seeds on the layouts of 59b0e2e and of release 1.2) and ``2026-12-21-survivor-traces`` (traces of
+the gate enable survivors, which found the reset fault). runs/signoff.csv holds the figures of
+the last recorded run, release 1.2's; release 1.1's ECO figures are in its record.

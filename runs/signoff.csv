@@ -2,32 +2,16 @@ name,figure,value
 bsync,bench_dropped_samples,0
 bsync,bench_handover_cycles,13
 bsync,bench_search_cycles,4170
-bsync,cell_area_um2,12403.8
+bsync,cell_area_um2,12410.1
 bsync,core_area_um2,35221
 bsync,die_area_um2,36894.3
 bsync,excepted_endpoints,3620
 bsync,exceptions,18
-bsync,hold_slack_ns,0.017889
+bsync,hold_slack_ns,0.014538
 bsync,max_delays_ns,5.941
 bsync,period_ns,0.941
-bsync,power_mw,46.2918
-bsync,setup_slack_ns,0.028158
-bsync,synth_cells,70131
+bsync,power_mw,46.5871
+bsync,setup_slack_ns,0.028361
+bsync,synth_cells,68927
 bsync,timed_endpoints,60781
-bsync,wire_length_um,510482
-bsync_eco,bench_dropped_samples,0
-bsync_eco,bench_handover_cycles,13
-bsync_eco,bench_search_cycles,4170
-bsync_eco,cell_area_um2,12424.6
-bsync_eco,core_area_um2,35221
-bsync_eco,die_area_um2,36894.3
-bsync_eco,excepted_endpoints,3620
-bsync_eco,exceptions,18
-bsync_eco,hold_slack_ns,0.017874
-bsync_eco,max_delays_ns,5.941
-bsync_eco,period_ns,0.941
-bsync_eco,power_mw,46.3115
-bsync_eco,setup_slack_ns,0.027975
-bsync_eco,synth_cells,68920
-bsync_eco,timed_endpoints,60781
-bsync_eco,wire_length_um,517115
+bsync,wire_length_um,508388
