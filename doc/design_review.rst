@@ -271,7 +271,9 @@ spares (99.0%) and the unchanged SLVT share, and found them right.
      - Medium
      - The tie cells' nets are kept, and the check requires a load on the used cell's net and no
        load on the other cell's output.
-     - ``make spare_check``. The synthesized netlist was read for the loads of bits 0, 1 and 8
+     - ``make spare_check``, seen to fail with a load on bit 0's open TIEHI, and
+       ``make version_trial``, which moves bits 0 and 15 by metal on a copy of the final database
+       and proves the copy equal to the RTL with version 0x8103
    * - DR-28
      - A check that reads only a table written from the final database passes after repair has
        removed a spare, and fails on every spare that a later metal fix uses.

@@ -1,5 +1,5 @@
 Release 1.2: re-spin with fixed pins, spare cells and tie-cell version bits
-==========================================================================
+===========================================================================
 
 Release 1.2 builds ECO 1's counter clears into the RTL and lays the block out again from it, with
 release 1.1's pins placed from a file, 834 spare cells and an ``ID`` version field in tie cells.
@@ -165,5 +165,6 @@ Not run
 -------
 
 - ``signoff run --release``, because the verdict is not SIGNOFF PASS.
-- DRC with other seeds ran on this database beside the run; runs/2026-12-21-drc-windows-1.2.rst
-  gives the windows that they covered.
+- DRC on the windows that no seed drew. Seeds 1 to 13 ran on this layout beside the run and
+  checked 274 of the 384 windows together with the default one, with 0 markers judged
+  (runs/2026-12-21-drc-windows-1.2.rst).
