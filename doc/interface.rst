@@ -578,7 +578,8 @@ Registers
 ~~~~~~~~~
 
 Unused bits read 0 and ignore writes. Writes to a read-only register are acknowledged and change
-nothing, except in ``DROPS`` and ``OVERRUNS`` from release 1.1 (see Counter clears below).
+nothing, except in ``DROPS`` and ``OVERRUNS`` from release 1.1 (see Counter clears below) and in
+``STATUS`` from release 1.3 (see Status clear below).
 Addresses in 0x0000 to 0x00FF that the table does not list answer with the error response.
 
 .. list-table::
@@ -593,10 +594,10 @@ Addresses in 0x0000 to 0x00FF that the table does not list answer with the error
    * - 0x00
      - ``ID``
      - RO
-     - 0x4253594E43000102
-     - Block identifier [63:24] and version [15:0]. The version is 0x0102 in release 1.2, which
-       built the counter clears into the RTL and added spare cells, 0x0101 in release 1.1 and
-       0x0100 in release 1.0. Each version bit comes from a tie cell that has a tie cell of the
+     - 0x4253594E43000103
+     - Block identifier [63:24] and version [15:0]. The version is 0x0103 in release 1.3, which
+       added the status clear, 0x0102 in release 1.2, which built the counter clears into the RTL
+       and added spare cells, 0x0101 in release 1.1 and 0x0100 in release 1.0. Each version bit comes from a tie cell that has a tie cell of the
        other kind beside it, so a fix by a change of metal alone also sets a new version
    * - 0x01
      - ``CONTROL``
@@ -608,7 +609,8 @@ Addresses in 0x0000 to 0x00FF that the table does not list answer with the error
      - RO
      - 0
      - ``state`` [2:0] (0 idle, 1 load, 2 wait, 3 dwell, 4 settle, 5 track), ``continuity_lost``
-       [3] (sticky, cleared by the next strobe), beam [6:4], block count [31:16]
+       [3] (sticky, cleared by the next strobe and, from release 1.3, by a write to ``STATUS``),
+       beam [6:4], block count [31:16]
    * - 0x03
      - ``DROPS``
      - RO, clear
@@ -680,6 +682,30 @@ reset during the write leaves the ring without a response, and the counters are 
 core side had taken the request before the reset reached it, and are not cleared otherwise: the
 order is free. Writes to the other read-only registers still change nothing. In release 1.0 the
 writes to ``DROPS`` and ``OVERRUNS`` change nothing either.
+
+Status clear
+~~~~~~~~~~~~
+
+From release 1.3, a ring write to ``STATUS`` clears ``continuity_lost``, so software can
+acknowledge a loss of continuity without waiting for the next handover. The write data is ignored,
+and the write is acknowledged as every write is, with the written data echoed. The other fields of
+``STATUS`` (state, beam and block count) are not changed by it.
+
+The clear acts at one clk_core edge between the request's last byte and the response's first, the
+same edge at which a counter clear would act. Where a loss of continuity sets the bit at that same
+edge, the loss counts after the clear, so the bit reads 1 afterwards. A strobe at that edge clears
+the bit as it always does, and a loss together with a strobe still leaves the bit set. A read
+returns the value before any clear at its edge, and since the ring carries one transaction at a
+time, a read after the write's response never shows a loss from before the clear. A loss while the
+write is on its way, from the request's last byte to the response's first, is either cleared or
+kept: the order is free. The clear works the same while the sequencer is idle and its region's
+clock is stopped.
+
+A strobe and a core reset clear the bit as before. A core reset cuts a write in progress as it
+cuts any other, and the bit reads 0 after it either way. A cfg reset during the write leaves the
+ring without a response, and the bit is cleared if the core side had taken the request before the
+reset reached it, and is not cleared otherwise: the order is free. In releases 1.0 to 1.2 a write
+to ``STATUS`` changes nothing.
 
 Outputs between transfers
 -------------------------
@@ -760,7 +786,8 @@ Where requests meet on one resource, the outcome is as follows.
    * - Registers
      - In release 1.0 a ring write and the hardware's update of a status counter never meet,
        because status registers are read-only. From release 1.1 a write to ``DROPS`` or
-       ``OVERRUNS`` meets the counts as Counter clears says.
+       ``OVERRUNS`` meets the counts as Counter clears says, and from release 1.3 a write to
+       ``STATUS`` meets a loss of continuity as Status clear says.
 
 Figures of the sustained workload
 ---------------------------------
