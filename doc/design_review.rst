@@ -316,3 +316,76 @@ spares (99.0%) and the unchanged SLVT share, and found them right.
        maps for the clock over the whole block, so any change moves its result by about 2%. The
        cell area fell by 75 um², to 52.2% of the frozen core.
      - ``make cells`` on commit 677a2f2's RTL and on release 1.2's, and sign-off's RTL match
+
+Release 1.3: status clear in metal
+----------------------------------
+
+The plan of ECO 2 (Landerneau-BSYNC ECO 2: status clear in metal) was reviewed against the
+requirements and the specification by a reviewer who had no part in it and who saw no database.
+The rows below are its findings. The reviewer worked every spare gate's function as wired, the
+status bit's next state for each mix of loss, strobe, reset, clear and idle sequencer, and the gate
+term edge by edge, and found them right. It also recomputed the spare modules' distances, the count of
+rerouted nets, the six masks and the ID value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 43 8 24 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-34
+     - The STATUS decode ``u_bridge/_0411_`` looks at the low address byte only, so a write to
+       0x0502 would clear the bit while the ring answers with the error response.
+     - None
+     - No fault. The bridge raises ``regs_soon`` and ``regs_req`` only for 0x0000 to 0x00FF, and
+       ``cfg_regs`` sees the low byte alone in the RTL too. The plan now says so.
+     - The bench's write to 0x0102, and ``make equivalence_final`` on the ECO's netlist
+   * - DR-35
+     - The shortest new path, ``acc_write`` through the AO22 and the AO32 into the status flop,
+       crosses from the cfg tree to the seq tree and may miss hold at FF, and the plan gives no
+       figure.
+     - Medium
+     - The plan gives the routed figure, 77.5 ps of hold slack at FF, so no repair is needed. A
+       spare buffer would be the only remedy.
+     - The ECO stage's timing, and sign-off's slack on the ECO's layout
+   * - DR-36
+     - The AO32 as the plan wrote it does not reset: with ``rst`` at 1 and no loss or strobe it
+       keeps the bit.
+     - Low
+     - The plan now gives ``update`` as ``lost_q | strobe_q | rst``, read from the netlist.
+     - ``make equivalence_final``, and the bench's core reset during a write
+   * - DR-37
+     - The plan lists no bench cases. A patch that leaves the gate term out passes every run
+       that clears while the sequencer is busy.
+     - Medium
+     - The plan lists the cases, the clear while the sequencer is idle among them, and the
+       resets during and just after a write.
+     - The bench patch on release 1.2's RTL (fails) and on the patched RTL (passes), and the
+       gate check
+   * - DR-38
+     - The setup budget takes the trees' skew of 32 ps where the specification allows 80, and
+       leaves out on-chip variation.
+     - Low
+     - The plan now takes 833 ps less about 5%. The paths need well under 200 ps either way.
+     - Sign-off's slack on the ECO's layout
+   * - DR-39
+     - The layer text says that the changed nets lie on M2 and M3 and also that a tie net has an
+       M4 stub.
+     - Low
+     - The text now says that one tie net reaches M4, which changes anyway.
+     - ``make eco_masks``
+   * - DR-40
+     - The ECO stage times the functional mode only, while the new paths are also timed in shift.
+     - Low
+     - The stage is a quick stop on a miss, and sign-off times both modes at both corners.
+     - Sign-off's slack on the ECO's layout
+   * - DR-41
+     - The new mask check has not been seen to fail, and two lines of the interface still say
+       that writes to the other read-only registers change nothing.
+     - Low
+     - The mask check was run once with M4 and V3 left off its list, and failed. The interface
+       lines now name the STATUS write.
+     - ``make eco_masks``, this review

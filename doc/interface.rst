@@ -680,8 +680,9 @@ order is free.
 A core reset clears the counters itself, and a write that it cuts is answered not ready. A cfg
 reset during the write leaves the ring without a response, and the counters are cleared if the
 core side had taken the request before the reset reached it, and are not cleared otherwise: the
-order is free. Writes to the other read-only registers still change nothing. In release 1.0 the
-writes to ``DROPS`` and ``OVERRUNS`` change nothing either.
+order is free. Writes to the other read-only registers still change nothing, except a write to
+``STATUS`` from release 1.3 (see Status clear). In release 1.0 the writes to ``DROPS`` and
+``OVERRUNS`` change nothing either.
 
 Status clear
 ~~~~~~~~~~~~

@@ -502,7 +502,8 @@ from its own state and the early signals of its inputs (``s_valid_next``, ``load
    * - track
      - A dump in tracking, an update, initialization or adjustment, or a ring access to ``u_track``
    * - seq
-     - The strobe register is set, the state is not idle, or a ring access to the prediction table
+     - The strobe register is set, the state is not idle, or a ring access to the prediction table;
+       from release 1.3 also a ring write to ``STATUS``
    * - egress
      - A sample in W, E1 or E2, a word arriving or queued, or ``corr_ready`` with a presented word;
        from release 1.1 also a ring write to ``OVERRUNS``
