@@ -181,7 +181,10 @@ def main():
 
     tap_cell = settings["tap_cell"]
     macros = {name: part for name, part in design["components"].items() if masters[part["master"]]["class"] == "BLOCK"}
-    cells = {name: part for name, part in design["components"].items() if name not in macros}
+    # Fill counts for no cell, so that a filled layout reads like the placed one.
+    fillers = set(settings["filler_cells"].split())
+    cells = {name: part for name, part in design["components"].items()
+             if name not in macros and part["master"] not in fillers}
     macro_area = sum(area(part) for part in macros.values())
     placed_utilization = (sum(area(part) for part in cells.values()) + macro_area) / core_area
     notes.append(f"placed utilization {placed_utilization:.1%} with taps, scan and repair")
