@@ -1,7 +1,7 @@
 """Which windows of the die's grid a DRC run of sign-off cut, from the window files it left.
 
-Each window file holds the layout clipped to one window. Its extent on a cut layer (V2 first,
-then the other cut and metal layers) gives its column and row in the grid. With --box, the
+Each window file holds the layout of one window. The grid cell that holds most of its vias gives
+its column and row. With --box, the
 windows that a box of the die touches are also listed, with whether any run drew them.
 """
 
@@ -12,29 +12,66 @@ import sys
 
 import klayout.db as db
 
-# GDS layers tried in turn for a window's extent: V2, V1, V3, M2, M3, M1
-EXTENT_LAYERS = [(25, 0), (21, 0), (35, 0), (20, 0), (30, 0), (19, 0)]
+# GDS layers of a window's shapes: the cut layers V1 to V3, whose shapes are small, and then M1 to
+# M4, whose shapes come whole where they touch the window and may run far past it.
+CUT_LAYERS = [(21, 0), (25, 0), (35, 0)]
+METAL_LAYERS = [(19, 0), (20, 0), (30, 0), (40, 0)]
 
 
-def window_cell(path, columns, rows):
+def cell_scores(path, columns, rows):
+    """Area of the window's vias, or of its metal where it has no via, in each grid cell it touches."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     die = top.dbbox()
-    for layer, datatype in EXTENT_LAYERS:
-        index = layout.find_layer(layer, datatype)
-        if index is None:
-            continue
-        region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        x = (box.left + box.right) / 2
-        y = (box.bottom + box.top) / 2
-        column = min(columns - 1, int((x - die.left) / die.width() * columns))
-        row = min(rows - 1, int((y - die.bottom) / die.height() * rows))
-        return column, row, die
-    sys.exit(f"drc_windows: no shapes to place {path}")
+    for layers in (CUT_LAYERS, METAL_LAYERS):
+        shapes = db.Region()
+        for layer, datatype in layers:
+            index = layout.find_layer(layer, datatype)
+            if index is not None:
+                shapes += db.Region(top.begin_shapes_rec(index))
+        if not shapes.is_empty():
+            break
+    if shapes.is_empty():
+        sys.exit(f"drc_windows: no shapes to place {path}")
+    shapes.merge()
+    extent = shapes.bbox().to_dtype(layout.dbu)
+    width = die.width() / columns
+    height = die.height() / rows
+    scores = {}
+    for column in range(max(0, int((extent.left - die.left) // width)),
+                        min(columns, int((extent.right - die.left) // width) + 1)):
+        for row in range(max(0, int((extent.bottom - die.bottom) // height)),
+                         min(rows, int((extent.top - die.bottom) // height) + 1)):
+            cell = db.DBox(die.left + column * width, die.bottom + row * height,
+                           die.left + (column + 1) * width, die.bottom + (row + 1) * height)
+            area = (shapes & db.Region(cell.to_itype(layout.dbu))).area()
+            if area > 0:
+                scores[(column, row)] = area
+    return scores, die
+
+
+def place_windows(paths, columns, rows):
+    """One grid cell for each window file of a run. Each window also holds a thin margin of its
+    neighbours, so a window over a memory, with few shapes of its own, can hold more of a
+    neighbour's. The files with the clearest majority take their cells first, and a later file
+    takes its best cell that is still free."""
+    scored = []
+    die = None
+    for path in paths:
+        scores, die = cell_scores(path, columns, rows)
+        total = sum(scores.values())
+        best = max(scores.values())
+        scored.append((best / total, path, scores))
+    taken = {}
+    for _, path, scores in sorted(scored, reverse=True):
+        for cell, _ in sorted(scores.items(), key=lambda item: -item[1]):
+            if cell not in taken:
+                taken[cell] = path
+                break
+        else:
+            sys.exit(f"drc_windows: no free grid cell for {path}")
+    return set(taken), die
 
 
 def main():
@@ -52,10 +89,7 @@ def main():
         paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not paths:
             sys.exit(f"drc_windows: no window files in {run}/drc")
-        cells = set()
-        for path in paths:
-            column, row, die = window_cell(path, args.columns, args.rows)
-            cells.add((column, row))
+        cells, die = place_windows(paths, args.columns, args.rows)
         new = cells - drawn
         drawn |= cells
         print(f"{run}: {len(paths)} files, {len(cells)} windows, {len(new)} new, {len(drawn)} so far")
