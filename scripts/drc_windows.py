@@ -74,6 +74,41 @@ def place_windows(paths, columns, rows):
     return set(taken), die
 
 
+def memory_boxes(def_path, lef_paths):
+    """The memories' outlines in nanometres, from the DEF's placed blocks and the LEF sizes."""
+    sizes = {}
+    for path in lef_paths:
+        name = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif words[:1] == ["SIZE"] and name:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    region = db.Region()
+    with open(def_path) as stream:
+        units = 1000
+        for line in stream:
+            words = line.split()
+            if words[:2] == ["UNITS", "DISTANCE"]:
+                units = int(words[3])
+            if words[:1] == ["-"] and len(words) > 2 and words[2] in sizes:
+                for key in ("PLACED", "FIXED"):
+                    if key in words:
+                        at = words.index(key)
+                        x = int(words[at + 2]) / units
+                        y = int(words[at + 3]) / units
+                        orient = words[at + 5]
+                        w, h = sizes[words[2]]
+                        if orient in ("E", "W", "FE", "FW"):
+                            w, h = h, w
+                        region.insert(db.DBox(x, y, x + w, y + h).to_itype(0.001))
+    if region.is_empty():
+        sys.exit(f"drc_windows: no memory of the LEF files placed in {def_path}")
+    return region
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("runs", nargs="+", help="output folders of sign-off DRC runs")
@@ -81,6 +116,9 @@ def main():
     parser.add_argument("--rows", type=int, default=16)
     parser.add_argument("--box", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                         help="an area of the die in um whose windows are reported")
+    parser.add_argument("--def", dest="def_path", help="the layout, to count the windows not drawn that lie at "
+                        "least half on a memory (with --lef)")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the memories' sizes")
     args = parser.parse_args()
 
     drawn = set()
@@ -96,6 +134,21 @@ def main():
 
     total = args.columns * args.rows
     print(f"windows drawn: {len(drawn)} of {total}")
+    if args.def_path:
+        memories = memory_boxes(args.def_path, args.lef)
+        width = die.width() / args.columns
+        height = die.height() / args.rows
+        on_memory = 0
+        for column in range(args.columns):
+            for row in range(args.rows):
+                if (column, row) in drawn:
+                    continue
+                cell = db.DBox(die.left + column * width, die.bottom + row * height,
+                               die.left + (column + 1) * width, die.bottom + (row + 1) * height)
+                covered = (memories & db.Region(cell.to_itype(0.001))).area() * 1e-6
+                if covered >= 0.5 * cell.area():
+                    on_memory += 1
+        print(f"windows not drawn: {total - len(drawn)}, of them at least half on a memory: {on_memory}")
     if args.box:
         x0, y0, x1, y1 = args.box
         width = die.width() / args.columns
