@@ -12,7 +12,8 @@ clock, time, test and power it.
 ``make views`` builds the hand-off views from the final database: GDS, a LEF abstract, Liberty
 models at SS and FF, the netlist, SPEF at both corners and the constraints. The abstract and the
 two models are also committed in views/ (``make handoff``), and sign-off holds them equal to a
-fresh build. The models keep the clock-to-output arcs without the 5% derate of the block's
+fresh build. From release 1.3 they are written from the ECO's database, and release 1.2's stay in
+views/release_1.2/. The models keep the clock-to-output arcs without the 5% derate of the block's
 constraints and the setup and hold checks with it, so the level above must derate the block's
 arcs as it derates its own cells. ``make view_check`` compares five port paths of each model with
 the routed block at its corner. The Liberty models
@@ -20,6 +21,31 @@ carry the insertion delay of clk_core, clk_dfe and clk_cfg as clock tree path ar
 trees can be balanced against them. The memories have no layout in the kit, so the GDS holds them
 as empty cells under their macro names (``fakeram_256x128``, ``fakeram_256x64``,
 ``fakeregfile_64x64``, ``fakeram7_128x64``), and the chip's GDS merge must supply them.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one change made in metal alone (Landerneau-BSYNC ECO 2). Every
+cell, the fill, the clock tree and the power grid stay where release 1.2 put them, and only M2, M3
+and M4 with the vias V1, V2 and V3 differ, so a release 1.2 wafer held before metal can be finished
+as release 1.3. For the level above:
+
+- A ring write to ``STATUS`` clears the sticky ``continuity_lost`` bit, so software can acknowledge
+  a loss of continuity without a handover (Landerneau-BSYNC interface, Status clear). The other
+  registers behave as in release 1.2.
+- ``ID`` reads 0x4253594E43000103. Bit 0 of the version moved to the high tie cell of its pair.
+- The timing models in views/ come from the ECO's database. The clock tree is unchanged, so the
+  clocks' insertion delays and the port arcs are those of release 1.2 to within the models'
+  rounding, and the new paths lie inside the block between registers.
+- The pins are unchanged. ``make pin_check`` holds the ECO's abstract to the pin file, and the
+  abstract differs from release 1.2's only in some of its blockages on M3.
+- Five spare cells are used, marked in the spare table (see Spare cells), and the other 829 stay
+  free for a later fix.
+
+The clock, port, power and IR figures in the sections below name release 1.2's layout. Release
+1.3's sign-off in the same run (commit 84f5894, the README's) gave the same values: setup +28.4 ps
+at SS, hold +14.5 ps at FF, the same insertion delays, skew and enable slacks, 46.59 mW on the
+workload and 1.49% and 1.50% of static drop.
 
 Release 1.2
 -----------
@@ -35,8 +61,8 @@ release 1.1 added as ECO 1. For the level above, three things differ from releas
 - The layout carries spare cells for fixes by a change of metal alone (see Spare cells).
 
 The register behaviour, the port timing and the clock arrivals are otherwise as in release 1.1.
-Every figure in these notes comes from the run of release 1.2 that the README names, unless a
-paragraph names another.
+Release 1.2's figures in these notes come from its rebuild in the run of commit 84f5894, which
+gave the same figures as its own run (commit f3f5125), unless a paragraph names another.
 
 Outline and pins
 ----------------

@@ -649,7 +649,9 @@ chains. The equivalence proofs see them as registers that no output reads. The f
 database into the integration notes. ``make spare_check`` holds the layout to that list and to the
 module recipe of the flow settings: each spare present, placed, tied and without a load, none
 missing and none extra. A metal fix that uses spares lists them, and the check then holds those
-connected and the rest as before.
+connected and the rest as before. Release 1.3's ECO uses two NAND2, one NOR2 and one AO22 of
+``spare_4_1`` and the AO22 of ``spare_4_2`` (eco/spares.txt), and the table in the integration
+notes marks them, while doc/integration_spares_1.2.rst keeps release 1.2's table for its own check.
 
 Version bits
 ~~~~~~~~~~~~
@@ -658,7 +660,8 @@ The ``ID`` register's version field [15:0] comes from 16 ``bsync_id_bit`` instan
 ``cfg_regs``. Each holds a TIEHI and a TIELO cell, and the bit's value in the RTL picks the cell
 that drives it. Both cells are dont_touch in synthesis and layout, and the spare stage places the
 unused one beside the used one, so a change of metal alone sets any version. Release 1.2 reads
-0x0102. Synthesis keeps the tie cells' nets, so each bit reaches the ring's read logic as a signal
+0x0102, and release 1.3, whose ECO moved bit 0's loads to its TIEHI by metal (Landerneau-BSYNC
+ECO 2), reads 0x0103. Synthesis keeps the tie cells' nets, so each bit reaches the ring's read logic as a signal
 and not as a constant folded into it. ``make spare_check`` also holds each pair present and side
 by side, the used cell's net with at least one load and the other cell's output with no load.
 

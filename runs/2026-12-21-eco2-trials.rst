@@ -65,7 +65,8 @@ Trial 4: the ECO stage as committed
 -----------------------------------
 
 With both fixes the stage routes 17 nets, and sign-off's frozen check passes all 17 items, with
-``cells_removed`` 0 and ``nets_rerouted`` 19 against the bound of 25. The mask comparison still
+``cells_removed`` 0 and ``nets_rerouted`` 19 against the bound of 25: the 17 planned nets and two
+neighbours that the router moved on M2 to M4 (``net3603`` and ``u_bridge/_0278_``). The mask comparison still
 shows only M2, M3, M4, V1, V2 and V3 changed, and it failed, as it should, when M4 and V3 were left
 off its list::
 

@@ -127,10 +127,39 @@ the step that gives the figure.
      - 2 gcell edges, each with free tracks
      - 0 (sign-off); 0 router markers
      - 20,730
+   * - ``2026-12-21-eco2-trials``
+     - cfef363 to 84f5894 (working tree)
+     - ECO stage trials on release 1.2's final database
+     - +19.4 (stage timer)
+     - 0
+     - +14.2 (stage timer)
+     - not run (incremental)
+     - 0 router markers; 12, then 6 masks changed
+     - 20,730
+   * - ``2026-12-21-release-1.3`` (release 1.2)
+     - 84f5894
+     - Whole sign-off from a clean checkout
+     - +28.4
+     - 0
+     - +14.5
+     - 2 gcell edges, each with free tracks
+     - 0 (sign-off); 0 router markers
+     - 20,730
+   * - ``2026-12-21-release-1.3`` (ECO 2)
+     - 84f5894
+     - ECO stage on release 1.2's final database, and its whole sign-off
+     - +28.4
+     - 0
+     - +14.5
+     - not run (incremental)
+     - 0 (sign-off); 0 router markers
+     - 20,730
 
-Five records decided something without a flow run of their own: ``2026-12-20-timing-model``
+Six records decided something without a flow run of their own: ``2026-12-20-timing-model``
 (the hand-off models against the routed block), ``2026-12-21-mutants`` (three attempts at the
 mutation check), ``2026-12-21-drc-windows`` and ``2026-12-21-drc-windows-1.2`` (DRC with other
-seeds on the layouts of 59b0e2e and of release 1.2) and ``2026-12-21-survivor-traces`` (traces of
-the gate enable survivors, which found the reset fault). runs/signoff.csv holds the figures of
-the last recorded run, release 1.2's; release 1.1's ECO figures are in its record.
+seeds on the layouts of 59b0e2e and of release 1.2), ``2026-12-21-drc-windows-1.3`` (the same on
+release 1.3's layout) and ``2026-12-21-survivor-traces`` (traces of the gate enable survivors,
+which found the reset fault). runs/signoff.csv holds the figures of the last recorded run, release
+1.3's, with release 1.2's under ``bsync`` and the ECO's under ``bsync_eco``; release 1.1's ECO
+figures are in its record.

@@ -15,3 +15,19 @@ bsync,setup_slack_ns,0.028361
 bsync,synth_cells,68927
 bsync,timed_endpoints,60781
 bsync,wire_length_um,508388
+bsync_eco,bench_dropped_samples,0
+bsync_eco,bench_handover_cycles,13
+bsync_eco,bench_search_cycles,4170
+bsync_eco,cell_area_um2,12410.1
+bsync_eco,core_area_um2,35221
+bsync_eco,die_area_um2,36894.3
+bsync_eco,excepted_endpoints,3620
+bsync_eco,exceptions,18
+bsync_eco,hold_slack_ns,0.014538
+bsync_eco,max_delays_ns,5.941
+bsync_eco,period_ns,0.941
+bsync_eco,power_mw,46.5872
+bsync_eco,setup_slack_ns,0.028363
+bsync_eco,synth_cells,68748
+bsync_eco,timed_endpoints,60781
+bsync_eco,wire_length_um,508581
