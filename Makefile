@@ -256,6 +256,40 @@ unit_paths: $(FINAL_DIR)/$(TOP).odb
 	$(PNR_RUN) scripts/unit_paths.tcl > build/checks/unit_paths.txt 2>&1
 	grep -B1 -A0 "slack (" build/checks/unit_paths.txt | grep -v "^--"
 
+# Endpoints under CLASS_MARGIN ps of slack on the final layout, in both modes,
+# setup at SS and hold at FF, by class: inside a unit, between units, through
+# a memory, at a port, or a region gate's enable. CLASS_PERIOD times a copy
+# of the constraints with the clk_core period and the crossing bounds moved
+# from CLASS_PERIOD_FROM to it, as for a faster grade on an older layout.
+CLASS_FLOW_DIR ?= $(FLOW_DIR)
+CLASS_DIR ?= build/checks/path_classes
+CLASS_MARGIN ?= 0
+CLASS_PERIOD ?=
+CLASS_PERIOD_FROM ?=
+CLASS_RUNS := func:slow:setup func:fast:hold shift:slow:setup shift:fast:hold
+.PHONY: path_classes
+path_classes: $(call missing,$(CLASS_FLOW_DIR)/final/$(TOP).odb)
+	@rm -rf $(CLASS_DIR)
+	@mkdir -p $(CLASS_DIR)/constraints
+	@for sdc in $(SDC_FILES); do \
+	  if [ -n "$(CLASS_PERIOD)" ]; then \
+	    sed 's/\b$(CLASS_PERIOD_FROM)\b/$(CLASS_PERIOD)/g' $$sdc > $(CLASS_DIR)/constraints/$$(basename $$sdc); \
+	  else cp $$sdc $(CLASS_DIR)/constraints/; fi; \
+	done
+	@if [ -n "$(CLASS_PERIOD)" ]; then grep -q "period $(CLASS_PERIOD) " $(CLASS_DIR)/constraints/func.sdc \
+	  || { echo "no clk_core period of $(CLASS_PERIOD) in the constraints' copy"; exit 1; }; fi
+	@status=0; lists=""; for run in $(CLASS_RUNS); do \
+	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; check=$${rest#*:}; label=$${mode}_$${corner}_$$check; \
+	  CLASS_CORNER=$$corner CLASS_CHECK=$$check CLASS_DIR=$(CLASS_DIR) CLASS_LABEL=$$label CLASS_MARGIN=$(CLASS_MARGIN) \
+	    CLASS_DATABASE=$(CLASS_FLOW_DIR)/final/$(TOP).odb CLASS_SPEF=$(CLASS_FLOW_DIR)/final/$(TOP).spef \
+	    FLOW_SDC=$(CLASS_DIR)/constraints/$$mode.sdc FLOW_DIR=$(CLASS_FLOW_DIR) \
+	    $(PNR_RUN) scripts/path_classes.tcl > $(CLASS_DIR)/$$label.log 2>&1; \
+	  grep -q "^CLASS PATHS $$label " $(CLASS_DIR)/$$label.log || { echo "$$label: no path list"; tail -5 $(CLASS_DIR)/$$label.log; status=1; }; \
+	  lists="$$lists $$label=$(CLASS_DIR)/$${label}_paths.tsv"; \
+	done; \
+	[ $$status -eq 0 ] && python3 scripts/path_classes.py $$lists | tee $(CLASS_DIR)/classes.txt; \
+	exit $$status
+
 # Static drop of each rail with the upper layers made ideal one group after
 # another, from the top down, so that the differences split the drop by layer.
 # It takes the instance powers of a sign-off run and runs in the solver that
