@@ -145,10 +145,8 @@ $(FLOW_DIR)/13_hold_eco.odb: $(FLOW_DIR)/13_hold_eco.key
 $(FLOW_DIR)/14_finish.odb: $(FLOW_DIR)/14_finish.key
 	$(call timed,$(PNR_RUN) flow/finish.tcl,14_finish)
 
-# The final database, DEF, netlist and SPEF come with the finish stage, and in
-# the ECO's flow folder with the ECO stage.
-ECO_FLOW_DIR := build/eco/flow
-FINAL_STAGE ?= $(FLOW_DIR)/$(if $(filter $(ECO_FLOW_DIR),$(FLOW_DIR)),15_eco,14_finish).odb
+# The final database, DEF, netlist and SPEF come with the finish stage.
+FINAL_STAGE ?= $(FLOW_DIR)/14_finish.odb
 FINAL_DIR := $(FLOW_DIR)/final
 $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_STAGE) ;
 
@@ -187,18 +185,25 @@ $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The abstract and both timing models are committed for the level above:
-# release 1.3's, from the ECO's database, in views/, and release 1.2's in
-# views/release_1.2/. make handoff and handoff_base copy them there from the
-# last build, and each sign-off holds the committed ones equal to those that
-# its build has just written.
-.PHONY: handoff handoff_base view_check
+# The abstract and both timing models are committed for the level above in
+# views/, and make handoff copies them there from the last build. Sign-off
+# holds the committed ones equal to those that its build has just written.
+# views/release_1.2/ and views/release_1.3/ keep those releases' models.
+.PHONY: handoff view_check release_1.3
 HANDOFF_NAMES := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 handoff:
-	cp $(addprefix build/eco/flow/views/,$(HANDOFF_NAMES)) views/
-handoff_base:
-	@mkdir -p views/release_1.2
-	cp $(addprefix build/flow/views/,$(HANDOFF_NAMES)) views/release_1.2/
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_NAMES)) views/
+
+# Release 1.3, the 1.0625 GHz grade: ECO 2 in metal on release 1.2's routed
+# database, rebuilt from its own commit in a folder of its own. The ECO's
+# final database, GDS and views end in build/release_1.3/build/eco/flow.
+RELEASE_1_3 := 84f5894
+RELEASE_1_3_DIR := build/release_1.3
+release_1.3:
+	rm -rf $(RELEASE_1_3_DIR)
+	mkdir -p $(RELEASE_1_3_DIR)
+	git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_DIR)
+	$(MAKE) -C $(RELEASE_1_3_DIR) eco
 
 # Each timing model against the routed block with its SPEF, at a few ports and
 # both corners. Like the own checks below, it judges the views as they stand
@@ -330,14 +335,10 @@ check: place_global check_floorplan equivalence
 # The test command of the README: function checks of sign-off, the flow's own
 # checks and the early sign-off of the placed layout.
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-ci: ci_function ci_eco_function check early
+ci: ci_function check early
 
 ci_function:
 	signoff run signoff/bsync.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff-function
-
-# the ECO's patched RTL and testbench
-ci_eco_function: eco_source
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-eco-function
 
 CHECK_PLACED_DEF ?= $(PLACED_DEF)
 CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/1_floorplan.def
@@ -375,7 +376,7 @@ equivalence_final: $(call missing,$(FINAL_DIR)/$(TOP).odb)
 # is the new version in hex, and VERSION_TRIAL_NETLIST_FROM=unchanged proves
 # the unchanged netlist against it instead, which must fail.
 VERSION_TRIAL ?= 8103
-VERSION_NOW ?= 0102
+VERSION_NOW ?= 0103
 VERSION_TRIAL_DIR = $(CHECKS_DIR)/version_trial
 VERSION_TRIAL_SOURCE = $(filter %cfg_regs.sv,$(RTL_FILES))
 VERSION_TRIAL_RTL = $(subst $(VERSION_TRIAL_SOURCE),$(VERSION_TRIAL_DIR)/rtl/cfg_regs.sv,$(RTL_FILES))
@@ -402,7 +403,7 @@ SIGNOFF_DIR := build/signoff-full
 # --record renews runs/signoff.csv from this run, --release applies the release bars
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) clean eco_clean
+	$(MAKE) clean
 	$(MAKE) gds views
 	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; start=$$(date +%s); \
@@ -410,7 +411,6 @@ signoff:
 	echo "signoff $$(( $$(date +%s) - start )) s exit $$status" | tee $(FLOW_DIR)/logs/signoff.time; \
 	tail -5 $(FLOW_DIR)/logs/signoff.log; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
-	$(MAKE) eco signoff_eco || status=1; \
 	exit $$status
 
 # Timing and electrical sign-off only, between layouts
@@ -484,6 +484,7 @@ reset_xcheck: $(call missing,$(CHECK_NETLIST))
 GATE_DIR ?= $(CHECKS_DIR)/gate_check
 GATE_ARGS ?=
 GATE_TESTS = $(call json_field,[a.split("=")[1] for a in d["bench"]["plusargs"]])
+CORE_PERIOD_NS = $(call json_field,[str(c["period_ns"]) for c in d["clocks"] if c["port"] == "clk_core"])
 GATE_BENCH ?= model/bsync_model.sv tb/bsync_tb.sv tb/bsync_gate_tb.sv
 PROJECT_CHECKS += gate_check
 .PHONY: gate_check
@@ -494,7 +495,7 @@ gate_check:
 	@grep -q "| (mem" $(GATE_DIR)/fakeram_plain_write.v && { echo "fakeram copy still ORs its writes"; exit 1; } || true
 	@echo $(GATE_TESTS) | tr ' ' '\n' | xargs -P 4 -I{} sh -c '$(SIM_RUN) $(GATE_DIR)/{}.log bsync_gate_tb \
 	  --cache $(GATE_DIR)/cache $(RTL_FILES) $(BENCH_MODELS) $(GATE_DIR)/fakeram_plain_write.v \
-	  $(GATE_BENCH) $(GATE_ARGS) +test={} +period_ns=0.941 || true'
+	  $(GATE_BENCH) $(GATE_ARGS) +test={} +period_ns=$(CORE_PERIOD_NS) || true'
 	@status=0; for test in $(GATE_TESTS); do \
 	  if grep -q "BENCH PASS" $(GATE_DIR)/$$test.log && ! grep -q "BENCH FAIL" $(GATE_DIR)/$$test.log; then \
 	    echo "gate_check $$test: pass"; else echo "gate_check $$test: FAIL"; status=1; fi; \
@@ -558,96 +559,3 @@ mutant_replay:
 .PHONY: sine_table
 sine_table:
 	python3 scripts/gen_sine_table.py rtl/sine_table.sv
-
-# ECO 2, release 1.3
-# The ECO works on release 1.2's final database, which make still builds as it
-# was. Its folders are laid out like the base's, so the base's own rules build
-# its synthesis, GDS and views and run its checks, with the names in ECO_MAKE.
-ECO_DIR := build/eco
-ECO_BASE_DIR ?= build/flow
-ECO_SOURCE_DIR := $(ECO_DIR)/source
-ECO_DESIGN_JSON := $(ECO_DIR)/design.json
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_CHECKS_DIR := $(ECO_DIR)/checks
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SIGNOFF_CONFIG := signoff/bsync_eco.toml
-ECO_SPARES := eco/spares.txt
-ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON)
-
-.PHONY: eco_source eco_synth eco eco_checks signoff_eco eco_clean eco_masks eco_spare_table
-
-# sources: a copy with every patch applied, none of them fuzzy or rejected,
-# whose includes name its own files
-eco_source: $(ECO_DESIGN_JSON)
-$(ECO_DIR)/source.key: private KEY_VARS = $(ECO_PATCHES)
-$(ECO_DIR)/source.key: $(ECO_PATCHES) design.json $(sort $(shell find rtl tb model -type f)) scripts/eco_source.py FORCE
-	$(write_key)
-
-$(ECO_DESIGN_JSON): $(ECO_DIR)/source.key
-	rm -rf $(ECO_SOURCE_DIR)
-	mkdir -p $(ECO_SOURCE_DIR)
-	cp -r rtl tb model design.json $(ECO_SOURCE_DIR)
-	@for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \
-	done
-	python3 scripts/eco_source.py $(ECO_SOURCE_DIR) $@
-
-# Synthesis of the patched RTL, by the base's rule in the ECO's folders. Its
-# netlist is the reference of the equivalence checks, and no cell of it goes
-# into the layout.
-eco_synth: eco_source
-	$(ECO_MAKE) synth
-
-# The ECO stage reads the base's final database as it is, and builds it only
-# when it is missing.
-eco: eco_synth $(call missing,$(ECO_BASE_DIR)/final/$(TOP).odb)
-	$(ECO_MAKE) gds views
-
-$(ECO_FLOW_DIR)/15_eco.key: private KEY_VARS = $(TOP) $(FLOW_SDC)
-$(ECO_FLOW_DIR)/15_eco.key: $(ECO_BASE_DIR)/final/$(TOP).odb $(ECO_BASE_DIR)/5_scan_stitch.chains \
-  flow/eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
-	$(write_key)
-
-$(ECO_FLOW_DIR)/15_eco.odb: $(ECO_FLOW_DIR)/15_eco.key
-	cp $(ECO_BASE_DIR)/5_scan_stitch.chains $(ECO_FLOW_DIR)/5_scan_stitch.chains
-	$(call timed,ECO_BASE_DATABASE=$(ECO_BASE_DIR)/final/$(TOP).odb $(PNR_RUN) flow/eco.tcl,15_eco)
-
-# The own checks on the ECO's layout, against the patched RTL and testbench.
-# The spare check holds the layout to the ECO's spare table and to the list of
-# spares that the plan uses.
-ECO_CHECK_ARGS = CHECKS_DIR=$(ECO_CHECKS_DIR) VIEW_CHECK_DIR=$(ECO_CHECKS_DIR)/views \
-  CHECK_PLACED_DEF=$(ECO_FLOW_DIR)/final/$(TOP).def CHECK_FLOORPLAN_DEF=$(ECO_BASE_DIR)/1_floorplan.def \
-  BENCH_MODELS='$(addprefix $(ECO_SOURCE_DIR)/,$(BENCH_MODELS))' GATE_BENCH='$(addprefix $(ECO_SOURCE_DIR)/,$(GATE_BENCH))' \
-  SPARES_USED=$(ECO_SPARES) SPARE_TABLE_FILE=$(ECO_SPARE_TABLE) VERSION_NOW=0103
-eco_checks:
-	@status=0; \
-	for check in $(PROJECT_CHECKS) eco_masks; do $(ECO_MAKE) $(ECO_CHECK_ARGS) $$check || status=1; done; \
-	exit $$status
-
-# Sign-off of the ECO's layout, then its own checks
-signoff_eco:
-	@mkdir -p $(ECO_FLOW_DIR)/logs
-	@status=0; start=$$(date +%s); \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff-eco > $(ECO_FLOW_DIR)/logs/signoff.log 2>&1 || status=1; \
-	echo "signoff_eco $$(( $$(date +%s) - start )) s exit $$status" | tee $(ECO_FLOW_DIR)/logs/signoff.time; \
-	tail -5 $(ECO_FLOW_DIR)/logs/signoff.log; \
-	$(MAKE) eco_checks || status=1; \
-	exit $$status
-
-# Mask layers on which the ECO's GDS differs from release 1.2's, against the
-# plan's list of layers that may change
-ECO_MASKS_CHANGED := M2 M3 M4 V1 V2 V3
-eco_masks: $(call missing,$(ECO_FLOW_DIR)/final/$(TOP).gds)
-	@mkdir -p $(ECO_CHECKS_DIR)
-	$(PYTHON_EXE) scripts/mask_diff.py $(ECO_BASE_DIR)/final/$(TOP).gds $(ECO_FLOW_DIR)/final/$(TOP).gds --top $(TOP) \
-	  --lyt $(call flow_setting,$$layer_technology) --allowed $(ECO_MASKS_CHANGED) --out $(ECO_CHECKS_DIR)/masks.tsv
-
-# The spare table of the hand-off, from the ECO's database with the spares
-# that it used
-ECO_SPARE_TABLE := doc/integration_spares.rst
-eco_spare_table:
-	$(MAKE) spare_table SPARE_TABLE_DB=$(ECO_FLOW_DIR)/final/$(TOP).odb SPARE_TABLE_FILE=$(ECO_SPARE_TABLE) SPARES_USED=$(ECO_SPARES)
-
-eco_clean:
-	rm -rf $(ECO_DIR)

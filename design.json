@@ -90,7 +90,7 @@
       "+test=two_handovers",
       "+test=strobe_offsets",
       "+test=corr_stall",
-      "+test=idle_access",
+      "+test=idle_access,status_clear",
       "+test=long_delay",
       "+test=ingress_full"
     ],

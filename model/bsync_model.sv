@@ -44,7 +44,7 @@ package bsync_model;
   localparam bit [15:0] LAG_BASE = 16'h3000;
   localparam bit [15:0] TRACK_BASE = 16'h4000;
 
-  localparam bit [63:0] ID_VALUE = 64'h4253_594E_4300_0102;
+  localparam bit [63:0] ID_VALUE = 64'h4253_594E_4300_0103;
 
   typedef enum int {
     STATE_IDLE = 0,
@@ -283,6 +283,132 @@ package bsync_model;
     endfunction
   endclass
 
+  // continuity_lost. A loss and a ring clear are known at the ports only within an edge window
+  // each, so the bit keeps every order of them that the windows allow, as the counters do. A loss
+  // at the edge of a clear counts after it. A clear that a cfg reset met may not have acted at all.
+  typedef struct {
+    bit loss;
+    bit optional;
+    int first;
+    int last;
+  } flag_event_t;
+
+  class status_flag;
+    // Values that the events folded so far may have left
+    bit base_one;
+    bit base_zero;
+    flag_event_t events[$];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      base_one = 1'b0;
+      base_zero = 1'b1;
+      events.delete();
+    endfunction
+
+    // A loss whose window meets that of the loss just before it is joined to it. That only allows
+    // more orders, and it keeps a burst of dropped words a single event.
+    function void add(bit loss, int first, int last, bit optional = 1'b0);
+      int latest;
+      latest = events.size() - 1;
+      if (loss && latest >= 0 && events[latest].loss && first <= events[latest].last + 1) begin
+        if (first < events[latest].first) events[latest].first = first;
+        if (last > events[latest].last) events[latest].last = last;
+      end else begin
+        events.push_back('{loss: loss, optional: optional, first: first, last: last});
+      end
+      if (events.size() > 16) fold(first - COUNT_KEEP_EDGES);
+    endfunction
+
+    // Events that all end before every other one starts are replaced by the values they leave
+    function void fold(int horizon);
+      flag_event_t older[$];
+      flag_event_t kept[$];
+      bit [1:0] values;
+      int limit;
+      bit moved;
+      limit = horizon;
+      do begin
+        moved = 1'b0;
+        foreach (events[i]) begin
+          if (events[i].last >= limit && events[i].first < limit) begin
+            limit = events[i].first;
+            moved = 1'b1;
+          end
+        end
+      end while (moved);
+      foreach (events[i]) begin
+        if (events[i].last < limit) older.push_back(events[i]);
+        else kept.push_back(events[i]);
+      end
+      if (older.size() == 0) return;
+      events = older;
+      values = values_at(limit);
+      base_one = values[1];
+      base_zero = values[0];
+      events = kept;
+    endfunction
+
+    // Values that a read taken at edge r may show ([1] for 1, [0] for 0). Events before r count.
+    // For a 1, losses go as late and clears as early as their windows let them; for a 0 the
+    // other way round.
+    function bit [1:0] values_at(int r);
+      bit any_loss;
+      bit forced_clear_seen;
+      bit forced_loss_seen;
+      bit any_clear;
+      int loss_latest;
+      int forced_clear;
+      int forced_loss;
+      int clear_latest;
+      bit [1:0] values;
+      any_loss = 1'b0;
+      forced_clear_seen = 1'b0;
+      forced_loss_seen = 1'b0;
+      any_clear = 1'b0;
+      foreach (events[i]) begin
+        if (events[i].loss) begin
+          if (events[i].first < r) begin
+            if (!any_loss || ((events[i].last < r) ? events[i].last : r - 1) > loss_latest) begin
+              loss_latest = (events[i].last < r) ? events[i].last : r - 1;
+            end
+            any_loss = 1'b1;
+          end
+          if (events[i].last < r) begin
+            if (!forced_loss_seen || events[i].first > forced_loss) forced_loss = events[i].first;
+            forced_loss_seen = 1'b1;
+          end
+        end else begin
+          if (events[i].last < r && !events[i].optional) begin
+            if (!forced_clear_seen || events[i].first > forced_clear) forced_clear = events[i].first;
+            forced_clear_seen = 1'b1;
+          end
+          if (events[i].first < r) begin
+            if (!any_clear || ((events[i].last < r) ? events[i].last : r - 1) > clear_latest) begin
+              clear_latest = (events[i].last < r) ? events[i].last : r - 1;
+            end
+            any_clear = 1'b1;
+          end
+        end
+      end
+      values[1] = (any_loss && (!forced_clear_seen || loss_latest >= forced_clear)) || (base_one && !forced_clear_seen);
+      values[0] = forced_loss_seen ? (any_clear && forced_loss < clear_latest) : (base_zero || any_clear);
+      return values;
+    endfunction
+
+    // A read taken at one edge from first on showed the bit. Where every event ended before
+    // that, the bit is known from there.
+    function void settle(bit seen, int first);
+      foreach (events[i]) if (events[i].last >= first) return;
+      events.delete();
+      base_one = seen;
+      base_zero = !seen;
+    endfunction
+  endclass
+
   // Core model, one word at a time
   class core_model;
 
@@ -300,8 +426,15 @@ package bsync_model;
     bit [7:0] ho_latency;
     bit [63:0] peak[CARRIERS];
     bit [63:0] peak_value[CARRIERS];
+    // continuity_lost as the words and writes arrive, and with the edge windows of each. Losses
+    // counts them from power-up, through core resets.
     bit continuity_lost;
-    bit [2:0] status_beam;
+    status_flag continuity;
+    int losses = 0;
+    // STATUS beam from each accepted strobe on
+    bit [2:0] beam_base;
+    int beam_edge[$];
+    bit [2:0] beam_value[$];
 
     // Memories
     bit [127:0] predict[256];
@@ -413,6 +546,7 @@ package bsync_model;
       for (int k = 0; k < 256; k++) sine[k] = sine_entry(k);
       drops = new();
       overruns = new();
+      continuity = new();
       foreach (predict[e]) predict[e] = '0;
       foreach (capture[c, a]) begin
         capture[c][a] = '0;
@@ -466,7 +600,10 @@ package bsync_model;
       overruns.reset();
       ho_latency = '0;
       continuity_lost = 1'b0;
-      status_beam = '0;
+      continuity.reset();
+      beam_base = '0;
+      beam_edge.delete();
+      beam_value.delete();
       active = 1'b0;
       load_pending = 1'b0;
       load_happened = 1'b0;
@@ -555,11 +692,26 @@ package bsync_model;
       x8_q = sat8((yq + 512) >>> 10);
     endfunction
 
-    // Handover requests
+    // Handover requests. A strobe registers its beam at edge t0 and clears continuity_lost at t0
+    // or the edge after.
     function void strobe(int at_edge, bit [2:0] beam, bit [23:0] time_value);
       strobe_edge.push_back(at_edge);
       strobe_beam.push_back(beam);
       strobe_time.push_back(time_value);
+      continuity.add(1'b0, at_edge, at_edge + 1);
+      while (beam_edge.size() > 0 && beam_edge[0] < at_edge - COUNT_KEEP_EDGES) begin
+        beam_base = beam_value.pop_front();
+        void'(beam_edge.pop_front());
+      end
+      beam_edge.push_back(at_edge);
+      beam_value.push_back(beam);
+    endfunction
+
+    function bit [2:0] beam_at(int at_edge);
+      bit [2:0] beam;
+      beam = beam_base;
+      foreach (beam_edge[i]) if (beam_edge[i] < at_edge) beam = beam_value[i];
+      return beam;
     endfunction
 
     function void apply_strobes(int before_edge);
@@ -602,15 +754,17 @@ package bsync_model;
       load_happened = 1'b0;
       active = 1'b1;
       continuity_lost = 1'b0;
-      status_beam = beam;
       ho_latency = HO_LATENCY_CYCLES;
     endfunction
 
-    // Lost continuity: a dfe reset or dropped words
-    function void lose_continuity();
+    // Lost continuity: a dfe reset or dropped words, which sets continuity_lost at one edge from
+    // first to last
+    function void lose_continuity(int first, int last);
       discard_work();
       active = 1'b0;
       continuity_lost = 1'b1;
+      continuity.add(1'b1, first, last);
+      losses++;
       for (int c = 0; c < CARRIERS; c++) pending_valid[c] = 1'b0;
     endfunction
 
@@ -627,7 +781,7 @@ package bsync_model;
     // enters the splitter at edge at_edge
     function void count_drops(int count, int at_edge);
       drops.add(0, (count > 15) ? 15 : count, at_edge - DROPS_SLACK_EDGES, at_edge + DROPS_SLACK_EDGES);
-      lose_continuity();
+      lose_continuity(at_edge - DROPS_SLACK_EDGES, at_edge + DROPS_SLACK_EDGES);
     endfunction
 
     function void restart_count();
@@ -1081,6 +1235,28 @@ package bsync_model;
       return STATE_TRACK;
     endfunction
 
+    // Every STATUS value, state and block count aside, that a read taken at one edge from first to
+    // last may return. The beam of a strobe at the read's last edge may show too.
+    function void status_values(int first, int last, output bit [63:0] values[$]);
+      bit [1:0] bits;
+      bit [63:0] candidate;
+      bit known;
+      int stop;
+      values.delete();
+      stop = (last == 32'h7FFF_FFFF) ? last : last + 1;
+      for (int r = first; r <= stop; r++) begin
+        bits = continuity.values_at(r);
+        for (int v = 0; v < 2; v++) begin
+          if (!bits[v]) continue;
+          candidate = {48'b0, 9'b0, beam_at(r), v[0], 3'b0};
+          known = 1'b0;
+          foreach (values[i]) known |= values[i] == candidate;
+          if (!known) values.push_back(candidate);
+        end
+        if (r == 32'h7FFF_FFFF) break;
+      end
+    endfunction
+
     // Register ring: expected response to a read. The counters take the edge window of the
     // read, and without one they count every event so far.
     function ring_expect_t read_expect(bit [15:0] address, int read_first = 32'h7FFF_FFFF,
@@ -1112,7 +1288,9 @@ package bsync_model;
             REG_ID: result.data[0] = ID_VALUE;
             REG_CONTROL: result.data[0] = {60'b0, dwell};
             REG_STATUS: begin
-              result.data[0] = {48'b0, 9'b0, status_beam, continuity_lost, 3'b0};
+              status_values(read_first, read_last, values);
+              result.choices = (values.size() == 0) ? -1 : values.size();
+              foreach (values[i]) if (i < READ_CHOICES) result.data[i] = values[i];
               result.mask = 64'hFFFF_FFFF_0000_FFF8;
             end
             REG_DROPS, REG_OVERRUNS: begin
@@ -1168,8 +1346,14 @@ package bsync_model;
       return result;
     endfunction
 
-    // Register ring: a write, with the response it must get. A clear of a counter takes the
-    // edge window of the write.
+    // A STATUS write that a cfg reset met after its request's last byte clears continuity_lost
+    // within that window or not at all
+    function void status_clear_cut(int first, int last);
+      continuity.add(1'b0, first, last, 1'b1);
+    endfunction
+
+    // Register ring: a write, with the response it must get. A clear of a counter or of
+    // continuity_lost takes the edge window of the write.
     function bit [7:0] write(bit [15:0] address, bit [63:0] data, int write_first = 0, int write_last = 0);
       int c;
       int a;
@@ -1199,7 +1383,12 @@ package bsync_model;
             overruns.clear(write_first, write_last);
             return OP_WRITE_RESPONSE;
           end
-          REG_ID, REG_STATUS, REG_HO_LATENCY, REG_SEARCH_CYCLES: return OP_WRITE_RESPONSE;
+          REG_STATUS: begin
+            continuity.add(1'b0, write_first, write_last);
+            continuity_lost = 1'b0;
+            return OP_WRITE_RESPONSE;
+          end
+          REG_ID, REG_HO_LATENCY, REG_SEARCH_CYCLES: return OP_WRITE_RESPONSE;
           default: return OP_ERROR;
         endcase
       end

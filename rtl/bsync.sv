@@ -160,6 +160,8 @@ module bsync #(
   logic clear_overruns;
   logic clear_drops_soon;
   logic clear_overruns_soon;
+  logic clear_status;
+  logic clear_status_soon;
 
   bsync_clock_gate u_gate_ingress (
     .clk         (core_clock),
@@ -212,7 +214,7 @@ module bsync #(
   bsync_clock_gate u_gate_seq (
     .clk         (core_clock),
     .rst         (rst_core),
-    .enable_next (seq_enable),
+    .enable_next (seq_enable | clear_status_soon),
     .test_enable (scan_en),
     .gated_clock (seq_clock)
   );
@@ -747,6 +749,7 @@ module bsync #(
     .status_beam            (status_beam),
     .status_blocks          (status_blocks),
     .ho_latency             (ho_latency),
+    .clear_status           (clear_status),
     .enable_next            (seq_enable)
   );
 
@@ -839,6 +842,8 @@ module bsync #(
     .clear_overruns         (clear_overruns),
     .clear_drops_soon       (clear_drops_soon),
     .clear_overruns_soon    (clear_overruns_soon),
+    .clear_status           (clear_status),
+    .clear_status_soon      (clear_status_soon),
     .enable_next            (regs_enable)
   );
 

@@ -44,12 +44,14 @@ module cfg_regs (
   output logic         clear_overruns,
   output logic         clear_drops_soon,
   output logic         clear_overruns_soon,
+  output logic         clear_status,
+  output logic         clear_status_soon,
 
   output logic         enable_next
 );
 
-  // release 1.2
-  localparam logic [15:0] VERSION = 16'h0102;
+  // release 1.3
+  localparam logic [15:0] VERSION = 16'h0103;
 
   logic [15:0] version;
   logic [63:0] block_id;
@@ -144,6 +146,12 @@ module cfg_regs (
   assign clear_overruns = regs_req & ~regs_done & acc_write & acc_address == 8'h04;
   assign clear_drops_soon = regs_soon & acc_write & acc_address == 8'h03;
   assign clear_overruns_soon = regs_soon & acc_write & acc_address == 8'h04;
+
+  // Status clear
+  // A write to STATUS clears continuity_lost in the sequencer, at the same edge and with the
+  // same early term for the sequencer's gate as the counter clears.
+  assign clear_status = regs_req & ~regs_done & acc_write & acc_address == 8'h02;
+  assign clear_status_soon = regs_soon & acc_write & acc_address == 8'h02;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -91,6 +91,7 @@ module sequencer #(
   output logic [2:0]   status_beam,
   output logic [15:0]  status_blocks,
   output logic [7:0]   ho_latency,
+  input  logic         clear_status,
 
   output logic         enable_next
 );
@@ -410,6 +411,9 @@ module sequencer #(
           status_blocks <= 16'd0;
         end
       end else begin
+        if (clear_status) begin
+          status_continuity_lost <= 1'b0;
+        end
         if (boundary && state != IDLE) begin
           status_blocks <= status_blocks + 16'd1;
         end

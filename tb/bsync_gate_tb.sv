@@ -1,4 +1,4 @@
-// Clock gate check: the testbench with a probe in every ICG cell
+// Clock gate check: the testbench with a probe in every ICG cell, and the status clear's probes
 `timescale 1ns/1ps
 
 // Bound into every region gate cell, whose instance path names the region (u_gate_<region>),
@@ -51,6 +51,39 @@ module bsync_tb_gate_probe (
   end
 endmodule
 
+// Bound into the register file: the edges that take a ring write to STATUS, which is where the
+// interface puts its clear, as it does a counter clear's
+module bsync_tb_clear_probe (
+  input wire clock,
+  input wire request,
+  input wire done,
+  input wire write,
+  input wire [7:0] address
+);
+  initial bsync_tb_status::probed_regs = 1'b1;
+
+  always @(posedge clock) begin
+    if (request === 1'b1 && done === 1'b0 && write === 1'b1 && address === 8'h02) begin
+      bsync_tb_status::clear_times.push_back($realtime);
+    end
+  end
+endmodule
+
+// Bound into the sequencer: the edges at which a loss of continuity sets the status bit
+module bsync_tb_loss_probe (
+  input wire clock,
+  input wire lost
+);
+  initial bsync_tb_status::probed_sequencer = 1'b1;
+
+  always @(posedge clock) begin
+    if (lost === 1'b1) begin
+      bsync_tb_status::loss_times.push_back($realtime);
+      if (bsync_tb_status::loss_times.size() > 256) void'(bsync_tb_status::loss_times.pop_front());
+    end
+  end
+endmodule
+
 module bsync_gate_tb;
   bsync_tb bench ();
 
@@ -59,4 +92,10 @@ module bsync_gate_tb;
   // The RTL wrapper's cell, and the trunk's gate cell that the layout puts in its place
   bind ICGx2_ASAP7_75t_L bsync_tb_gate_probe gate_probe (.clock(CLK), .enable(ENA));
   bind ICGx4_ASAP7_75t_SL bsync_tb_gate_probe gate_probe (.clock(CLK), .enable(ENA));
+
+  // The status clear's edge and the losses around it, in the RTL only. A netlist has neither
+  // module, and the runs then report that they did not count them.
+  bind cfg_regs bsync_tb_clear_probe clear_probe (.clock(clk), .request(regs_req), .done(regs_done),
+                                                  .write(acc_write), .address(acc_address));
+  bind sequencer bsync_tb_loss_probe loss_probe (.clock(clk_free), .lost(lost_q));
 endmodule

@@ -239,6 +239,13 @@ module bsync_tb;
       "strobe_offsets": run_strobe_offsets();
       "corr_stall": run_corr_stall();
       "idle_access": run_idle_access();
+      "status_clear": run_status_clear(1'b1);
+      // The sign-off command takes twelve runs at most, so the status clear also follows the idle
+      // accesses in one simulation
+      "idle_access,status_clear": begin
+        run_idle_access();
+        run_status_clear(1'b0);
+      end
       "long_delay": run_long_delay();
       "ingress_full": run_ingress_full();
       default: fail($sformatf("unknown run %s", test_name));

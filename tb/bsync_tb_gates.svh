@@ -386,13 +386,15 @@
   endfunction
 
   // Ring frames for node 0x42, from the first byte to the end of the response. A write to DROPS
-  // or OVERRUNS clears a counter behind the ingress or the egress gate.
+  // or OVERRUNS clears a counter behind the ingress or the egress gate, and one to STATUS clears
+  // continuity_lost behind the seq gate.
   function automatic void gate_ring_start(bit [7:0] opcode, bit [15:0] address, int length);
     gate_ring_active = 1'b1;
     gate_ring_region = -1;
     if (length == 12) begin
       if (opcode == OP_WRITE && address == REG_DROPS) gate_ring_region = GATE_INGRESS;
       if (opcode == OP_WRITE && address == REG_OVERRUNS) gate_ring_region = GATE_EGRESS;
+      if (opcode == OP_WRITE && address == REG_STATUS) gate_ring_region = GATE_SEQ;
       if (address >= CAPTURE_BASE && address < CAPTURE_BASE + 16'h0800) gate_ring_region = GATE_CAPTURE;
       if (address >= PREDICT_BASE && address < PREDICT_BASE + 16'h0200) gate_ring_region = GATE_SEQ;
       if (address >= LAG_BASE && address < LAG_BASE + 16'h0100) gate_ring_region = GATE_SEARCH;

@@ -20,6 +20,7 @@
   int word_edge_previous = 0;
   int word_edge_latest = 0;
   int splitter_edge_latest = 0;
+  int drops_word_edge = 0;
   int block_start_edge = 0;
 
   // Words that the FIFO accepted, with the time at which the core took each
@@ -154,10 +155,12 @@
       end
     end
 
+    // The core sees the dfe reset from its assertion until after the release, and the first word
+    // after it comes later still
     if (entry.restart) begin
       model.apply_strobes(splitter_edge);
       model.tear_update(dfe_reset_core_edge);
-      model.lose_continuity();
+      model.lose_continuity(dfe_reset_core_edge, splitter_edge + DROPS_SLACK_EDGES);
       model.restart_count();
     end
     if (model.word_count % BLOCK_WORDS == 0) block_start_edge = splitter_edge;
@@ -169,6 +172,7 @@
       core_drops_pending = 1'b0;
       model.count_drops(15, splitter_edge);
       gate_continuity(splitter_edge);
+      drops_word_edge = splitter_edge;
     end
 
     // Words that a full FIFO dropped reach the core as a count with the next word it takes
@@ -176,6 +180,7 @@
       model.tear_update(splitter_edge);
       model.count_drops(chosen, splitter_edge);
       gate_continuity(splitter_edge);
+      drops_word_edge = splitter_edge;
     end
     words_seen++;
     gate_word(splitter_edge, updates_before, commits_before);

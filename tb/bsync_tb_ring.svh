@@ -267,14 +267,14 @@
   frame_t job_response;
   bit job_got;
 
-  // The counters are judged on the read's own edge window, from the request's last byte to the
-  // response's first, and the read then tells the model where an earlier clear fell
+  // The counters and STATUS are judged on the read's own edge window, from the request's last
+  // byte to the response's first, and the read then tells the model where an earlier clear fell
   function automatic void check_read(bit [15:0] address, bit [7:0] opcode, bit [63:0] data);
     ring_expect_t expect_after;
     bit [63:0] lowest;
     bit [63:0] highest;
     model.apply_strobes(core_edge - 16);
-    if (address == REG_DROPS || address == REG_OVERRUNS) begin
+    if (address == REG_DROPS || address == REG_OVERRUNS || address == REG_STATUS) begin
       expect_after = model.read_expect(address, job_first_core, job_last_core);
       if (expect_after.choices < 0 || expect_after.choices > READ_CHOICES) begin
         fail($sformatf("read of %h: the model's edge windows allow %0d values, which it cannot judge", address,
@@ -287,14 +287,17 @@
           if (expect_after.data[i] > highest) highest = expect_after.data[i];
         end
         if (expect_after.choices == 1) begin
-          fail($sformatf("read of %h: opcode %h data %h, expected opcode %h data %h", address, opcode, data,
-                         expect_after.opcode, lowest));
+          fail($sformatf("read of %h: opcode %h data %h, expected opcode %h data %h under mask %h", address, opcode,
+                         data, expect_after.opcode, lowest, expect_after.mask));
         end else begin
-          fail($sformatf("read of %h: opcode %h data %h, expected opcode %h and one of %0d values from %h to %h",
-                         address, opcode, data, expect_after.opcode, expect_after.choices, lowest, highest));
+          fail($sformatf("read of %h: opcode %h data %h, expected opcode %h and one of %0d values from %h to %h under mask %h",
+                         address, opcode, data, expect_after.opcode, expect_after.choices, lowest, highest,
+                         expect_after.mask));
         end
       end else if (address == REG_DROPS) begin
         model.drops.settle(data, job_first_core, job_last_core);
+      end else if (address == REG_STATUS) begin
+        model.continuity.settle(data[3], job_first_core);
       end else begin
         model.overruns.settle(data, job_first_core, job_last_core);
       end

@@ -69,8 +69,10 @@
     for (int i = 0; i < sent.size(); i++) sent[i].policy = WORD_MAY;
   endfunction
 
-  // Core reset alone; "traffic" says whether words arrive meanwhile and so are counted as dropped
-  task automatic core_reset_pulse(real low_ns, bit traffic);
+  // Core reset alone; "traffic" says whether words arrive meanwhile and so are counted as dropped.
+  // With after_cfg_edge the release follows a clk_cfg edge within a clk_core cycle, so the core
+  // leaves reset while clk_cfg is still high and a frame can start at the next clk_cfg edge.
+  task automatic core_reset_pulse(real low_ns, bit traffic, bit after_cfg_edge = 1'b0);
     @(negedge clk_core);
     #0.1;
     rst_core_n = 1'b0;
@@ -82,6 +84,7 @@
     discard_edges.delete();
     core_drops_pending = traffic;
     #(low_ns);
+    if (after_cfg_edge) @(posedge clk_cfg);
     @(negedge clk_core);
     #0.1;
     rst_core_n = 1'b1;
@@ -292,16 +295,17 @@
   endtask
 
   // Writes to the read-only registers other than the counters: each reads the same before and
-  // after. STATUS is compared in its fields, because its block count moves.
+  // after. STATUS comes last and is compared in its state and beam, because its block count moves
+  // and its write clears continuity_lost, which the reads judge against the model.
   task automatic check_read_only_writes();
     bit [15:0] addresses[8];
     bit [63:0] mask;
     bit [63:0] value_before;
     bit [63:0] value_after;
-    addresses = '{REG_ID, REG_STATUS, REG_HO_LATENCY, REG_SEARCH_CYCLES, REG_PEAK, REG_PEAK + 16'd1, REG_PEAK + 16'd2,
-                  REG_PEAK + 16'd3};
+    addresses = '{REG_ID, REG_HO_LATENCY, REG_SEARCH_CYCLES, REG_PEAK, REG_PEAK + 16'd1, REG_PEAK + 16'd2, REG_PEAK + 16'd3,
+                  REG_STATUS};
     foreach (addresses[i]) begin
-      mask = (addresses[i] == REG_STATUS) ? 64'h0000_0000_0000_FFFF : '1;
+      mask = (addresses[i] == REG_STATUS) ? 64'h0000_0000_0000_FFF7 : '1;
       reg_read(addresses[i], value_before);
       reg_write(addresses[i], ~value_before);
       reg_read(addresses[i], value_after);
@@ -316,6 +320,308 @@
     reg_write(16'h0084, '1);
     reg_write(16'h0103, '1);
     reg_write(16'h0104, '1);
+  endtask
+
+  // Where a later edge of clk_cfg or clk_dfe falls in clk_core periods from now, with every clock
+  // at its period. Its whole part added to core_edge is the value of core_edge at that edge.
+  function automatic real core_periods_to_cfg_edge(int cfg_edge_number);
+    return (cfg_edge_time + 10.0 * real'(cfg_edge_number - cfg_edge) - core_edge_time) / (core_low_ns + core_high_ns);
+  endfunction
+
+  function automatic real core_periods_to_dfe_edge(int dfe_edge_number);
+    real at;
+    at = dfe_edge_time[dfe_edge_time.size() - 1] + 2.0 * dfe_half_ns * real'(dfe_edge_number - dfe_edge);
+    return (at - core_edge_time) / (core_low_ns + core_high_ns);
+  endfunction
+
+  // A crossing from an edge that falls close to a clk_core edge may take either of two clk_core
+  // edges, so an aim takes only edges with some margin to both neighbours
+  function automatic bit core_phase_clear(real periods);
+    real phase;
+    phase = periods - $floor(periods);
+    return phase > 0.15 && phase < 0.85;
+  endfunction
+
+  // The status clear's probes are bound only by the gate check's top, and only into the RTL
+  function automatic bit status_probed();
+    return bsync_tb_status::probed_regs && bsync_tb_status::probed_sequencer;
+  endfunction
+
+  // Edges from a status clear to the nearest loss that the probe saw (positive for a loss before
+  // the clear), or 9999 when it saw none
+  function automatic int status_loss_offset(real clear_time);
+    int best;
+    int offset;
+    best = 9999;
+    foreach (bsync_tb_status::loss_times[i]) begin
+      offset = int'((clear_time - bsync_tb_status::loss_times[i]) / (core_low_ns + core_high_ns));
+      if ((offset < 0 ? -offset : offset) < (best < 0 ? -best : best)) best = offset;
+    end
+    return best;
+  endfunction
+
+  // A ring write to STATUS between two reads of it, each right after the other. State, beam and
+  // block count must read the same on both sides of the write, and the model judges
+  // continuity_lost in each read. The written data has bit 3 set and the other bits of the first
+  // read inverted, so that a write that took its data would show. Words must be flowing, so that
+  // the three fall inside a block.
+  task automatic status_clear_between_reads(bit lost_before);
+    bit [63:0] value_before;
+    bit [63:0] value_after;
+    wait_index(100, 200);
+    reg_read(REG_STATUS, value_before);
+    reg_write(REG_STATUS, {~value_before[63:4], 1'b1, ~value_before[2:0]});
+    reg_read(REG_STATUS, value_after);
+    note($sformatf("STATUS %h before its write, %h after", value_before, value_after));
+    if (value_before[3] != lost_before) fail($sformatf("stimulus: continuity_lost %b before the clear", value_before[3]));
+    if (value_after[2:0] != value_before[2:0] || value_after[6:4] != value_before[6:4] ||
+        value_after[31:16] != value_before[31:16]) begin
+      fail($sformatf("STATUS write changed state, beam or block count: %h before, %h after", value_before, value_after));
+    end
+  endtask
+
+  // A loss of continuity from dropped words, with the samples going on after it
+  task automatic status_loss_burst();
+    dfe_burst(BURST_HALF_NS, 100.0);
+    if (!model.continuity_lost) fail("stimulus: no loss of continuity in the burst");
+  endtask
+
+  // Status clears that meet a loss of continuity. Each loss is a word that carries a drop count
+  // into an empty FIFO after a pause, so it enters the splitter a fixed number of edges after the
+  // clk_dfe edge that writes it. A step picks that clk_dfe edge and the request's first clk_cfg
+  // edge so that the word enters the splitter a chosen number of edges (the offset) after the
+  // clk_core edge that follows the request's last byte. With the probes in place, each clear is
+  // placed against the nearest loss, and one at the loss's own edge must leave the bit set.
+  int sweep_latency = 8;
+  int sweep_hits = 0;
+  int sweep_read_zero = 0;
+  int sweep_read_one = 0;
+
+  task automatic status_clear_step(input int target, output bit done, output int offset, output bit lost);
+    int best;
+    int gap;
+    int start;
+    int word_edge;
+    int word_core_edge;
+    int pause_edge;
+    int clears_before;
+    int loss_offset;
+    bit [63:0] value;
+    done = 1'b0;
+
+    // A burst fills the FIFO and drops words, and the words stop while the clock is still fast.
+    // Once the FIFO has drained, words sent and never seen were dropped after the last word that
+    // the FIFO took, and their count waits for the next word. Without them the burst is repeated.
+    for (int tries = 0; tries < 8; tries++) begin
+      dfe_burst_start(BURST_HALF_NS);
+      wait_core(100);
+      @(negedge clk_dfe);
+      dfe_enable = 1'b0;
+      dfe_half_ns = 2.0;
+      wait_core(120);
+      if (sent.size() > 0) break;
+      dfe_enable = 1'b1;
+    end
+    pause_edge = core_edge;
+
+    best = 1 << 30;
+    for (int candidate = cfg_edge + 3; candidate < cfg_edge + 14; candidate++) begin
+      if (!core_phase_clear(core_periods_to_cfg_edge(candidate + 11))) continue;
+      for (int k = dfe_edge + 3; k < dfe_edge + 100; k++) begin
+        if (!core_phase_clear(core_periods_to_dfe_edge(k))) continue;
+        offset = int'($floor(core_periods_to_dfe_edge(k))) + sweep_latency -
+                 (int'($floor(core_periods_to_cfg_edge(candidate + 11))) + 1);
+        gap = (offset > target) ? offset - target : target - offset;
+        if (gap < best) begin
+          best = gap;
+          start = candidate;
+          word_edge = k;
+        end
+      end
+    end
+
+    clears_before = bsync_tb_status::clear_times.size();
+    fork
+      ring_job(JOB_WRITE, NODE_ID, OP_WRITE, REG_STATUS, 64'(target), 12, start, 1'b0);
+      begin
+        while (dfe_edge < word_edge - 2) @(negedge clk_dfe);
+        @(posedge clk_dfe);
+        #0.5;
+        dfe_enable = 1'b1;
+        @(posedge clk_dfe);
+        #0.01;
+        word_core_edge = core_edge;
+        dfe_may_until_edge = dfe_edge;
+        signal_counting = 1'b0;
+      end
+    join
+    fifo_drops_open = 1'b0;
+    if (drops_word_edge <= pause_edge) begin
+      note($sformatf("status clear sweep, aim %0d: no word dropped at the end of the burst", target));
+      return;
+    end
+    offset = drops_word_edge - job_first_core;
+    sweep_latency = drops_word_edge - word_core_edge;
+    reg_read(REG_STATUS, value);
+    lost = value[3];
+    done = 1'b1;
+    if (lost) sweep_read_one++;
+    else sweep_read_zero++;
+
+    loss_offset = 9999;
+    if (status_probed() && bsync_tb_status::clear_times.size() == clears_before + 1) begin
+      loss_offset = status_loss_offset(bsync_tb_status::clear_times[clears_before]);
+      if (loss_offset == 0) begin
+        sweep_hits++;
+        if (!lost) fail("a STATUS write cleared the loss at its own edge");
+      end
+    end else if (status_probed()) begin
+      fail($sformatf("the probe saw %0d STATUS writes taken for one", bsync_tb_status::clear_times.size() - clears_before));
+    end
+    note($sformatf("status clear sweep, aim %0d: loss word %0d edges after the request, continuity_lost %b, clear %0d edges after the loss (probe)",
+                   target, offset, lost, loss_offset));
+  endtask
+
+  // Every fourth offset from offset_low until a clear leaves the bit set. Then the offsets from one
+  // below the last that read 0 to one above the first that read 1, where the clear met the loss,
+  // until the ports have shown each of them twice. A step may land an edge off its aim, so this
+  // takes up to four passes.
+  task automatic status_clear_sweep(int offset_low, int offset_high);
+    int low;
+    int high;
+    int offset;
+    int met[];
+    bit done;
+    bit lost;
+    low = offset_low;
+    high = offset_high;
+    for (int target = offset_low; target <= offset_high; target += 4) begin
+      status_clear_step(target, done, offset, lost);
+      if (done && !lost) low = offset;
+      if (done && lost) begin
+        high = offset;
+        break;
+      end
+    end
+    if (high >= low) begin
+      met = new[high - low + 3];
+      for (int pass = 0; pass < 4; pass++) begin
+        for (int target = low - 1; target <= high + 1; target++) begin
+          if (met[target - low + 1] >= 2) continue;
+          status_clear_step(target, done, offset, lost);
+          if (done && offset >= low - 1 && offset <= high + 1) met[offset - low + 1]++;
+        end
+      end
+    end
+
+    note($sformatf("status clear sweep: continuity_lost read 0 after %0d clears and 1 after %0d", sweep_read_zero,
+                   sweep_read_one));
+    if (sweep_read_zero == 0 || sweep_read_one == 0) fail("stimulus: the status clear sweep did not cross the clear");
+    if (status_probed()) begin
+      note($sformatf("status clears at the edge of a loss: %0d", sweep_hits));
+      if (sweep_hits == 0) fail("stimulus: no status clear met a loss at its edge");
+    end else begin
+      note("status clears at the edge of a loss: no probe, not counted");
+    end
+  endtask
+
+  // Number of the first clk_cfg edge after time at
+  function automatic int cfg_edge_after(real at);
+    return cfg_edge + int'($floor((at - cfg_edge_time) / 10.0)) + 1;
+  endfunction
+
+  // Time at which the core leaves a reset released just now, its second clk_core edge after the
+  // release
+  function automatic real core_reset_end();
+    return core_edge_time + 2.0 * (core_low_ns + core_high_ns);
+  endfunction
+
+  // A dfe reset released just now ends once both sides are released, the write side at its
+  // second clk_dfe edge after the release and the core at its second clk_core edge
+  function automatic real dfe_reset_end();
+    real write_side;
+    write_side = dfe_edge_time[dfe_edge_time.size() - 1] + 4.0 * dfe_half_ns;
+    return (write_side > core_reset_end()) ? write_side : core_reset_end();
+  endfunction
+
+  // A STATUS write whose first byte is taken at cfg edge start_edge, the first after a reset ends.
+  // It is sent from here, because the ring agent would start it a cycle late, so the agent must be
+  // idle. The write must be answered as every write and its clear must act. Every loss before it
+  // must have ended before the write reached the core, so that the model allows only 0 after it.
+  task automatic status_write_at(int start_edge, string reset_name);
+    bit [7:0] opcode;
+    bit [63:0] echo;
+    ring_exchange(OP_WRITE, REG_STATUS, '1, start_edge, opcode, echo, job_last_edge);
+    check_write(REG_STATUS, '1, opcode, echo);
+    if (first_edge_last != start_edge) begin
+      fail($sformatf("stimulus: STATUS write at cfg edge %0d, not at %0d, the first after the %s reset", first_edge_last,
+                     start_edge, reset_name));
+    end
+    if (model.continuity.values_at(job_last_core + 1) != 2'b01) begin
+      fail($sformatf("stimulus: a loss meets the STATUS write after the %s reset", reset_name));
+    end
+    note($sformatf("STATUS write at the first cfg edge after the %s reset (%0d): response %h", reset_name, start_edge,
+                   opcode));
+  endtask
+
+  // Cfg resets that meet a STATUS write with continuity_lost set. A reset in the request's frame
+  // must leave the bit set. From the last byte on the core may have taken the write, so either
+  // value passes. The last step comes two edges before the edge that began a plain write's
+  // response, because the crossings move a response by a cycle either way.
+  int status_cut_kept = 0;
+  int status_cut_cleared = 0;
+
+  task automatic status_cfg_reset_step(int cycles);
+    bit [63:0] value_before;
+    bit [63:0] value_after;
+    int request_edge;
+    status_loss_burst();
+    reg_read(REG_STATUS, value_before);
+    if (cycles < 0) begin
+      fork
+        ring_send_frame(NODE_ID, OP_WRITE, REG_STATUS, '1, 12);
+        begin
+          repeat (7) @(negedge clk_cfg);
+          #1.0;
+          cfg_reset_pulse(80.0);
+        end
+      join
+    end else begin
+      ring_send_frame(NODE_ID, OP_WRITE, REG_STATUS, '1, 12);
+      request_edge = request_core_edge;
+      repeat (cycles) @(posedge clk_cfg);
+      #1.0;
+      if (out_active || responses.size() != 0) fail("stimulus: the response to the STATUS write began before the cfg reset");
+      model.status_clear_cut(request_edge, core_edge_at_cfg_edge(job_last_edge + 48));
+      cfg_reset_pulse(60.0);
+    end
+    repeat (70) @(negedge clk_cfg);
+    if (responses.size() != 0) fail($sformatf("response to a STATUS write that a cfg reset met: %s", frame_text(responses[0])));
+    responses.delete();
+    reg_read(REG_STATUS, value_after);
+    if (value_after[2:0] != value_before[2:0] || value_after[6:4] != value_before[6:4]) begin
+      fail($sformatf("STATUS write that a cfg reset met changed state or beam: %h before, %h after", value_before,
+                     value_after));
+    end
+    if (cycles >= 0 && value_after[3]) status_cut_kept++;
+    if (cycles >= 0 && !value_after[3]) status_cut_cleared++;
+    if (cycles < 0) begin
+      note($sformatf("cfg reset in the STATUS write's frame: continuity_lost %b", value_after[3]));
+    end else begin
+      note($sformatf("cfg reset %0d cfg edges after the STATUS write's last byte: continuity_lost %b", cycles,
+                     value_after[3]));
+    end
+  endtask
+
+  task automatic status_cfg_reset_sweep();
+    int respond_after;
+    status_loss_burst();
+    reg_write(REG_STATUS, '1);
+    respond_after = job_latency;
+    if (respond_after < 4) fail($sformatf("stimulus: STATUS write answered %0d cycles after the request", respond_after));
+    for (int cycles = -1; cycles <= respond_after - 3; cycles++) status_cfg_reset_step(cycles);
+    note($sformatf("STATUS writes met by a cfg reset after the last byte: %0d cleared, %0d kept (plain write answered after %0d cycles)",
+                   status_cut_cleared, status_cut_kept, respond_after));
   endtask
 
   // Pilot codes

@@ -404,6 +404,138 @@
     check_search();
   endtask
 
+  // Status clear, from release 1.3. It runs alone, or after idle_access in the same simulation.
+  localparam int STATUS_CLEAR_US = 200;
+  localparam int STATUS_SWEEP_LOW = -20;
+  localparam int STATUS_SWEEP_HIGH = 100;
+
+  task automatic run_status_clear(bit alone);
+    bit [7:0] opcode;
+    bit [63:0] data;
+    int losses;
+    if (alone) begin
+      start_run(STATUS_CLEAR_US);
+      standard_setup();
+    end else begin
+      watchdog_limit_us = $rtoi($realtime / 1000.0) + STATUS_CLEAR_US;
+    end
+    reg_check(REG_ID);
+
+    // A write while tracking with the bit clear leaves every field
+    set_dwell(1);
+    set_planted(4, -6, 8, -2);
+    handover(4, 17, 5000);
+    wait_search_done();
+    check_search();
+    wait_updates(1);
+    status_clear_between_reads(1'b0);
+
+    // Dropped words end the tracking, and a clear in the traffic after them takes the bit away
+    status_loss_burst();
+    status_clear_between_reads(1'b1);
+
+    // Writes to the other read-only registers, to the counters and to unlisted addresses with
+    // STATUS's low bits leave the bit set. Then each read-only register keeps its value through
+    // its write, STATUS last, whose write clears the bit.
+    status_loss_burst();
+    reg_write(REG_ID, '1);
+    reg_write(REG_HO_LATENCY, '1);
+    reg_write(REG_SEARCH_CYCLES, '1);
+    reg_write(REG_PEAK + 16'd1, '1);
+    reg_write(REG_DROPS, '1);
+    reg_write(REG_OVERRUNS, '1);
+    reg_write(16'h0082, '1);
+    reg_write(16'h0102, '1);
+    reg_check(REG_STATUS);
+    check_read_only_writes();
+    reg_check(REG_STATUS);
+
+    // With no samples the sequencer's gate closes, and only the clear can open it
+    status_loss_burst();
+    dfe_enable = 1'b0;
+    wait_core(300);
+    reg_check(REG_STATUS);
+    if (gate_active) begin
+      if (bsync_tb_gates::enable_seen[GATE_SEQ]) fail("stimulus: seq gate open before the idle clear");
+      else note("seq gate closed before the idle clear");
+    end
+    reg_write(REG_STATUS, '0);
+    reg_check(REG_STATUS);
+    dfe_enable = 1'b1;
+    wait_core(200);
+
+    // Clears at and around the edge of a loss
+    status_clear_sweep(STATUS_SWEEP_LOW, STATUS_SWEEP_HIGH);
+
+    // A strobe still clears the bit. A dfe reset in the dwell of that handover sets it again,
+    // and a clear in the traffic after the reset takes it away.
+    status_loss_burst();
+    reg_check(REG_STATUS);
+    set_planted(-3, 5, 0, 9);
+    handover(1, 3, 100000);
+    reg_check(REG_STATUS);
+    wait_word(model.dwell_first * BLOCK_WORDS + 200);
+    dfe_reset_pulse(100.0);
+    wait_core(400);
+    status_clear_between_reads(1'b1);
+
+    // Cfg resets that meet a write to STATUS
+    status_cfg_reset_sweep();
+
+    // A write to STATUS in the first ring cycle after each reset alone clears the bit. A cfg reset
+    // leaves the bit set, and its node takes a frame from the third edge after the release.
+    status_loss_burst();
+    reg_check(REG_STATUS);
+    cfg_reset_pulse(60.0);
+    status_write_at(cfg_release_edge + 2, "cfg");
+    reg_check(REG_STATUS);
+
+    // A dfe reset sets the bit
+    wait_core(200);
+    losses = model.losses;
+    dfe_reset_pulse(100.0);
+    status_write_at(cfg_edge_after(dfe_reset_end()), "dfe");
+    if (model.losses == losses) fail("stimulus: no loss from the dfe reset before the STATUS write");
+    reg_check(REG_STATUS);
+
+    // A core reset in traffic clears the bit, and the words dropped in it set it again with the
+    // first word after it
+    wait_core(200);
+    losses = model.losses;
+    core_reset_pulse(300.0, 1'b1, 1'b1);
+    status_write_at(cfg_edge_after(core_reset_end()), "core");
+    if (model.losses == losses) fail("stimulus: no loss from the words dropped in the core reset before the STATUS write");
+    reg_check(REG_STATUS);
+    reg_check(REG_DROPS);
+
+    // A core reset clears the bit, also when it cuts a clear, whose request then gets not-ready
+    status_loss_burst();
+    dfe_enable = 1'b0;
+    wait_core(300);
+    reg_check(REG_STATUS);
+    fork
+      begin
+        ring_raw(OP_WRITE, REG_STATUS, '1, opcode, data);
+        if (opcode != OP_NOT_READY) fail($sformatf("STATUS write cut by the core reset answered %h", opcode));
+      end
+      begin
+        repeat (6) @(negedge clk_cfg);
+        core_reset_pulse(300.0, 1'b0);
+      end
+    join
+    reg_check(REG_STATUS);
+    dfe_enable = 1'b1;
+    wait_core(200);
+    // With the bit clear a write in the first ring cycle after a core reset leaves it at 0
+    status_loss_burst();
+    reg_check(REG_STATUS);
+    dfe_enable = 1'b0;
+    wait_core(300);
+    core_reset_pulse(100.0, 1'b0, 1'b1);
+    status_write_at(cfg_edge_after(core_reset_end()), "core");
+    reg_check(REG_STATUS);
+  endtask
+
   // Six-thousand-sample delay with codes longer than that: the replicas count down to their start
   task automatic run_long_delay();
     start_run(120);
