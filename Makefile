@@ -3,6 +3,9 @@
 include tools/tools.mk
 
 TOP := bsync
+# the level that main builds and signs off: the 1.125 GHz grade
+SIGNOFF_CONFIG := signoff/bsync_1125.toml
+SIGNOFF_LIMITS := signoff/bsync_1125.limits.toml
 THREADS := 8
 DESIGN_JSON ?= design.json
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -281,7 +284,7 @@ path_classes: $(call missing,$(CLASS_FLOW_DIR)/final/$(TOP).odb)
 	    sed 's/\b$(CLASS_PERIOD_FROM)\b/$(CLASS_PERIOD)/g' $$sdc > $(CLASS_DIR)/constraints/$$(basename $$sdc); \
 	  else cp $$sdc $(CLASS_DIR)/constraints/; fi; \
 	done
-	@if [ -n "$(CLASS_PERIOD)" ]; then grep -q "period $(CLASS_PERIOD) " $(CLASS_DIR)/constraints/func.sdc \
+	@if [ -n "$(CLASS_PERIOD)" ]; then grep -qE "period $(CLASS_PERIOD)( |$$$$)" $(CLASS_DIR)/constraints/func.sdc \
 	  || { echo "no clk_core period of $(CLASS_PERIOD) in the constraints' copy"; exit 1; }; fi
 	@status=0; lists=""; for run in $(CLASS_RUNS); do \
 	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; check=$${rest#*:}; label=$${mode}_$${corner}_$$check; \
@@ -310,7 +313,7 @@ ir_layers: $(call missing,$(IR_LAYOUT))
 	@status=0; for net in VDD VSS; do step=0; for ideal in $(IR_STEPS); do \
 	  [ "$$ideal" = none ] && ideal=""; \
 	  IR_LAYOUT=$(IR_LAYOUT) IR_LEFS="$(call flow_setting,[list $$tech_lef] $$cell_lefs $$macro_lefs)" \
-	  IR_NET=$$net IR_POWER=$(IR_POWER) IR_LIMITS=signoff/$(TOP).limits.toml IR_IDEAL="$$ideal" \
+	  IR_NET=$$net IR_POWER=$(IR_POWER) IR_LIMITS=$(SIGNOFF_LIMITS) IR_IDEAL="$$ideal" \
 	  IR_OUT=$(IR_DIR)/$$net.$$step.csv openroad -no_splash -threads $(THREADS) -exit scripts/ir_layers.tcl \
 	    > $(IR_DIR)/$$net.$$step.log 2>&1 || status=1; \
 	  drop=$$(sed -n 's/^Percentage drop *: *//p' $(IR_DIR)/$$net.$$step.log); \
@@ -338,7 +341,7 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci: ci_function check early
 
 ci_function:
-	signoff run signoff/bsync.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff-function
 
 CHECK_PLACED_DEF ?= $(PLACED_DEF)
 CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/1_floorplan.def
@@ -376,7 +379,7 @@ equivalence_final: $(call missing,$(FINAL_DIR)/$(TOP).odb)
 # is the new version in hex, and VERSION_TRIAL_NETLIST_FROM=unchanged proves
 # the unchanged netlist against it instead, which must fail.
 VERSION_TRIAL ?= 8103
-VERSION_NOW ?= 0103
+VERSION_NOW ?= 0200
 VERSION_TRIAL_DIR = $(CHECKS_DIR)/version_trial
 VERSION_TRIAL_SOURCE = $(filter %cfg_regs.sv,$(RTL_FILES))
 VERSION_TRIAL_RTL = $(subst $(VERSION_TRIAL_SOURCE),$(VERSION_TRIAL_DIR)/rtl/cfg_regs.sv,$(RTL_FILES))
@@ -407,7 +410,7 @@ signoff:
 	$(MAKE) gds views
 	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; start=$$(date +%s); \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(FLOW_DIR)/logs/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(FLOW_DIR)/logs/signoff.log 2>&1 || status=1; \
 	echo "signoff $$(( $$(date +%s) - start )) s exit $$status" | tee $(FLOW_DIR)/logs/signoff.time; \
 	tail -5 $(FLOW_DIR)/logs/signoff.log; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
@@ -415,12 +418,12 @@ signoff:
 
 # Timing and electrical sign-off only, between layouts
 signoff_layout: $(FINAL_DIR)/$(TOP).def
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical --out build/signoff-layout
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical --out build/signoff-layout
 
 # early sign-off on the placed layout
 early: $(FLOW_DIR)/7_place_detail.odb
-	test -f signoff/bsync.toml
-	signoff run signoff/bsync.toml -j $(THREADS) --early $(PLACED_DEF) --out build/signoff-early
+	test -f $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff-early
 
 # cell counts per unit of the synthesized netlist
 cells: build/cells.txt

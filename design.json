@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.888,
+      "target_ns": 0.888
     },
     {
       "port": "clk_dfe",

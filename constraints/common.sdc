@@ -24,5 +24,5 @@ set_load 3 [all_outputs]
 # and they time its release. Its paths are bounded to one clk_core period, so
 # that every copy of one reset asserts in the same core cycle, and removal has
 # nothing to check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_dfe_n rst_cfg_n}]
+set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_core_n rst_dfe_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_dfe_n rst_cfg_n}]

@@ -1,7 +1,9 @@
 # Functional mode of bsync (times in ps, loads in fF)
 
 # clocks
-create_clock -name clk_core -period 941 [get_ports clk_core]
+# 1.125 GHz grade
+set core_period 888
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_dfe -period 4000 [get_ports clk_dfe]
 create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
 
@@ -49,26 +51,26 @@ set_output_delay {*}$cfg_arrival -min 0 [get_ports cfg_out_*]
 # FIFO words are read only after the synchronized pointer covers them. One
 # clk_core period keeps the bits of one pointer step within one core cycle of
 # each other, and hold has no meaning between asynchronous clocks.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_dfe] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_dfe] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_dfe] -to [get_clocks clk_core]
 
 # clk_core to clk_dfe
 # The FIFO read pointer crosses back in Gray code into u_sync_* chains for the
 # full test, bounded as the write pointer is.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dfe]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dfe]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dfe]
 
 # clk_cfg to clk_core
 # The bridge request crosses through a u_sync_* chain, and the access
 # registers stay stable from before the request rises until the acknowledge
 # is seen. One clk_core period keeps every bit ahead of the synchronized request.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
 # clk_core to clk_cfg
 # The acknowledge crosses back through a u_sync_* chain, and the read data
 # stays stable until the request falls, bounded as the request side is.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
 # scan ports

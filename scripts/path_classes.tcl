@@ -80,7 +80,7 @@ proc class_of {start_pin end_pin} {
   set start_instance [pin_instance $start_pin]
   set end_instance [pin_instance $end_pin]
   set end_name [get_full_name $end_pin]
-  if {[string match u_gate_*/u_icg/* $end_name]} {
+  if {[string match u_gate_* [unit_of $end_instance]]} {
     return "gate enable"
   }
   if {[is_memory $start_instance] || [is_memory $end_instance]} {

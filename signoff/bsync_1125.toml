@@ -1,5 +1,6 @@
-# Sign-off of the flat bsync block
-include = ["signoff/bsync.limits.toml"]
+# Sign-off of the flat bsync block, 1.125 GHz grade
+include = ["signoff/bsync_1125.limits.toml"]
+name = "bsync_1125"
 design = "design.json"
 
 # By hand, the mutation check's proofs of the two gate enable survivors needed 69 to 74 s of
