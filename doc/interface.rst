@@ -27,7 +27,8 @@ Ports
      - in
      -
      - north
-     - Core clock, 1.0625 GHz (941 ps), from the chip's trunk
+     - Core clock, 1.125 GHz (888 ps), from the chip's trunk. Release 1.3 and earlier run at
+       1.0625 GHz (941 ps)
    * - ``rst_core_n``
      - in
      - async
@@ -210,7 +211,7 @@ Clocks and resets
      - Period
      - Relation
    * - clk_core
-     - 941 ps
+     - 888 ps (941 ps up to release 1.3)
      - Reference
    * - clk_dfe
      - 4.0 ns
@@ -275,8 +276,8 @@ The FIFO holds 16 words. A word presented while the FIFO is full, or while its w
 flushed, is dropped. The write side counts dropped words, saturating at 15, and hands the count to
 the core with the next word it accepts. The core adds it to the ``DROPS`` register and treats a
 non-zero count as lost continuity (sequencer to idle, ``continuity_lost`` set). With an empty FIFO
-the core waits. The core drains 265.6 M words/s against 250 M words/s arriving, so the FIFO never
-fills in steady operation.
+the core waits. The core drains 281.25 M words/s at 1.125 GHz (265.6 M words/s at 1.0625 GHz)
+against 250 M words/s arriving, so the FIFO never fills in steady operation.
 
 Corrected samples
 -----------------
@@ -594,9 +595,9 @@ Addresses in 0x0000 to 0x00FF that the table does not list answer with the error
    * - 0x00
      - ``ID``
      - RO
-     - 0x4253594E43000103
-     - Block identifier [63:24] and version [15:0]. The version is 0x0103 in release 1.3, which
-       added the status clear, 0x0102 in release 1.2, which built the counter clears into the RTL
+     - 0x4253594E43000200
+     - Block identifier [63:24] and version [15:0]. The version is 0x0200 in release 2.0, the
+       1.125 GHz grade, 0x0103 in release 1.3, which added the status clear, 0x0102 in release 1.2, which built the counter clears into the RTL
        and added spare cells, 0x0101 in release 1.1 and 0x0100 in release 1.0. Each version bit comes from a tie cell that has a tie cell of the
        other kind beside it, so a fix by a change of metal alone also sets a new version
    * - 0x01

@@ -8,7 +8,8 @@ looks up the beam's predicted delay, Doppler and Doppler rate, loads them into t
 pilot replicas, finds the pilot's true delay with a lag search, and then follows the beam with a
 vector tracking loop whose corrections it sends to the demodulator.
 
-The block is built flat in ASAP7 as one level, ``bsync``, with clk_core at 1.0625 GHz (941 ps).
+The block is built flat in ASAP7 as one level, ``bsync``, with clk_core at 1.125 GHz (888 ps) from
+release 2.0. Release 1.3 and earlier are the 1.0625 GHz grade (941 ps), with the same function.
 What is visible at the ports and registers, with every number that verification needs, is in the
 Landerneau-BSYNC interface. This page explains how the block is built to meet it.
 
@@ -16,10 +17,13 @@ Sample flow
 -----------
 
 Samples arrive on clk_dfe at 250 MHz as one 64-bit word holding one I/Q pair per carrier. The
-core reads one word every four cycles and processes one carrier per cycle, carrier 0 first. It can
-drain 265.6 M words/s against 250 M words/s arriving, so it idles 256 cycles in every 4,352.
+core reads one word every four cycles and processes one carrier per cycle, carrier 0 first. At
+1.125 GHz it can drain 281.25 M words/s against 250 M words/s arriving, so it idles 516 cycles in
+every 4,612. The 1.0625 GHz grade drains 265.6 M words/s and idles 256 cycles in every 4,352.
 
-A block is 1,024 samples of each carrier, which is 4,096 ns or 4,352 core cycles. Block boundaries
+A block is 1,024 samples of each carrier, which is 4,096 ns, or 4,612 core cycles at 888 ps and
+4,352 at 941 ps. The search of four carriers takes the same number of cycles in both grades, and
+the specification's limit of 4,352 cycles holds for both. Block boundaries
 are counted in words by the core, so they stay locked to the front end's rate. Every sample
 carries its carrier, its word index in the block, the block's parity and a valid bit through the
 core pipeline.
@@ -438,7 +442,7 @@ Clocks, modes and resets
      - Reaches
    * - clk_core
      - ``clk_core``
-     - 941 ps
+     - 888 ps
      - Everything but the two items below
    * - clk_dfe
      - ``clk_dfe``
@@ -517,6 +521,53 @@ Through the enable register alone, an idle region would take the reset one edge 
 travels from the sequencer across the block, so it is decided a cycle early and re-registered in
 the gate wrapper beside the gate, and the hop to the ICG only has to beat the gate's own early
 clock.
+
+Timing budget
+-------------
+
+clk_core has 888 ps from release 2.0. Between two scan flops of one region at SS, the launch
+flop's clock-to-output takes about 87 ps, the capture flop's setup about 32 ps, the setup
+uncertainty 28 ps, and the 5% derates on the part of the two clock paths below their common point
+about 13 ps more. That leaves about 728 ps for the logic, or about 690 ps of cell delay before the
+5% late derate. At SS a cell sized for its load takes 25 to 45 ps, so a path of 16 to 24 cells
+fits. At 941 ps the same sum leaves 781 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Path
+     - Budget at 888 ps
+     - How it is met
+   * - Register to register in clk_core
+     - about 728 ps of logic
+     - Synthesis and repair at 888 ps. No multicycle path
+   * - ``ho_*`` in (420 ps from the mean clock arrival)
+     - about 408 ps
+     - Strobe and time pass six or seven cells into the sequencer's registers
+   * - ``corr_ready`` in (470 ps)
+     - about 358 ps
+     - Ready reaches the queue's word and overrun registers through about ten cells
+   * - ``dmd_*`` out (350 ps)
+     - 510 ps from the mean arrival to the pin
+     - E2 registers beside the pins, one buffer to each pin
+   * - ``corr_*`` out (470 ps)
+     - 390 ps from the mean arrival to the pin
+     - The presented word's registers beside the pins
+   * - Memory read into its wrapper's register
+     - one cycle
+     - Every memory output is registered before any logic
+   * - Crossings into and out of clk_core
+     - one clk_core period, 888 ps
+     - ``set_max_delay`` as constraints/README.rst gives
+   * - Gate enable to the ICG
+     - the gate's own early clock
+     - Enable register beside the gate
+
+The handover keeps its 13 cycles, 11.5 ns at 888 ps, and the search its 4,170 cycles. The
+1.125 GHz grade adds no pipeline stage, because release 1.3's layout timed at 888 ps failed only
+where cells had been sized for 941 ps, and the same RTL synthesized and laid out at 888 ps closes
+(Landerneau-BSYNC 1.125 GHz grade, What fails at 888 ps).
 
 Floorplan
 ---------
@@ -661,7 +712,8 @@ The ``ID`` register's version field [15:0] comes from 16 ``bsync_id_bit`` instan
 that drives it. Both cells are dont_touch in synthesis and layout, and the spare stage places the
 unused one beside the used one, so a change of metal alone sets any version. Release 1.2 reads
 0x0102, and release 1.3, whose ECO moved bit 0's loads to its TIEHI by metal (Landerneau-BSYNC
-ECO 2), reads 0x0103. Synthesis keeps the tie cells' nets, so each bit reaches the ring's read logic as a signal
+ECO 2), reads 0x0103. Release 2.0, the 1.125 GHz grade laid out again from the RTL, reads
+0x0200, and the reference model's ``ID`` value follows it. Synthesis keeps the tie cells' nets, so each bit reaches the ring's read logic as a signal
 and not as a constant folded into it. ``make spare_check`` also holds each pair present and side
 by side, the used cell's net with at least one load and the other cell's output with no load.
 
