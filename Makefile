@@ -265,7 +265,7 @@ unit_paths: $(FINAL_DIR)/$(TOP).odb
 	grep -B1 -A0 "slack (" build/checks/unit_paths.txt | grep -v "^--"
 
 # Endpoints under CLASS_MARGIN ps of slack on the final layout, in both modes,
-# setup at SS and hold at FF, by class: inside a unit, between units, through
+# setup at SS and hold at SS and FF, by class: inside a unit, between units, through
 # a memory, at a port, or a region gate's enable. CLASS_PERIOD times a copy
 # of the constraints with the clk_core period and the crossing bounds moved
 # from CLASS_PERIOD_FROM to it, as for a faster grade on an older layout.
@@ -274,7 +274,7 @@ CLASS_DIR ?= build/checks/path_classes
 CLASS_MARGIN ?= 0
 CLASS_PERIOD ?=
 CLASS_PERIOD_FROM ?=
-CLASS_RUNS := func:slow:setup func:fast:hold shift:slow:setup shift:fast:hold
+CLASS_RUNS := func:slow:setup func:slow:hold func:fast:hold shift:slow:setup shift:slow:hold shift:fast:hold
 .PHONY: path_classes
 path_classes: $(call missing,$(CLASS_FLOW_DIR)/final/$(TOP).odb)
 	@rm -rf $(CLASS_DIR)

@@ -389,3 +389,98 @@ rerouted nets, the six masks and the ID value.
      - The mask check was run once with M4 and V3 left off its list, and failed. The interface
        lines now name the STATUS write.
      - ``make eco_masks``, this review
+
+Release 2.0: the 1.125 GHz grade
+--------------------------------
+
+The plan of the 1.125 GHz grade (Landerneau-BSYNC 1.125 GHz grade) was reviewed against the
+requirements and the specification by a reviewer who had no part in it and who saw no RTL,
+script or database. The rows below are its findings. It recomputed the logic budget, the port
+budgets, the rates and cycles per block at the new clock, the handover and search in cycles and
+nanoseconds, and the utilization room of the frozen core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 43 8 24 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-42
+     - The plan's worst slack at 888 ps (−33.6 ps) is 53 ps below +19.4 ps, not below release
+       1.3's +28.4 ps at 941 ps. The specification's floorplan text gives ``dmd_`` outputs with
+       32 ps at 941 ps, which would fail at 888 ps, while the plan gives them +173 ps or more.
+     - High
+     - The plan now says that its table comes from the flow's extraction, 9 ps below sign-off's,
+       and gives sign-off's figure at 888 ps on the same layout (−24.6 ps). Timed one corner at a
+       time, the ``dmd_`` outputs keep +327 ps at 888 ps on that layout. The floorplan text's
+       figures of release 1.2 are replaced by release 2.0's.
+     - ``make path_classes`` and sign-off's slack on release 1.3's layout at 888 ps
+       (runs/2026-12-22-timing-888.rst), and sign-off on release 2.0
+   * - DR-43
+     - The Hazards table expects about 190 ps of slack on the lag accumulate, which misses by
+       24 ps at 888 ps on release 1.3's layout.
+     - Medium
+     - The row now gives the measured figure's source and when the fallback (both signs added,
+       the chip selecting) would be taken.
+     - ``make path_classes`` on release 2.0's layout, class ``inside u_search``
+   * - DR-44
+     - The specification gave 4,612 core cycles a block and 516 idle, from 4,096 ns / 0.888 ns,
+       where 1.125 GHz gives 4,608 and 512, in line with its own 281.25 M words/s.
+     - Low
+     - The figures are now 4,608 and 512, and 888 ps is named as the period rounded down.
+     - The workload run's search and drop figures at 888 ps
+   * - DR-45
+     - No run of the testbench at the new ratio of clk_core to clk_dfe is planned, though the
+       workload's throughput, drops and power activity depend on it.
+     - Medium
+     - The plan names the bench on the RTL and on the final netlist at 888 ps against clk_dfe at
+       4 ns, which the level's sign-off runs.
+     - Sign-off's bench and gatesim checks of ``bsync_1125``
+   * - DR-46
+     - Hold at SS is not timed, and the trial's slacks are the flow's own, not sign-off's.
+     - Medium
+     - ``make path_classes`` now times hold at SS as well as FF, and the plan calls the trial an
+       estimate until sign-off.
+     - Sign-off's slack check, both modes at SS and FF
+   * - DR-47
+     - Insertion is given as one range at SS, and enable slack and gated share come from release
+       1.3's layout, though the trees, repair and SLVT change.
+     - Medium
+     - The per-region table at SS and FF and the gated share come from release 2.0's routed
+       database.
+     - ``make clock_report`` on release 2.0
+   * - DR-48
+     - Clock-tree and free-running flop power rise with the clock, and more SLVT cells leak more,
+       but static IR drop is not rechecked.
+     - Medium
+     - Sign-off's power and IR checks run on release 2.0 with the workload's activity at 888 ps.
+     - Sign-off's power and ir checks
+   * - DR-49
+     - The port budgets leave out the capture register's offset from the mean clock arrival and
+       the early derate on its clock, about 25 ps at the trees' skew.
+     - Low
+     - The Timing budget section now takes them off: about 383 ps for ``ho_*`` and 333 ps for
+       ``corr_ready``.
+     - Sign-off's port budgets and skew at the port registers
+   * - DR-50
+     - The RTL fallback (a partial-product stage, both signs in the accumulators) cannot fit the
+       frozen core's room of about 36 um², and a handover stage moves the posting from t0 + 12.
+     - Low
+     - The plan now gives the fallback's cost and takes it only if repair at 888 ps falls short.
+     - The floorplan check in CI
+   * - DR-51
+     - Each synchronizer's second flop has 53 ps less to settle, and neither grade has an MTBF
+       figure.
+     - Low
+     - None computed: the kit gives no metastability figures. The plan states the settling time
+       at both periods and keeps two flops.
+     - Not covered
+   * - DR-52
+     - The plan does not say how release 1.3, the 1.0625 GHz grade, still builds once ECO 2 is
+       merged and the clock moves to 888 ps.
+     - Medium
+     - ``make release_1.3`` rebuilds it from its own commit, ECO included, and the plan says so.
+     - ``make release_1.3``

@@ -90,6 +90,11 @@ No memory path, gate enable, output port or other input prefix fails. At 888 ps 
 worst memory path keeps +148 ps, the worst gate enable register +97 ps and the ``dmd_`` and
 ``corr_`` outputs +173 ps or more.
 
+These slacks come from the flow's own extraction, which reads release 1.3's worst path 9 ps lower
+than sign-off does (+19.4 against +28.4 ps at 941 ps). Sign-off's slack check on the same layout at
+888 ps gives −24.6 ps of setup in func at SS, on the same ``u_regs`` to ``u_replica`` path, and
++14.5 ps of hold, unchanged. Hold at SS is timed too, and fails nowhere.
+
 Every failing path is a cell path. Wire delay is at most 3% of any of them, and the clock skew
 between launch and capture is at most 21 ps, most of it against the path. The depths are those
 that release 1.3 met with 28 ps to spare at 941 ps. Synthesis and the layout's repair stop sizing
@@ -119,11 +124,36 @@ placement and after routing before we change any RTL.
 - SLVT. Synthesis and repair place SLVT cells where a path needs them, and the clock report gives
   the share against the limit of 35%. Sign-off's power report gives the leakage.
 
+A fallback in the RTL would cost area and cycles. A partial-product stage in the handover's
+multiplies makes the handover 14 cycles and moves the posting from t0 + 12, and adding both signs
+in 64 accumulators nearly doubles their adders. The frozen core has about 36 um² of room before
+the floorplan check's 52.5%, so either change would need the outline reopened, which the chip
+floorplan does not allow. That is one more reason to close by synthesis and repair first.
+
+Checks at 888 ps
+----------------
+
+The trial's slacks are the flow's estimate until sign-off has timed the routed database. The whole
+sign-off of the new level runs on it: the testbench on the RTL and on the final netlist at the new
+clock ratio (clk_core 888 ps against clk_dfe 4 ns, 4.5 core cycles a word), setup and hold in both
+modes at SS and FF, port budgets and skew at the port registers, power on the workload and static
+IR drop. The clock report gives each region's insertion range and enable slack at SS and FF and
+the gated share from the routed database.
+
+Each synchronizer's second flop has about 53 ps less to settle, about 769 ps at SS in place of
+822. The kit gives no metastability figures, so no MTBF can be computed for either grade, and the
+synchronizers stay two flops deep as before.
+
+Release 1.3, the 1.0625 GHz grade, stays buildable: ``make release_1.3`` extracts its commit and
+runs its own ``make eco``, which rebuilds release 1.2's database from that commit's RTL and
+scripts and makes ECO 2 on it. Main holds only the 1.125 GHz grade, with the ECO merged into its
+RTL and its own sign-off configuration.
+
 Trial
 -----
 
 The whole flow at 888 ps with the merged RTL and no other RTL change (commit bebb84e) reached
-+26.5 ps of setup at SS and +15.6 ps of hold at FF in the flow's own timing, with every class
++26.5 ps of setup at SS and +15.6 ps of hold at FF in the flow's own timing, an estimate, with every class
 above closed. Insertion at SS is 254 to 279 ps with 25 ps of skew, the SLVT share of cells rose
 from 4.3% to 11.0%, and the final layout has 86,734 cells against release 1.3's 85,087.
 

@@ -18,11 +18,12 @@ Sample flow
 
 Samples arrive on clk_dfe at 250 MHz as one 64-bit word holding one I/Q pair per carrier. The
 core reads one word every four cycles and processes one carrier per cycle, carrier 0 first. At
-1.125 GHz it can drain 281.25 M words/s against 250 M words/s arriving, so it idles 516 cycles in
-every 4,612. The 1.0625 GHz grade drains 265.6 M words/s and idles 256 cycles in every 4,352.
+1.125 GHz it can drain 281.25 M words/s against 250 M words/s arriving, so it idles 512 cycles in
+every 4,608. The 1.0625 GHz grade drains 265.6 M words/s and idles 256 cycles in every 4,352.
+The constraints give clk_core 888 ps, 1/1.125 GHz rounded down to the picosecond.
 
-A block is 1,024 samples of each carrier, which is 4,096 ns, or 4,612 core cycles at 888 ps and
-4,352 at 941 ps. The search of four carriers takes the same number of cycles in both grades, and
+A block is 1,024 samples of each carrier, which is 4,096 ns, or 4,608 core cycles at 1.125 GHz and
+4,352 at 1.0625 GHz. The search of four carriers takes the same number of cycles in both grades, and
 the specification's limit of 4,352 cycles holds for both. Block boundaries
 are counted in words by the core, so they stay locked to the front end's rate. Every sample
 carries its carrier, its word index in the block, the block's parity and a valid bit through the
@@ -532,6 +533,10 @@ about 13 ps more. That leaves about 728 ps for the logic, or about 690 ps of cel
 5% late derate. At SS a cell sized for its load takes 25 to 45 ps, so a path of 16 to 24 cells
 fits. At 941 ps the same sum leaves 781 ps.
 
+A port's budget counts from the mean clock arrival at the registers, so the capture register's
+offset from that mean and the early derate on its clock come off too. With the trees' skew of
+about 25 ps that costs about 25 ps, and at the skew limit of 80 ps it would cost about 55 ps.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
@@ -543,10 +548,10 @@ fits. At 941 ps the same sum leaves 781 ps.
      - about 728 ps of logic
      - Synthesis and repair at 888 ps. No multicycle path
    * - ``ho_*`` in (420 ps from the mean clock arrival)
-     - about 408 ps
+     - about 383 ps
      - Strobe and time pass six or seven cells into the sequencer's registers
    * - ``corr_ready`` in (470 ps)
-     - about 358 ps
+     - about 333 ps
      - Ready reaches the queue's word and overrun registers through about ten cells
    * - ``dmd_*`` out (350 ps)
      - 510 ps from the mean arrival to the pin
@@ -729,7 +734,11 @@ Hazards
    * - Lag accumulate in one cycle, each sample fanned out to ``2 LAGS`` accumulators
      - The negate is an XOR with the chip and a carry-in, the clear acts at the adder output, and
        the replayed sample and clear are copied into ``LAGS / 8`` local registers a cycle earlier,
-       so no copy drives more than 16 accumulators. About 190 ps of slack is expected at SS
+       so no copy drives more than 16 accumulators. The plan expected about 190 ps of slack at SS
+       and 941 ps, but the accumulate is among the block's deepest paths: release 1.3's layout
+       timed at 888 ps missed by 24 ps here, with cells sized for 941 ps. The release 2.0 run
+       record gives its slack at 888 ps. If it misses after repair at 888 ps, the accumulate is
+       restructured within its cycle, both signs of the sample added and the chip selecting
    * - Strobe to all NCOs and replicas loaded in 16 cycles
      - 13 cycles, as in Handover timing
    * - Search enable across the block to a gate clocked early

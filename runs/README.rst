@@ -154,6 +154,24 @@ the step that gives the figure.
      - not run (incremental)
      - 0 (sign-off); 0 router markers
      - 20,730
+   * - ``2026-12-22-timing-888`` (release 1.3's layout at 888 ps)
+     - 3b1b64b
+     - Sign-off's slack check at 888 ps on the routed database
+     - −24.6
+     - −317.8
+     - +14.5
+     - not run
+     - not run
+     - 20,730
+   * - ``2026-12-22-timing-888`` (first flow at 888 ps)
+     - bebb84e
+     - Finish, the flow's own timing
+     - +26.5
+     - 0
+     - +15.6
+     - not run
+     - not run
+     - 21,055 (the flow's figure, taps included)
 
 Six records decided something without a flow run of their own: ``2026-12-20-timing-model``
 (the hand-off models against the routed block), ``2026-12-21-mutants`` (three attempts at the
