@@ -524,7 +524,7 @@ clock_report: $(call missing,$(CHECK_DATABASE))
 # database, and the check of a database against that table. Both read the
 # database as it stands, which make does not build here.
 SPARE_TABLE_DB ?= $(FINAL_DIR)/$(TOP).odb
-SPARE_TABLE_FILE ?= doc/integration_spares_1.2.rst
+SPARE_TABLE_FILE ?= doc/integration_spares.rst
 SPARE_CHECK_DB ?= $(SPARE_TABLE_DB)
 # spares that a metal fix has used, one instance name a line (none if empty)
 SPARES_USED ?=

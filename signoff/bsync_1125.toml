@@ -95,3 +95,16 @@ reason = "the layout flow swaps flops for scan flops and stitches the chains, an
 synth = "build/flow/synth/bsync.v"
 def = "build/flow/final/bsync.def"
 gds = "build/flow/final/bsync.gds"
+
+# hand-off views committed in views/ against those that make writes from the final database
+[[rebuilt]]
+committed = "views/bsync.lef"
+built = "build/flow/views/bsync.lef"
+
+[[rebuilt]]
+committed = "views/bsync_slow.lib"
+built = "build/flow/views/bsync_slow.lib"
+
+[[rebuilt]]
+committed = "views/bsync_fast.lib"
+built = "build/flow/views/bsync_fast.lib"
