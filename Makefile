@@ -274,6 +274,8 @@ CLASS_DIR ?= build/checks/path_classes
 CLASS_MARGIN ?= 0
 CLASS_PERIOD ?=
 CLASS_PERIOD_FROM ?=
+# --by-type joins the units' classes into one inside a unit and one between units
+CLASS_SUMMARY_ARGS ?=
 CLASS_RUNS := func:slow:setup func:slow:hold func:fast:hold shift:slow:setup shift:slow:hold shift:fast:hold
 .PHONY: path_classes
 path_classes: $(call missing,$(CLASS_FLOW_DIR)/final/$(TOP).odb)
@@ -295,7 +297,7 @@ path_classes: $(call missing,$(CLASS_FLOW_DIR)/final/$(TOP).odb)
 	  grep -q "^CLASS PATHS $$label " $(CLASS_DIR)/$$label.log || { echo "$$label: no path list"; tail -5 $(CLASS_DIR)/$$label.log; status=1; }; \
 	  lists="$$lists $$label=$(CLASS_DIR)/$${label}_paths.tsv"; \
 	done; \
-	[ $$status -eq 0 ] && python3 scripts/path_classes.py $$lists | tee $(CLASS_DIR)/classes.txt; \
+	[ $$status -eq 0 ] && python3 scripts/path_classes.py $(CLASS_SUMMARY_ARGS) $$lists | tee $(CLASS_DIR)/classes.txt; \
 	exit $$status
 
 # Static drop of each rail with the upper layers made ideal one group after

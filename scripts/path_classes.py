@@ -21,10 +21,19 @@ def read_paths(path):
     return rows
 
 
-def summary(label, rows, worst):
+def path_type(name):
+    if name.startswith("inside "):
+        return "inside a unit"
+    if name.startswith("crossing "):
+        return "between units"
+    return name
+
+
+def summary(label, rows, worst, by_type):
     classes = collections.defaultdict(list)
     for row in rows:
-        classes[row["class"]].append(row)
+        name = path_type(row["class"]) if by_type else row["class"]
+        classes[name].append(row)
     lines = [f"{label}: {len(rows)} endpoints", ""]
     lines.append(f"{'class':34} {'count':>5} {'worst':>7} {'depth':>9} {'cell':>5} {'wire':>5} {'skew':>13}")
     ordered = sorted(classes.items(), key=lambda item: min(float(row["slack_ps"]) for row in item[1]))
@@ -53,13 +62,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lists", nargs="+", help="LABEL=FILE path lists")
     parser.add_argument("--worst", type=int, default=5)
+    parser.add_argument("--by-type", action="store_true",
+                        help="one class for all paths inside units and one for all between units")
     args = parser.parse_args()
     parts = []
     for item in args.lists:
         label, _, path = item.partition("=")
         if not path:
             sys.exit(f"{item}: LABEL=FILE expected")
-        parts.append(summary(label, read_paths(path), args.worst))
+        parts.append(summary(label, read_paths(path), args.worst, args.by_type))
     print("\n\n".join(parts))
 
 
