@@ -12,57 +12,41 @@ clock, time, test and power it.
 ``make views`` builds the hand-off views from the final database: GDS, a LEF abstract, Liberty
 models at SS and FF, the netlist, SPEF at both corners and the constraints. The abstract and the
 two models are also committed in views/ (``make handoff``), and sign-off holds them equal to a
-fresh build. From release 1.3 they are written from the ECO's database, and release 1.2's stay in
-views/release_1.2/. The models keep the clock-to-output arcs without the 5% derate of the block's
-constraints and the setup and hold checks with it, so the level above must derate the block's
-arcs as it derates its own cells. ``make view_check`` compares five port paths of each model with
-the routed block at its corner. The Liberty models
+fresh build. views/release_1.3/ and views/release_1.2/ keep the models of those releases. Each
+model is written in a session with its own corner alone. The models keep the clock-to-output arcs
+without the 5% derate of the block's constraints and the setup and hold checks with it, so the
+level above must derate the block's arcs as it derates its own cells. ``make view_check``
+compares five port paths of each model with the routed block at its corner. The Liberty models
 carry the insertion delay of clk_core, clk_dfe and clk_cfg as clock tree path arcs, so the chip's
 trees can be balanced against them. The memories have no layout in the kit, so the GDS holds them
 as empty cells under their macro names (``fakeram_256x128``, ``fakeram_256x64``,
 ``fakeregfile_64x64``, ``fakeram7_128x64``), and the chip's GDS merge must supply them.
 
-Release 1.3
+Release 2.0
 -----------
 
-Release 1.3 is release 1.2 with one change made in metal alone (Landerneau-BSYNC ECO 2). Every
-cell, the fill, the clock tree and the power grid stay where release 1.2 put them, and only M2, M3
-and M4 with the vias V1, V2 and V3 differ, so a release 1.2 wafer held before metal can be finished
-as release 1.3. For the level above:
+Release 2.0 is the 1.125 GHz grade of the block, laid out again from its RTL. It drops into the
+place of release 1.3, the 1.0625 GHz grade. For the level above:
 
-- A ring write to ``STATUS`` clears the sticky ``continuity_lost`` bit, so software can acknowledge
-  a loss of continuity without a handover (Landerneau-BSYNC interface, Status clear). The other
-  registers behave as in release 1.2.
-- ``ID`` reads 0x4253594E43000103. Bit 0 of the version moved to the high tie cell of its pair.
-- The timing models in views/ come from the ECO's database. The clock tree is unchanged, so the
-  clocks' insertion delays and the port arcs are those of release 1.2 to within the models'
-  rounding, and the new paths lie inside the block between registers.
-- The pins are unchanged. ``make pin_check`` holds the ECO's abstract to the pin file, and the
-  abstract differs from release 1.2's only in some of its blockages on M3.
-- Five spare cells are used, marked in the spare table (see Spare cells), and the other 829 stay
-  free for a later fix.
+- clk_core has a period of 888 ps (1.125 GHz) in place of 941 ps. The other clocks and every port
+  budget in nanoseconds are unchanged (see Port timing), so each clk_core budget now leaves 53 ps
+  less to the block and to its neighbour.
+- The insertion delay of clk_core is 254 to 279 ps at SS, 197 to 217 ps at TT and 165 to 186 ps
+  at FF, against release 1.3's 249 to 281, 194 to 219 and 162 to 186 ps, and its mean arrival at
+  the registers is 250.8 ps at SS and 167.1 ps at FF (245.3 and 162.7 ps before). The chip's trunk
+  must be balanced again against the new models (see Clocks).
+- The timing models in views/ are the new layout's at 888 ps. Release 1.3's stay in
+  views/release_1.3/.
+- ``ID`` reads 0x4253594E43000200.
+- The pins are unchanged. ``make pin_check`` holds the new abstract to release 1.1's pin file,
+  every signal pin and the M9 straps exact to the nanometre.
+- The status clear of release 1.3 is built into the RTL, so the registers behave as in release
+  1.3. All 834 spare cells are free again, at the positions of the new spare table.
+- Power on the workload is 47.9 mW against 46.6 mW, and the static drop stays at 1.50% (see
+  Power).
 
-The clock, port, power and IR figures in the sections below name release 1.2's layout. Release
-1.3's sign-off in the same run (commit 84f5894, the README's) gave the same values: setup +28.4 ps
-at SS, hold +14.5 ps at FF, the same insertion delays, skew and enable slacks, 46.59 mW on the
-workload and 1.49% and 1.50% of static drop.
-
-Release 1.2
------------
-
-Release 1.2 is the block laid out again from its RTL, which now holds the counter clears that
-release 1.1 added as ECO 1. For the level above, three things differ from release 1.1:
-
-- ``ID`` reads 0x4253594E43000102. Its version field comes from tie cells, each with a tie cell of
-  the other kind beside it, so a later fix by a change of metal alone also sets a new version
-  (Landerneau-BSYNC interface, Registers).
-- The pins are unchanged. Every signal pin keeps release 1.1's edge, layer, centre and shape, and
-  the M9 supply straps stay where they were (see Outline and pins).
-- The layout carries spare cells for fixes by a change of metal alone (see Spare cells).
-
-The register behaviour, the port timing and the clock arrivals are otherwise as in release 1.1.
-Release 1.2's figures in these notes come from its rebuild in the run of commit 84f5894, which
-gave the same figures as its own run (commit f3f5125), unless a paragraph names another.
+The figures in the sections below come from release 2.0's whole run (commit ab165f6), unless a
+paragraph names another. Release 1.3's figures are in its own commit's notes.
 
 Outline and pins
 ----------------
@@ -94,7 +78,7 @@ clk_core passes the test clock mux at its pin and then a planned trunk of placed
 in one gate per region (Landerneau-BSYNC clock trunk plan). The specification caps its insertion
 delay at 350 ps at every flop and memory clock pin at every corner, so that the block matches both
 neighbours. The clock report (``make clock_report``) measured these figures with extracted
-parasitics on release 1.2's layout in its whole run:
+parasitics on release 2.0's layout in its whole run:
 
 .. list-table::
    :header-rows: 1
@@ -103,21 +87,21 @@ parasitics on release 1.2's layout in its whole run:
      - Insertion over all regions (ps)
      - Skew (ps)
    * - SS
-     - 249.1 to 281.0
-     - 31.9
-   * - TT
-     - 194.1 to 219.1
+     - 254.2 to 279.3
      - 25.0
+   * - TT
+     - 196.6 to 217.4
+     - 20.9
    * - FF
-     - 161.8 to 186.2
-     - 24.4
+     - 164.8 to 185.9
+     - 21.1
 
 The ranges of each region at SS and FF are written by the clock report from the same database:
 
 .. include:: clock_regions.rst
 
 Every clk_core budget below counts from the mean arrival of clk_core at the block's registers,
-which sign-off measured at 245.3 ps at SS, 191.3 ps at TT and 162.7 ps at FF in release 1.2's
+which sign-off measured at 250.8 ps at SS, 196.1 ps at TT and 167.1 ps at FF in release 2.0's
 whole run.
 The east neighbour exchanges ``dmd_``, ``corr_`` and ``ho_`` with the block, so it must clock its
 own registers on these ports at the same arrival, with the chip's trunk bringing the edge to both
@@ -125,14 +109,14 @@ clock pins at the same time. Any difference between the two arrivals comes out o
 neighbour clocked later than the block gains setup margin on our outputs and loses the same on
 their hold, and it loses setup margin on the inputs that it drives into us. An earlier one does
 the reverse. The west neighbour meets the block on clk_dfe only, where the same holds against our
-mean clk_dfe arrival (142.8 ps at SS, 87.4 ps at FF, same run).
+mean clk_dfe arrival (150.0 ps at SS, 91.3 ps at FF, same run).
 
 clk_dfe and clk_cfg are asynchronous to clk_core and to each other. Each has its own test clock
 mux at its pin and an ordinary tree. The ingress FIFO and the ring crossing synchronize everything
 that passes between the domains, so the chip needs no phase relation between the three clocks.
 clk_dfe must not run faster than 250 MHz, for which the core's draining of the FIFO is sized
 (Landerneau-BSYNC specification, Sample flow). The mean clk_cfg arrival at the ring registers is
-112.9 ps at SS (same run).
+111.8 ps at SS (same run).
 
 scan_clk is used in shift mode only (see Test). In functional use ``test_mode`` blocks it at the
 three muxes, and it should be held low so that the balance buffers in front of the clk_dfe and
@@ -208,17 +192,19 @@ that edge and that our outputs hold their value until it.
 
 These are the budgets of the Landerneau-BSYNC interface (Port timing). constraints/func.sdc and
 constraints/shift.sdc apply them from the mean arrival, and sign-off holds them a second time, in
-signoff/bsync.limits.toml for the specification's ports and in signoff/bsync.toml for
+signoff/bsync_1125.limits.toml for the specification's ports and in signoff/bsync_1125.toml for
 ``corr_ready`` and the scan ports. The functional scan budget only keeps the chain ends timed,
 since the chains carry no data in that mode.
 
 Every input was timed as driven by a BUFx2_ASAP7_75t_R, the clock pins included, and every output
 with a load of 3 fF. A weaker driver or a longer wire at the top takes its extra delay out of the
 budget, and a buffer next to the pin restores the assumption. Every output comes straight from a
-register, and every clocked input reaches a register through at most one level of logic. In
-release 1.2's whole run the thinnest port margin, and the block's worst hold path, is hold at FF
-from ``ho_time[1]`` into the sequencer (+14.5 ps), and the thinnest output margin is hold at FF on
-``dmd_valid`` (+50.1 ps), so the east neighbour must respect the minimum delay of 0 exactly.
+register through its port buffer. The clocked inputs pass a few cells to their registers, up to
+nine for ``corr_ready`` and up to 14 for the ring's inputs on their 10 ns clock (``make
+path_classes``). In release 2.0's whole run the block's worst setup path is
+``corr_ready`` into the correction queue at SS (+26.3 ps), and its worst hold path is hold at FF
+from ``ho_time[18]`` into the sequencer (+19.3 ps), so the east neighbour must keep to both
+budgets and to the minimum delay of 0 exactly.
 
 Three interfaces have a protocol beyond sampled data, and the interface document gives their
 rules:
@@ -305,8 +291,8 @@ each chain and toggles, so it should reach only the chip's test logic.
 Power
 -----
 
-On the testbench's sustained workload (functional mode, TT, clk_core at 941 ps) release 1.2's
-whole run gives 46.6 mW for the block:
+On the testbench's sustained workload (functional mode, TT, clk_core at 888 ps) release 2.0's
+whole run gives 47.9 mW for the block:
 
 .. list-table::
    :header-rows: 1
@@ -314,31 +300,33 @@ whole run gives 46.6 mW for the block:
    * - Part
      - Power (mW)
    * - Clock network
-     - 4.6
+     - 5.0
    * - Flops
-     - 8.1
+     - 8.6
    * - Other logic
-     - 2.7
+     - 2.9
    * - Memories, from their views on the workload (estimate)
-     - 9.5
+     - 9.8
    * - Memories, the specification's figures for IR analysis (estimate)
      - 21.6
    * - Total
-     - 46.6
+     - 47.9
 
-The memories take 31.1 mW of the total. Sign-off adds the specification's per-memory figures
+The memories take 31.4 mW of the total. Sign-off adds the specification's per-memory figures
 for IR analysis to each memory on top of what its view gives, which is why they stand as a row of
-their own. Leakage is 1.5 mW of the total, nearly all of it in the memories' views. The activity
-comes from a run without cell delays, so glitch power is left out.
+their own. Leakage is 1.57 mW of the total, against 1.5 mW in release 1.3, nearly all of it in
+the memories' views, although the SLVT share of the cells rose from 4.3% to 11.0%. The clock
+network and the flops take about 0.4 and 0.5 mW more than release 1.3 at 941 ps. The activity comes from a run
+without cell delays, so glitch power is left out.
 
 The static IR drop is computed at that power with ideal supplies on the block's own M9 pin straps,
 so it is the block's part of the chip's drop only. The drops of the levels add, and the
 specification's limit of 3% per rail is the block's share of the chip's limit. The block's own
-drop in release 1.2's whole run is 1.49% on VDD (10.5 mV, at ``u_lag_0/u_ram``) and 1.50% on VSS
-(10.5 mV, at ``u_lag_2/u_ram``), of the 0.7 V supply at TT, so 1.5 points of the block's share are
-left. The chip's grid, from its supply to the block's M9 straps, must stay within the chip's
-limit minus these figures on each rail. Each memory has its own M6 and M7 straps up to the M8 and
-M9 mesh at 21.6 um (run record "Power grid over the memories").
+drop in release 2.0's whole run is 1.49% on VDD (10.5 mV, at ``u_lag_0/u_ram``) and 1.50% on VSS
+(10.5 mV, at ``u_lag_2/u_ram``), of the 0.7 V supply at TT, as in release 1.3, because the
+memories set it. So 1.5 points of the block's share are left. The chip's grid, from its supply to
+the block's M9 straps, must stay within the chip's limit minus these figures on each rail. Each
+memory has its own M6 and M7 straps up to the M8 and M9 mesh at 21.6 um (run record "Power grid over the memories").
 
 Spare cells
 -----------
@@ -352,9 +340,10 @@ needs no change to a clock tree. A fix lists the spares that it uses in a file t
 ``make spare_check SPARES_USED=FILE`` takes. The check then holds those connected and every other
 spare as released.
 
-The version field of ``ID`` is set the same way. ``make version_trial`` moves the wires of bits 0
-and 15 to the other tie cell of their pairs on a copy of the final database, which gives version
-0x8103 with no cell added or moved, and proves the copy's netlist equal to the RTL with that
+The version field of ``ID`` is set the same way. ``make version_trial`` moves the wires of the
+five bits in which 0x0200 and 0x8103 differ (0, 1, 8, 9 and 15) to the other tie cell of their
+pairs on a copy of the final database, which gives version 0x8103 with no cell added or moved,
+and proves the copy's netlist equal to the RTL with that
 version. With the netlist left unchanged, the same proof ends without an answer and the target
 fails.
 

@@ -594,16 +594,16 @@ tracking memory stand along the north edge of the east third, with the filter ar
 them, and the egress holds the east edge beside the ``dmd_`` and ``corr_`` pins.
 
 The placer does not keep the middle units where the plan first drew them, and each layout shows
-where they went. In release 1.2 (the picture in the README) the sequencer's four-carrier
-multiply, the largest unit after the search, fills the middle between the search and the filter,
-the wipe-off lies north of it beside the clock entry, and the replica bank with the tracking
-correlators fills the south-east quarter. None of this costs the block slack. On release 1.2's
-routed layout at SS (``make unit_paths``) the wipe-off reaches the egress with 363 ps to spare,
-the ``dmd_`` outputs leave with 32 ps or more, the prediction read registers reach the
-sequencer's multiply with 48 ps and the sequencer's loads reach the replicas with 85 ps, while the
-block's worst path is 20 ps. A trial on an earlier layout, with the prediction pair on the south
-edge beside the sequencer, gained that crossing 14 ps but lost the block 5 ps on its worst path,
-so the plan's placement stays (run record "Prediction memories on the south edge").
+where they went. In release 2.0 (the picture in the README) the sequencer's four-carrier
+multiply, the largest unit after the search, fills the middle and the south between the search
+and the filter, the wipe-off lies north of it beside the clock entry, and the replica bank with the
+tracking correlators lies west of the sequencer and in the south-east. None of this costs the
+block slack. On release 2.0's routed layout at SS and 888 ps (``make path_classes``, the flow's
+extraction) the wipe-off reaches the correlators with 52 ps to spare, the sequencer's loads reach
+the replicas with 113 ps and the ``dmd_`` outputs leave with 331 ps, while sign-off's worst path is
+``corr_ready`` into the correction queue with 26 ps. A trial on an earlier layout, with the
+prediction pair on the south edge beside the sequencer, gained the prediction read's crossing
+into the sequencer 14 ps but lost the block 5 ps on its worst path, so the plan's placement stays (run record "Prediction memories on the south edge").
 
 Macros keep R0 or MY, sit on a 2.16 um grid (8 rows and 40 sites, which keeps their M4 pins on
 track) with a 2 um halo, and face their pins to the logic that uses them. The core keeps a
@@ -705,9 +705,10 @@ chains. The equivalence proofs see them as registers that no output reads. The f
 database into the integration notes. ``make spare_check`` holds the layout to that list and to the
 module recipe of the flow settings: each spare present, placed, tied and without a load, none
 missing and none extra. A metal fix that uses spares lists them, and the check then holds those
-connected and the rest as before. Release 1.3's ECO uses two NAND2, one NOR2 and one AO22 of
-``spare_4_1`` and the AO22 of ``spare_4_2`` (eco/spares.txt), and the table in the integration
-notes marks them, while doc/integration_spares_1.2.rst keeps release 1.2's table for its own check.
+connected and the rest as before. Release 1.3's ECO used two NAND2, one NOR2 and one AO22 of
+``spare_4_1`` and the AO22 of ``spare_4_2`` of release 1.2's layout. Release 2.0 is laid out again
+with its status clear in the RTL, so all of its 834 spares are free, and the table in the
+integration notes is written from its database.
 
 Version bits
 ~~~~~~~~~~~~

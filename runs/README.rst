@@ -172,12 +172,22 @@ the step that gives the figure.
      - not run
      - not run
      - 21,055 (the flow's figure, taps included)
+   * - ``2026-12-22-release-2.0``
+     - ab165f6
+     - Whole sign-off from a clean checkout, 888 ps
+     - +26.3
+     - 0
+     - +19.3
+     - 4 gcell edges, each with free tracks
+     - 0 (sign-off); 0 router markers
+     - 20,914
 
-Six records decided something without a flow run of their own: ``2026-12-20-timing-model``
+Seven records decided something without a flow run of their own: ``2026-12-20-timing-model``
 (the hand-off models against the routed block), ``2026-12-21-mutants`` (three attempts at the
-mutation check), ``2026-12-21-drc-windows`` and ``2026-12-21-drc-windows-1.2`` (DRC with other
-seeds on the layouts of 59b0e2e and of release 1.2), ``2026-12-21-drc-windows-1.3`` (the same on
-release 1.3's layout) and ``2026-12-21-survivor-traces`` (traces of the gate enable survivors,
-which found the reset fault). runs/signoff.csv holds the figures of the last recorded run, release
-1.3's, with release 1.2's under ``bsync`` and the ECO's under ``bsync_eco``; release 1.1's ECO
-figures are in its record.
+mutation check), ``2026-12-21-drc-windows``, ``2026-12-21-drc-windows-1.2`` and
+``2026-12-21-drc-windows-1.3`` (DRC with other seeds on the layouts of 59b0e2e, release 1.2 and
+release 1.3), ``2026-12-22-drc-windows-2.0`` (the same on release 2.0's layout) and
+``2026-12-21-survivor-traces`` (traces of the gate enable survivors, which found the reset fault).
+runs/signoff.csv holds the figures of the last recorded runs: release 2.0's under
+``bsync_1125``, and release 1.3's run of 84f5894 under ``bsync`` (its release 1.2) and
+``bsync_eco`` (its ECO). Release 1.1's ECO figures are in its record.
