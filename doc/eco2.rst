@@ -6,8 +6,13 @@ sticky ``continuity_lost`` bit at the edge where a counter clear would act, and 
 version 0x0103. The rules at the ports are in the Landerneau-BSYNC interface (Registers, Status
 clear).
 
-The change is made in metal alone on release 1.2's routed database, which make still rebuilds
-from rtl/ as it stands. No cell is added, removed, moved or resized, and fill and taps stay. Five
+Release 1.3 made the change in metal alone on release 1.2's routed database. Commit 84f5894 holds
+the patches, the ECO stage and its sign-off, and ``make release_1.3`` rebuilds it from there.
+Release 2.0 builds the same change into rtl/ and tb/ and lays the block out again, so the status
+rule below holds for it unchanged, while the sections on spares, nets, layers and the ECO flow
+describe release 1.3 only.
+
+The change is made in metal alone on release 1.2's routed database. No cell is added, removed, moved or resized, and fill and taps stay. Five
 of the spare cells that release 1.2 placed for this purpose take the new logic, one version bit
 moves to the other tie cell of its pair, and 17 nets are routed again, on M2 to M4 only. The RTL,
 model and testbench changes are patches in eco/, which make applies to a copy.

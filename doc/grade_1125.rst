@@ -164,3 +164,14 @@ The outline, pins, memory positions, power grid, spare grid and version bit pair
 release 1.3, placed again by the same scripts. At 888 ps the floorplan holds 18,611 um² of
 synthesized cells, taps and memories, an effective utilization of 52.4% of the frozen core, inside
 the floorplan check's window of 51.5% to 52.5%.
+
+Outcome
+-------
+
+Release 2.0's whole run from a clean checkout (commit ab165f6, runs/2026-12-22-release-2.0.rst)
+gave sign-off's setup slack of +26.3 ps at SS, on ``corr_ready`` into the correction queue, and
++19.3 ps of hold at FF. Insertion at SS is 254 to 279 ps with 25 ps of skew, every gate enable
+keeps at least 123 ps at SS (the search gate), 99.0% of the clk_core flops are gated, and 11.0% of
+the cells are SLVT. Power on the workload rose from 46.6 to 47.9 mW, leakage from 1.5 to 1.57 mW,
+and the static drop stays at 1.50%. No RTL change beyond the version was needed, so the fallbacks
+above were not taken.
