@@ -644,8 +644,8 @@ where the memory's hold buffers and first logic sit. Where a standard cell would
 than 25 um from a module, as east of the tracking memory, the stage adds a module, and
 ``make spare_check`` measures the largest distance on the final layout. A module holds the 23
 cells below, so the 35 grid modules alone hold 805, about 0.9% of the 86,000 cells of release
-1.1's routed layout. Release 1.2's layout has 36 modules and 834 spare cells
-(doc/integration_spares.rst).
+1.1's routed layout. The layouts of release 1.2 and release 2.0 each have 36 modules and 834
+spare cells (doc/integration_spares.rst gives release 2.0's).
 
 .. list-table::
    :header-rows: 1
