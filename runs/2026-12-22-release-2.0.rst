@@ -393,6 +393,10 @@ Release 2.0 at 888 ps:
        4798.7  u_ring/cfg_out_data[5]$_DFF_P_/QN -> cfg_out_data[5]
        4799.8  u_ring/cfg_out_data[2]$_DFF_P_/QN -> cfg_out_data[2]
 
+The lag accumulate, the hazard that the architecture fixes at one cycle, keeps +48.2 ps on
+release 2.0 (``u_search/g_lane[28].u_lane/replica`` into its ``sum``, 24 cells), against −24.2 ps
+on release 1.3's layout at 888 ps (``g_lane[1]``, 20 cells), both with the flow's extraction.
+
 Hold in func at FF, release 1.3 (the same at both periods):
 
 ::
