@@ -737,8 +737,8 @@ Hazards
        the replayed sample and clear are copied into ``LAGS / 8`` local registers a cycle earlier,
        so no copy drives more than 16 accumulators. The plan expected about 190 ps of slack at SS
        and 941 ps, but the accumulate is among the block's deepest paths: release 1.3's layout
-       timed at 888 ps missed by 24 ps here, with cells sized for 941 ps. The release 2.0 run
-       record gives its slack at 888 ps. If it misses after repair at 888 ps, the accumulate is
+       timed at 888 ps missed by 24 ps here, with cells sized for 941 ps, and release 2.0's layout
+       keeps +48 ps (the flow's extraction, in release 2.0's run record). If it misses after repair at 888 ps, the accumulate is
        restructured within its cycle, both signs of the sample added and the chip selecting
    * - Strobe to all NCOs and replicas loaded in 16 cycles
      - 13 cycles, as in Handover timing
