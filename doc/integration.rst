@@ -42,8 +42,8 @@ place of release 1.3, the 1.0625 GHz grade. For the level above:
   every signal pin and the M9 straps exact to the nanometre.
 - The status clear of release 1.3 is built into the RTL, so the registers behave as in release
   1.3. All 834 spare cells are free again, at the positions of the new spare table.
-- Power on the workload is 47.9 mW against 46.6 mW, and the static drop stays at 1.50% (see
-  Power).
+- Power on the workload is 47.9 mW against release 1.3's 46.6 mW at 941 ps and 47.6 mW on its
+  layout at 888 ps, and the static drop stays at 1.50% (see Power).
 
 The figures in the sections below come from release 2.0's whole run (commit ab165f6), unless a
 paragraph names another. Release 1.3's figures are in its own commit's notes.

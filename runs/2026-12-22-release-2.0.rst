@@ -551,5 +551,10 @@ Other figures
      - 4,170, 13, 0
      - 4,170, 13, 0
 
-Power and IR rest on typical-only memory views and are estimates. The DRC check drew its default
+Sign-off's power and ir checks on release 1.3's layout at 888 ps, with its own RTL and model at
+the new period, give 47.61 mW on the workload (clock network 4.82, flops 8.55, other logic 2.79,
+memories 31.44, leakage 1.49 mW) and 1.49% and 1.50% of static drop. So at the same clock the new
+layout takes 0.28 mW more, 0.15 of it in the clock network and 0.07 in leakage, from its larger
+trees and the SLVT cells that repair placed. Power and IR rest on typical-only memory views and
+are estimates. The DRC check drew its default
 77 windows, and runs with other seeds are recorded apart (runs/2026-12-22-drc-windows-2.0.rst).
