@@ -850,61 +850,68 @@ module bsync #(
   // Memories
 
   bsync_mem_capture u_capture_0 (
-    .clk        (capture_clock),
-    .enable     (capture_mem_enable[0]),
-    .write      (capture_mem_write[0]),
-    .address    (capture_mem_address[7:0]),
-    .write_data (capture_mem_write_data[127:0]),
-    .read_data  (capture_mem_read_data[127:0])
+    .clk         (capture_clock),
+    .test_enable (scan_en),
+    .enable      (capture_mem_enable[0]),
+    .write       (capture_mem_write[0]),
+    .address     (capture_mem_address[7:0]),
+    .write_data  (capture_mem_write_data[127:0]),
+    .read_data   (capture_mem_read_data[127:0])
   );
 
   bsync_mem_capture u_capture_1 (
-    .clk        (capture_clock),
-    .enable     (capture_mem_enable[1]),
-    .write      (capture_mem_write[1]),
-    .address    (capture_mem_address[15:8]),
-    .write_data (capture_mem_write_data[255:128]),
-    .read_data  (capture_mem_read_data[255:128])
+    .clk         (capture_clock),
+    .test_enable (scan_en),
+    .enable      (capture_mem_enable[1]),
+    .write       (capture_mem_write[1]),
+    .address     (capture_mem_address[15:8]),
+    .write_data  (capture_mem_write_data[255:128]),
+    .read_data   (capture_mem_read_data[255:128])
   );
 
   bsync_mem_capture u_capture_2 (
-    .clk        (capture_clock),
-    .enable     (capture_mem_enable[2]),
-    .write      (capture_mem_write[2]),
-    .address    (capture_mem_address[23:16]),
-    .write_data (capture_mem_write_data[383:256]),
-    .read_data  (capture_mem_read_data[383:256])
+    .clk         (capture_clock),
+    .test_enable (scan_en),
+    .enable      (capture_mem_enable[2]),
+    .write       (capture_mem_write[2]),
+    .address     (capture_mem_address[23:16]),
+    .write_data  (capture_mem_write_data[383:256]),
+    .read_data   (capture_mem_read_data[383:256])
   );
 
   bsync_mem_capture u_capture_3 (
-    .clk        (capture_clock),
-    .enable     (capture_mem_enable[3]),
-    .write      (capture_mem_write[3]),
-    .address    (capture_mem_address[31:24]),
-    .write_data (capture_mem_write_data[511:384]),
-    .read_data  (capture_mem_read_data[511:384])
+    .clk         (capture_clock),
+    .test_enable (scan_en),
+    .enable      (capture_mem_enable[3]),
+    .write       (capture_mem_write[3]),
+    .address     (capture_mem_address[31:24]),
+    .write_data  (capture_mem_write_data[511:384]),
+    .read_data   (capture_mem_read_data[511:384])
   );
 
   bsync_mem_predict u_predict_0 (
-    .clk        (seq_clock),
-    .enable     (predict_mem_enable[0]),
-    .write      (predict_mem_write),
-    .address    (predict_mem_address),
-    .write_data (predict_mem_write_data_0),
-    .read_data  (predict_mem_read_data_0)
+    .clk         (seq_clock),
+    .test_enable (scan_en),
+    .enable      (predict_mem_enable[0]),
+    .write       (predict_mem_write),
+    .address     (predict_mem_address),
+    .write_data  (predict_mem_write_data_0),
+    .read_data   (predict_mem_read_data_0)
   );
 
   bsync_mem_predict u_predict_1 (
-    .clk        (seq_clock),
-    .enable     (predict_mem_enable[1]),
-    .write      (predict_mem_write),
-    .address    (predict_mem_address),
-    .write_data (predict_mem_write_data_1),
-    .read_data  (predict_mem_read_data_1)
+    .clk         (seq_clock),
+    .test_enable (scan_en),
+    .enable      (predict_mem_enable[1]),
+    .write       (predict_mem_write),
+    .address     (predict_mem_address),
+    .write_data  (predict_mem_write_data_1),
+    .read_data   (predict_mem_read_data_1)
   );
 
   bsync_mem_lag u_lag_0 (
     .clk           (search_clock),
+    .test_enable   (scan_en),
     .read_enable   (lag_mem_read_enable[0]),
     .read_address  (lag_mem_read_address[5:0]),
     .read_data     (lag_mem_read_data[63:0]),
@@ -915,6 +922,7 @@ module bsync #(
 
   bsync_mem_lag u_lag_1 (
     .clk           (search_clock),
+    .test_enable   (scan_en),
     .read_enable   (lag_mem_read_enable[1]),
     .read_address  (lag_mem_read_address[11:6]),
     .read_data     (lag_mem_read_data[127:64]),
@@ -925,6 +933,7 @@ module bsync #(
 
   bsync_mem_lag u_lag_2 (
     .clk           (search_clock),
+    .test_enable   (scan_en),
     .read_enable   (lag_mem_read_enable[2]),
     .read_address  (lag_mem_read_address[17:12]),
     .read_data     (lag_mem_read_data[191:128]),
@@ -935,6 +944,7 @@ module bsync #(
 
   bsync_mem_lag u_lag_3 (
     .clk           (search_clock),
+    .test_enable   (scan_en),
     .read_enable   (lag_mem_read_enable[3]),
     .read_address  (lag_mem_read_address[23:18]),
     .read_data     (lag_mem_read_data[255:192]),
@@ -944,12 +954,13 @@ module bsync #(
   );
 
   bsync_mem_track u_track (
-    .clk        (track_clock),
-    .enable     (track_mem_enable),
-    .write      (track_mem_write),
-    .address    (track_mem_address),
-    .write_data (track_mem_write_data),
-    .read_data  (track_mem_read_data)
+    .clk         (track_clock),
+    .test_enable (scan_en),
+    .enable      (track_mem_enable),
+    .write       (track_mem_write),
+    .address     (track_mem_address),
+    .write_data  (track_mem_write_data),
+    .read_data   (track_mem_read_data)
   );
 
 endmodule

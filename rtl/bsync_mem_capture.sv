@@ -2,6 +2,7 @@
 
 module bsync_mem_capture (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -12,9 +13,18 @@ module bsync_mem_capture (
   logic [127:0] macro_data;
   logic         read_q;
   logic [127:0] read_data_q;
+  logic         macro_clock;
+
+  // The macro is clocked only on an access.
+  bsync_memory_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clock (macro_clock)
+  );
 
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -2,6 +2,7 @@
 
 module bsync_mem_lag (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -13,15 +14,32 @@ module bsync_mem_lag (
   logic [63:0] macro_data;
   logic        read_q;
   logic [63:0] read_data_q;
+  logic        read_clock;
+  logic        write_clock;
 
-  // Both ports run on the same clock. A read and a write of one address at the same edge
-  // return the old word.
+  // Each port is clocked only on its own access.
+  bsync_memory_clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clock (read_clock)
+  );
+
+  bsync_memory_clock_gate u_write_clock_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clock (write_clock)
+  );
+
+  // Both ports run on the same region clock. A read and a write of one address at the same
+  // edge return the old word.
   fakeregfile_64x64 u_ram (
-    .rclk      (clk),
+    .rclk      (read_clock),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (macro_data),
-    .wclk      (clk),
+    .wclk      (write_clock),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
