@@ -65,17 +65,18 @@ proc is_clock_gate {master} {
 
 # clk_core network
 # Walk from the port through the mux, buffers and gates. Each sink is a flop or
-# memory clock pin with the gate above it, if any, and the ungated branch that
-# it hangs on, if any.
+# memory clock pin with the region gate above it, if any, the ungated branch
+# that it hangs on, if any, and its memory gate below the region gate, if any.
 set sinks {}
 set gates {}
+set memory_gates {}
 set clock_nets {}
 set widest 0
 set widest_net ""
-set stack [list [list [[$block findBTerm clk_core] getNet] "" ""]]
+set stack [list [list [[$block findBTerm clk_core] getNet] "" "" ""]]
 set seen [dict create]
 while {[llength $stack] > 0} {
-  lassign [lindex $stack end] net gate branch
+  lassign [lindex $stack end] net gate branch memory_gate
   set stack [lrange $stack 0 end-1]
   if {[dict exists $seen [$net getName]]} {
     continue
@@ -96,14 +97,21 @@ while {[llength $stack] > 0} {
         fault "clk_core reaches [plain_name $iterm], which is no clock pin"
         continue
       }
-      lappend gates $inst
-      lappend stack [list [[$inst findITerm GCLK] getNet] $inst ""]
+      if {$gate eq ""} {
+        lappend gates $inst
+        lappend stack [list [[$inst findITerm GCLK] getNet] $inst "" ""]
+      } elseif {$memory_gate eq ""} {
+        lappend memory_gates [list $inst $gate]
+        lappend stack [list [[$inst findITerm GCLK] getNet] $gate "" $inst]
+      } else {
+        fault "[plain_name $inst] lies below two clock gates"
+      }
     } elseif {[$master isBlock] || [$master isSequential]} {
-      lappend sinks [list $iterm $gate $branch]
+      lappend sinks [list $iterm $gate $branch $memory_gate]
     } else {
       foreach output [$inst getITerms] {
         if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend stack [list [$output getNet] $gate $branch]
+          lappend stack [list [$output getNet] $gate $branch $memory_gate]
         }
       }
     }
@@ -114,8 +122,8 @@ while {[llength $stack] > 0} {
   }
 }
 set tree_built [expr {$widest <= $tree_fanout_max}]
-puts [format "clk_core network: %d nets, %d gates, %d sinks, widest net %s with %d loads" \
-  [llength $clock_nets] [llength $gates] [llength $sinks] $widest_net $widest]
+puts [format "clk_core network: %d nets, %d region gates, %d memory gates, %d sinks, widest net %s with %d loads" \
+  [llength $clock_nets] [llength $gates] [llength $memory_gates] [llength $sinks] $widest_net $widest]
 if {!$tree_built} {
   fault "no clock tree: $widest_net drives $widest pins"
 }
@@ -151,7 +159,7 @@ puts "[file tail $database] at $corner with $parasitics"
 
 # Every clock net and gate enable net carries parasitics.
 set measured_nets $clock_nets
-foreach gate $gates {
+foreach gate [concat $gates [lmap entry $memory_gates {lindex $entry 0}]] {
   lappend measured_nets [[$gate findITerm ENA] getNet]
 }
 set drivers [dict create clk_core [plain_name [[$block findBTerm clk_core] getNet]]]
@@ -186,6 +194,38 @@ foreach gate $gates {
   dict set gate_regions $gate $region
 }
 
+# Each memory clock pin lies below a gate of its own in its wrapper (u_clock_gate,
+# or u_read_clock_gate and u_write_clock_gate of a register file), and each such
+# gate clocks exactly one memory pin.
+set memory_gate_pins [dict create]
+foreach entry $memory_gates {
+  lassign $entry memory_gate gate
+  if {![regexp {^(u_[a-z]+(_[0-9])?)/u_(read_|write_)?clock_gate/u_icg$} [plain_name $memory_gate]]} {
+    fault "clock gate [plain_name $memory_gate] below [plain_name $gate] is no memory gate"
+  }
+  dict set memory_gate_pins [plain_name $memory_gate] 0
+}
+foreach sink $sinks {
+  lassign $sink iterm gate branch memory_gate
+  set memory [[[$iterm getInst] getMaster] isBlock]
+  if {$memory && $memory_gate eq ""} {
+    fault "memory clock pin [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] has no memory gate"
+  } elseif {!$memory && $memory_gate ne ""} {
+    fault "flop [plain_name [$iterm getInst]] hangs on memory gate [plain_name $memory_gate]"
+  } elseif {$memory} {
+    set gate_name [plain_name $memory_gate]
+    dict incr memory_gate_pins $gate_name
+    if {![string match "[file dirname [file dirname $gate_name]]/u_ram" [plain_name [$iterm getInst]]]} {
+      fault "memory gate $gate_name clocks [plain_name [$iterm getInst]], a memory of another wrapper"
+    }
+  }
+}
+dict for {gate_name count} $memory_gate_pins {
+  if {$count != 1} {
+    fault "memory gate $gate_name clocks $count memory pins, expected 1"
+  }
+}
+
 proc free_region {name} {
   dict for {region patterns} $::trunk_free_flops {
     foreach pattern $patterns {
@@ -207,14 +247,14 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 }
 set regions [dict create]
 foreach region $trunk_regions {
-  dict set regions $region [dict create count 0 low Inf high -Inf slack Inf]
+  dict set regions $region [dict create count 0 low Inf high -Inf slack Inf memory_gates 0 memory_slack Inf]
 }
 set latest -Inf
 set earliest Inf
 set flops 0
 set gated_flops 0
 foreach sink $sinks {
-  lassign $sink iterm gate branch
+  lassign $sink iterm gate branch memory_gate
   set pin [sta::db_to_sta_pin $iterm]
   set name [get_full_name $pin]
   set memory [[[$iterm getInst] getMaster] isBlock]
@@ -284,6 +324,24 @@ foreach gate $gates {
   }
   dict set regions $region slack [expr {min([dict get $regions $region slack], $slack)}]
 }
+# The setup slack of each memory gate's enable against that gate's own clock arrival
+foreach entry $memory_gates {
+  lassign $entry memory_gate gate
+  set region [dict get $gate_regions $gate]
+  set slack [get_property [sta::db_to_sta_pin [$memory_gate findITerm ENA]] slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    fault "the enable of [plain_name $memory_gate] is not timed"
+    continue
+  }
+  puts [format "memory_gate/%s %s: region %s, enable slack %.1f ps, clock %.1f ps" $corner \
+    [plain_name $memory_gate] $region $slack \
+    [get_property [sta::db_to_sta_pin [$memory_gate findITerm CLK]] arrival_max_rise]]
+  if {$region eq ""} {
+    continue
+  }
+  dict set regions $region memory_gates [expr {[dict get $regions $region memory_gates] + 1}]
+  dict set regions $region memory_slack [expr {min([dict get $regions $region memory_slack], $slack)}]
+}
 set worst_slack Inf
 dict for {region entry} $regions {
   if {[dict get $entry count] == 0} {
@@ -293,7 +351,11 @@ dict for {region entry} $regions {
     fault "region $region has no timed gate enable"
   } elseif {[dict get $entry slack] < $worst_slack} {
     set worst_slack [dict get $entry slack]
-    set worst_gate $region
+    set worst_gate "$region gate"
+  }
+  if {[dict get $entry memory_slack] < $worst_slack} {
+    set worst_slack [dict get $entry memory_slack]
+    set worst_gate "$region memory gates'"
   }
 }
 
@@ -353,7 +415,7 @@ judge clock_skew/$corner [expr {$skew > $skew_max}] \
   [format "%.1f ps (%.1f to %.1f ps), limit %.0f ps" $skew $earliest $latest $skew_max]
 if {$worst_slack != Inf} {
   judge enable_slack/$corner [expr {$worst_slack < $enable_slack_min}] \
-    [format "worst %.1f ps at the %s gate, limit %.0f ps" $worst_slack $worst_gate $enable_slack_min]
+    [format "worst %.1f ps at the %s enable, limit %.0f ps" $worst_slack $worst_gate $enable_slack_min]
 }
 judge gated_share [expr {$gated_share < $gated_share_min}] \
   [format "%.1f%% of %d clk_core flops, limit %.0f%%" [expr {100 * $gated_share}] $flops [expr {100 * $gated_share_min}]]
@@ -363,10 +425,11 @@ judge slvt_share [expr {$slvt_share > $slvt_share_max}] \
 # Figures by region, for the hand-off table
 set stream [open $out_dir/$corner.csv w]
 puts $stream "# Generated by scripts/clock_report.tcl: [file tail $database] at $corner with $parasitics"
-puts $stream "region,sinks,insertion_min_ps,insertion_max_ps,enable_slack_ps"
+puts $stream "region,sinks,insertion_min_ps,insertion_max_ps,enable_slack_ps,memory_gates,memory_enable_slack_ps"
 dict for {region entry} $regions {
-  puts $stream [format "%s,%d,%.1f,%.1f,%.1f" $region [dict get $entry count] \
-    [dict get $entry low] [dict get $entry high] [dict get $entry slack]]
+  set memory_slack [expr {[dict get $entry memory_gates] > 0 ? [format %.1f [dict get $entry memory_slack]] : "none"}]
+  puts $stream [format "%s,%d,%.1f,%.1f,%.1f,%d,%s" $region [dict get $entry count] \
+    [dict get $entry low] [dict get $entry high] [dict get $entry slack] [dict get $entry memory_gates] $memory_slack]
 }
 close $stream
 
