@@ -4,7 +4,7 @@
     "rtl/bsync_sync.sv",
     "rtl/bsync_reset_sync.sv",
     "rtl/bsync_clock_gate.sv",
-    "rtl/bsync_memory_clock_gate.sv",
+    "rtl/bsync_leaf_clock_gate.sv",
     "rtl/bsync_clock_mux.sv",
     "rtl/bsync_id_bit.sv",
     "rtl/bsync_mem_capture.sv",

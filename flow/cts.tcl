@@ -26,8 +26,44 @@ foreach region $trunk_regions {
 foreach {port mux} $domain_muxes {
   lappend tree_nets [[[[find_instance $mux/u_mux] findITerm Y] getNet] getName]
 }
+
+# A leaf gate below a region gate that drives flops gets a tree of its own,
+# and takes its clock from the region gate's output rather than from a leaf of
+# the region's tree, so that its tree runs beside the region's. It leaves the
+# region's net while that tree is built and joins it after. A memory's gate
+# drives its one clock pin directly and stays on a leaf of the region's tree.
+set flop_leaf_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [plain_name $inst]
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_gate_* $name]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {[llength [$net getITerms]] <= 2} {
+    continue
+  }
+  lappend tree_nets [$net getName]
+  set clock_pin [$inst findITerm CLK]
+  set region_net [$clock_pin getNet]
+  set region ""
+  foreach region_name $trunk_regions {
+    if {[gated_net $region_name] eq $region_net} {
+      set region $region_name
+    }
+  }
+  if {$region eq ""} {
+    error "leaf gate $name hangs on [plain_name $region_net], which is no region gate's output"
+  }
+  $clock_pin disconnect
+  lappend flop_leaf_gates [list $inst $region]
+  puts "leaf gate $name: [llength [$net getITerms]] pins, clocked from the $region gate"
+}
 puts "tree nets: $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$clock_tree_args
+foreach entry $flop_leaf_gates {
+  lassign $entry inst region
+  [$inst findITerm CLK] connect [gated_net $region]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -84,6 +120,44 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 if {$added > 0} {
   error "regions still apart after $round rounds of balancing"
+}
+
+# A leaf gate's flops are brought to the mean of the other gated sinks of
+# their region by delay buffers in front of the leaf gate, in one round,
+# since the region's own sinks do not move with them.
+proc leaf_latencies {inst region} {
+  set leaf_sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+  set leaf_names [lmap iterm $leaf_sinks {$iterm getName}]
+  set region_sinks {}
+  foreach iterm [clock_sinks [gated_net $region]] {
+    if {[$iterm getName] ni $leaf_names} {
+      lappend region_sinks $iterm
+    }
+  }
+  return [list [mean [clock_arrivals $leaf_sinks clk_core slow]] [mean [clock_arrivals $region_sinks clk_core slow]]]
+}
+foreach entry $flop_leaf_gates {
+  lassign $entry inst region
+  lassign [leaf_latencies $inst $region] leaf others
+  set name [plain_name $inst]
+  set count [expr {int(round(($others - $leaf) / $balance_step))}]
+  puts [format "leaf gate %s: its flops %.1f ps, the region's other sinks %.1f ps, %d delay buffers" \
+    $name $leaf $others [expr {max($count, 0)}]]
+  set box [$inst getBBox]
+  set location [list [micron [$box xMin]] [micron [$box yMin]]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $balance_buffer -load_pins [list $name/CLK] \
+      -location $location -buffer_name balance_leaf_$index -net_name balance_leaf_${index}_net
+  }
+}
+if {[llength $flop_leaf_gates] > 0} {
+  estimate_parasitics -placement
+  foreach entry $flop_leaf_gates {
+    lassign $entry inst region
+    lassign [leaf_latencies $inst $region] leaf others
+    puts [format "leaf gate %s balanced: its flops %.1f ps, the region's other sinks %.1f ps" \
+      [plain_name $inst] $leaf $others]
+  }
 }
 
 # The trunk with its balancing legs stays as built from here on.

@@ -694,6 +694,7 @@ module bsync #(
     .clk                    (seq_clock),
     .clk_free               (core_clock),
     .rst                    (rst_core),
+    .test_enable            (scan_en),
     .ho_strobe              (ho_strobe),
     .ho_beam                (ho_beam),
     .ho_time                (ho_time),

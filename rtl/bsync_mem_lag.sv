@@ -18,14 +18,14 @@ module bsync_mem_lag (
   logic        write_clock;
 
   // Each port is clocked only on its own access.
-  bsync_memory_clock_gate u_read_clock_gate (
+  bsync_leaf_clock_gate u_read_clock_gate (
     .clk         (clk),
     .enable      (read_enable),
     .test_enable (test_enable),
     .gated_clock (read_clock)
   );
 
-  bsync_memory_clock_gate u_write_clock_gate (
+  bsync_leaf_clock_gate u_write_clock_gate (
     .clk         (clk),
     .enable      (write_enable),
     .test_enable (test_enable),

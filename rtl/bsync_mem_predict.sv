@@ -16,7 +16,7 @@ module bsync_mem_predict (
   logic        macro_clock;
 
   // The macro is clocked only on an access.
-  bsync_memory_clock_gate u_clock_gate (
+  bsync_leaf_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (enable),
     .test_enable (test_enable),

@@ -12,6 +12,7 @@ module sequencer #(
   input  logic         clk,
   input  logic         clk_free,
   input  logic         rst,
+  input  logic         test_enable,
 
   // handover port
   input  logic         ho_strobe,
@@ -202,6 +203,17 @@ module sequencer #(
   logic [19:0]         delay_max;
 
   assign loading = state == LOAD;
+
+  // Every register of the pipeline loads only while loading, so it has a clock gate of its own
+  // and sees no edge while the sequencer waits, dwells or tracks.
+  logic load_clock;
+
+  bsync_leaf_clock_gate u_load_clock_gate (
+    .clk         (clk),
+    .enable      (loading),
+    .test_enable (test_enable),
+    .gated_clock (load_clock)
+  );
   assign entry_delay = predict_read_data_0[27:0];
   assign entry_delay_rate = predict_read_data_0[51:28];
   assign entry_doppler = {predict_read_data_1[19:0], predict_read_data_0[63:52]};
@@ -224,7 +236,7 @@ module sequencer #(
     logic [30:0]        pair_low;
     logic signed [31:0] pair_high;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge load_clock) begin
       if (loading && step == 4'd4) begin
         part_low_low <= 22'(rate_operand[index][11:0]) * 22'(time_q[9:0]);
         part_low_high <= 21'(rate_operand[index][11:0]) * 21'(time_q[18:10]);
@@ -243,7 +255,7 @@ module sequencer #(
   end
 
   // add at t0 + 7
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clock) begin
     if (loading && step == 4'd4) begin
       delay_base <= entry_delay;
       doppler_base <= entry_doppler;
@@ -278,7 +290,7 @@ module sequencer #(
     // product >>> 15, of which the rate keeps 24 bits and the Doppler 32
     assign scaled = 32'(((49'(pair_high) <<< 16) + 49'(signed'({1'b0, pair_low}))) >>> 15);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge load_clock) begin
       if (loading && step == 4'd4) begin
         multiplicand <= 32'(entry_doppler_rate);
       end else if (loading && step == 4'd7) begin
@@ -308,7 +320,7 @@ module sequencer #(
     assign delay_plus = 20'(delay_whole + length);
     assign delay_minus = delay_whole - length;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge load_clock) begin
       if (loading && step == 4'd8) begin
         if (delay_whole < 0) begin
           load_delay[20 * carrier +: 20] <= delay_plus;
@@ -321,7 +333,7 @@ module sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clock) begin
     if (loading && step == 4'd8) begin
       load_fraction <= delay_q[7:0];
       load_beam <= beam_q;

@@ -66,17 +66,17 @@ proc is_clock_gate {master} {
 # clk_core network
 # Walk from the port through the mux, buffers and gates. Each sink is a flop or
 # memory clock pin with the region gate above it, if any, the ungated branch
-# that it hangs on, if any, and its memory gate below the region gate, if any.
+# that it hangs on, if any, and its leaf gate below the region gate, if any.
 set sinks {}
 set gates {}
-set memory_gates {}
+set leaf_gates {}
 set clock_nets {}
 set widest 0
 set widest_net ""
 set stack [list [list [[$block findBTerm clk_core] getNet] "" "" ""]]
 set seen [dict create]
 while {[llength $stack] > 0} {
-  lassign [lindex $stack end] net gate branch memory_gate
+  lassign [lindex $stack end] net gate branch leaf_gate
   set stack [lrange $stack 0 end-1]
   if {[dict exists $seen [$net getName]]} {
     continue
@@ -100,18 +100,18 @@ while {[llength $stack] > 0} {
       if {$gate eq ""} {
         lappend gates $inst
         lappend stack [list [[$inst findITerm GCLK] getNet] $inst "" ""]
-      } elseif {$memory_gate eq ""} {
-        lappend memory_gates [list $inst $gate]
+      } elseif {$leaf_gate eq ""} {
+        lappend leaf_gates [list $inst $gate]
         lappend stack [list [[$inst findITerm GCLK] getNet] $gate "" $inst]
       } else {
         fault "[plain_name $inst] lies below two clock gates"
       }
     } elseif {[$master isBlock] || [$master isSequential]} {
-      lappend sinks [list $iterm $gate $branch $memory_gate]
+      lappend sinks [list $iterm $gate $branch $leaf_gate]
     } else {
       foreach output [$inst getITerms] {
         if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend stack [list [$output getNet] $gate $branch $memory_gate]
+          lappend stack [list [$output getNet] $gate $branch $leaf_gate]
         }
       }
     }
@@ -122,8 +122,8 @@ while {[llength $stack] > 0} {
   }
 }
 set tree_built [expr {$widest <= $tree_fanout_max}]
-puts [format "clk_core network: %d nets, %d region gates, %d memory gates, %d sinks, widest net %s with %d loads" \
-  [llength $clock_nets] [llength $gates] [llength $memory_gates] [llength $sinks] $widest_net $widest]
+puts [format "clk_core network: %d nets, %d region gates, %d leaf gates, %d sinks, widest net %s with %d loads" \
+  [llength $clock_nets] [llength $gates] [llength $leaf_gates] [llength $sinks] $widest_net $widest]
 if {!$tree_built} {
   fault "no clock tree: $widest_net drives $widest pins"
 }
@@ -159,7 +159,7 @@ puts "[file tail $database] at $corner with $parasitics"
 
 # Every clock net and gate enable net carries parasitics.
 set measured_nets $clock_nets
-foreach gate [concat $gates [lmap entry $memory_gates {lindex $entry 0}]] {
+foreach gate [concat $gates [lmap entry $leaf_gates {lindex $entry 0}]] {
   lappend measured_nets [[$gate findITerm ENA] getNet]
 }
 set drivers [dict create clk_core [plain_name [[$block findBTerm clk_core] getNet]]]
@@ -194,36 +194,57 @@ foreach gate $gates {
   dict set gate_regions $gate $region
 }
 
-# Each memory clock pin lies below a gate of its own in its wrapper (u_clock_gate,
-# or u_read_clock_gate and u_write_clock_gate of a register file), and each such
-# gate clocks exactly one memory pin.
-set memory_gate_pins [dict create]
-foreach entry $memory_gates {
-  lassign $entry memory_gate gate
-  if {![regexp {^(u_[a-z]+(_[0-9])?)/u_(read_|write_)?clock_gate/u_icg$} [plain_name $memory_gate]]} {
-    fault "clock gate [plain_name $memory_gate] below [plain_name $gate] is no memory gate"
+# Leaf gates below the region gates: each memory clock pin has one of its own in
+# its wrapper (u_clock_gate, or u_read_clock_gate and u_write_clock_gate of a
+# register file), which clocks that pin alone, and the sequencer's pipeline
+# has one (u_seq/u_load_clock_gate) that clocks flops only.
+set memory_gate_pattern {^u_[a-z]+(_[0-9])?/u_(read_|write_)?clock_gate/u_icg$}
+set flop_gate_pattern {^u_seq/u_load_clock_gate/u_icg$}
+set leaf_gate_pins [dict create]
+foreach entry $leaf_gates {
+  lassign $entry leaf_gate gate
+  set name [plain_name $leaf_gate]
+  if {![regexp $memory_gate_pattern $name] && ![regexp $flop_gate_pattern $name]} {
+    fault "clock gate $name below [plain_name $gate] is no leaf gate of the plan"
   }
-  dict set memory_gate_pins [plain_name $memory_gate] 0
+  dict set leaf_gate_pins $name [list 0 0]
 }
 foreach sink $sinks {
-  lassign $sink iterm gate branch memory_gate
+  lassign $sink iterm gate branch leaf_gate
   set memory [[[$iterm getInst] getMaster] isBlock]
-  if {$memory && $memory_gate eq ""} {
-    fault "memory clock pin [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] has no memory gate"
-  } elseif {!$memory && $memory_gate ne ""} {
-    fault "flop [plain_name [$iterm getInst]] hangs on memory gate [plain_name $memory_gate]"
-  } elseif {$memory} {
-    set gate_name [plain_name $memory_gate]
-    dict incr memory_gate_pins $gate_name
-    if {![string match "[file dirname [file dirname $gate_name]]/u_ram" [plain_name [$iterm getInst]]]} {
-      fault "memory gate $gate_name clocks [plain_name [$iterm getInst]], a memory of another wrapper"
+  set inst_name [plain_name [$iterm getInst]]
+  if {$memory && $leaf_gate eq ""} {
+    fault "memory clock pin $inst_name/[[$iterm getMTerm] getName] has no memory gate"
+    continue
+  }
+  if {$leaf_gate eq ""} {
+    continue
+  }
+  set gate_name [plain_name $leaf_gate]
+  lassign [dict get $leaf_gate_pins $gate_name] memory_pins flops
+  if {$memory} {
+    incr memory_pins
+    if {![regexp $memory_gate_pattern $gate_name]
+        || "[file dirname [file dirname $gate_name]]/u_ram" ne $inst_name} {
+      fault "leaf gate $gate_name clocks $inst_name, a memory of another wrapper"
+    }
+  } else {
+    incr flops
+    if {![regexp $flop_gate_pattern $gate_name]} {
+      fault "flop $inst_name hangs on memory gate $gate_name"
     }
   }
+  dict set leaf_gate_pins $gate_name [list $memory_pins $flops]
 }
-dict for {gate_name count} $memory_gate_pins {
-  if {$count != 1} {
-    fault "memory gate $gate_name clocks $count memory pins, expected 1"
+dict for {gate_name counts} $leaf_gate_pins {
+  lassign $counts memory_pins flops
+  if {[regexp $memory_gate_pattern $gate_name] && ($memory_pins != 1 || $flops != 0)} {
+    fault "memory gate $gate_name clocks $memory_pins memory pins and $flops flops, expected one memory pin"
   }
+  if {[regexp $flop_gate_pattern $gate_name] && ($memory_pins != 0 || $flops == 0)} {
+    fault "leaf gate $gate_name clocks $memory_pins memory pins and $flops flops, expected flops only"
+  }
+  puts [format "leaf gate %s: %d memory pins, %d flops" $gate_name $memory_pins $flops]
 }
 
 proc free_region {name} {
@@ -247,14 +268,14 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 }
 set regions [dict create]
 foreach region $trunk_regions {
-  dict set regions $region [dict create count 0 low Inf high -Inf slack Inf memory_gates 0 memory_slack Inf]
+  dict set regions $region [dict create count 0 low Inf high -Inf slack Inf leaf_gates 0 leaf_slack Inf]
 }
 set latest -Inf
 set earliest Inf
 set flops 0
 set gated_flops 0
 foreach sink $sinks {
-  lassign $sink iterm gate branch memory_gate
+  lassign $sink iterm gate branch leaf_gate
   set pin [sta::db_to_sta_pin $iterm]
   set name [get_full_name $pin]
   set memory [[[$iterm getInst] getMaster] isBlock]
@@ -324,23 +345,23 @@ foreach gate $gates {
   }
   dict set regions $region slack [expr {min([dict get $regions $region slack], $slack)}]
 }
-# The setup slack of each memory gate's enable against that gate's own clock arrival
-foreach entry $memory_gates {
-  lassign $entry memory_gate gate
+# The setup slack of each leaf gate's enable against that gate's own clock arrival
+foreach entry $leaf_gates {
+  lassign $entry leaf_gate gate
   set region [dict get $gate_regions $gate]
-  set slack [get_property [sta::db_to_sta_pin [$memory_gate findITerm ENA]] slack_max]
+  set slack [get_property [sta::db_to_sta_pin [$leaf_gate findITerm ENA]] slack_max]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
-    fault "the enable of [plain_name $memory_gate] is not timed"
+    fault "the enable of [plain_name $leaf_gate] is not timed"
     continue
   }
-  puts [format "memory_gate/%s %s: region %s, enable slack %.1f ps, clock %.1f ps" $corner \
-    [plain_name $memory_gate] $region $slack \
-    [get_property [sta::db_to_sta_pin [$memory_gate findITerm CLK]] arrival_max_rise]]
+  puts [format "leaf_gate/%s %s: region %s, enable slack %.1f ps, clock %.1f ps" $corner \
+    [plain_name $leaf_gate] $region $slack \
+    [get_property [sta::db_to_sta_pin [$leaf_gate findITerm CLK]] arrival_max_rise]]
   if {$region eq ""} {
     continue
   }
-  dict set regions $region memory_gates [expr {[dict get $regions $region memory_gates] + 1}]
-  dict set regions $region memory_slack [expr {min([dict get $regions $region memory_slack], $slack)}]
+  dict set regions $region leaf_gates [expr {[dict get $regions $region leaf_gates] + 1}]
+  dict set regions $region leaf_slack [expr {min([dict get $regions $region leaf_slack], $slack)}]
 }
 set worst_slack Inf
 dict for {region entry} $regions {
@@ -353,9 +374,9 @@ dict for {region entry} $regions {
     set worst_slack [dict get $entry slack]
     set worst_gate "$region gate"
   }
-  if {[dict get $entry memory_slack] < $worst_slack} {
-    set worst_slack [dict get $entry memory_slack]
-    set worst_gate "$region memory gates'"
+  if {[dict get $entry leaf_slack] < $worst_slack} {
+    set worst_slack [dict get $entry leaf_slack]
+    set worst_gate "$region leaf gates'"
   }
 }
 
@@ -425,11 +446,11 @@ judge slvt_share [expr {$slvt_share > $slvt_share_max}] \
 # Figures by region, for the hand-off table
 set stream [open $out_dir/$corner.csv w]
 puts $stream "# Generated by scripts/clock_report.tcl: [file tail $database] at $corner with $parasitics"
-puts $stream "region,sinks,insertion_min_ps,insertion_max_ps,enable_slack_ps,memory_gates,memory_enable_slack_ps"
+puts $stream "region,sinks,insertion_min_ps,insertion_max_ps,enable_slack_ps,leaf_gates,leaf_enable_slack_ps"
 dict for {region entry} $regions {
-  set memory_slack [expr {[dict get $entry memory_gates] > 0 ? [format %.1f [dict get $entry memory_slack]] : "none"}]
+  set leaf_slack [expr {[dict get $entry leaf_gates] > 0 ? [format %.1f [dict get $entry leaf_slack]] : "none"}]
   puts $stream [format "%s,%d,%.1f,%.1f,%.1f,%d,%s" $region [dict get $entry count] \
-    [dict get $entry low] [dict get $entry high] [dict get $entry slack] [dict get $entry memory_gates] $memory_slack]
+    [dict get $entry low] [dict get $entry high] [dict get $entry slack] [dict get $entry leaf_gates] $leaf_slack]
 }
 close $stream
 
