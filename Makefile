@@ -51,7 +51,8 @@ cts: $(FLOW_DIR)/9_cts.odb
 scan_clock: $(FLOW_DIR)/10_scan_clock.odb
 route_global: $(FLOW_DIR)/11_route_global.odb
 route_detail: $(FLOW_DIR)/12_route_detail.odb
-finish routed: $(FLOW_DIR)/14_finish.odb
+leakage: $(FLOW_DIR)/14_leakage.odb
+finish routed: $(FLOW_DIR)/15_finish.odb
 
 # Content keys: a stage runs again only when the key of its inputs changes.
 # The key holds a digest of the input files and of the settings named in
@@ -115,7 +116,7 @@ $(FLOW_DIR)/7_place_detail.odb: $(FLOW_DIR)/7_place_detail.key
 	$(call timed,$(PNR_RUN) flow/place_detail.tcl,7_place_detail)
 
 # clock trunk, trees, routing and finish, timed at both corners
-.PHONY: clock_trunk cts scan_clock route_global route_detail finish routed gds views signoff signoff_layout
+.PHONY: clock_trunk cts scan_clock route_global route_detail leakage finish routed gds views signoff signoff_layout
 LATE_SCRIPTS := $(FLOW_SCRIPTS) flow/corners.tcl
 
 $(FLOW_DIR)/8_clock_trunk.key: $(FLOW_DIR)/7_place_detail.def flow/clock_trunk.tcl $(LATE_SCRIPTS) FORCE
@@ -130,7 +131,9 @@ $(FLOW_DIR)/12_route_detail.key: $(FLOW_DIR)/11_route_global.def flow/route_deta
 	$(write_key)
 $(FLOW_DIR)/13_hold_eco.key: $(FLOW_DIR)/12_route_detail.def flow/hold_eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
 	$(write_key)
-$(FLOW_DIR)/14_finish.key: $(FLOW_DIR)/13_hold_eco.def flow/finish.tcl $(LATE_SCRIPTS) FORCE
+$(FLOW_DIR)/14_leakage.key: $(FLOW_DIR)/13_hold_eco.def flow/leakage.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+	$(write_key)
+$(FLOW_DIR)/15_finish.key: $(FLOW_DIR)/14_leakage.def flow/finish.tcl $(LATE_SCRIPTS) FORCE
 	$(write_key)
 
 $(FLOW_DIR)/8_clock_trunk.odb: $(FLOW_DIR)/8_clock_trunk.key
@@ -145,11 +148,13 @@ $(FLOW_DIR)/12_route_detail.odb: $(FLOW_DIR)/12_route_detail.key
 	$(call timed,$(PNR_RUN) flow/route_detail.tcl,12_route_detail)
 $(FLOW_DIR)/13_hold_eco.odb: $(FLOW_DIR)/13_hold_eco.key
 	$(call timed,$(PNR_RUN) flow/hold_eco.tcl,13_hold_eco)
-$(FLOW_DIR)/14_finish.odb: $(FLOW_DIR)/14_finish.key
-	$(call timed,$(PNR_RUN) flow/finish.tcl,14_finish)
+$(FLOW_DIR)/14_leakage.odb: $(FLOW_DIR)/14_leakage.key
+	$(call timed,$(PNR_RUN) flow/leakage.tcl,14_leakage)
+$(FLOW_DIR)/15_finish.odb: $(FLOW_DIR)/15_finish.key
+	$(call timed,$(PNR_RUN) flow/finish.tcl,15_finish)
 
 # The final database, DEF, netlist and SPEF come with the finish stage.
-FINAL_STAGE ?= $(FLOW_DIR)/14_finish.odb
+FINAL_STAGE ?= $(FLOW_DIR)/15_finish.odb
 FINAL_DIR := $(FLOW_DIR)/final
 $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_STAGE) ;
 
@@ -191,8 +196,8 @@ $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 # The abstract and both timing models are committed for the level above in
 # views/, and make handoff copies them there from the last build. Sign-off
 # holds the committed ones equal to those that its build has just written.
-# views/release_1.2/ and views/release_1.3/ keep those releases' models.
-.PHONY: handoff view_check release_1.3
+# views/release_1.2/, views/release_1.3/ and views/release_2.0/ keep those releases' models.
+.PHONY: handoff view_check release_1.3 release_2.0
 HANDOFF_NAMES := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 handoff:
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_NAMES)) views/
@@ -207,6 +212,17 @@ release_1.3:
 	mkdir -p $(RELEASE_1_3_DIR)
 	git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_DIR)
 	$(MAKE) -C $(RELEASE_1_3_DIR) eco
+
+# Release 2.0, the 1.125 GHz grade before its power recovery, rebuilt from the
+# commit of its sign-off run. Its final database, GDS and views end in
+# build/release_2.0/build/flow.
+RELEASE_2_0 := ab165f6
+RELEASE_2_0_DIR := build/release_2.0
+release_2.0:
+	rm -rf $(RELEASE_2_0_DIR)
+	mkdir -p $(RELEASE_2_0_DIR)
+	git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_0_DIR)
+	$(MAKE) -C $(RELEASE_2_0_DIR) finish gds views
 
 # Each timing model against the routed block with its SPEF, at a few ports and
 # both corners. Like the own checks below, it judges the views as they stand
@@ -505,6 +521,42 @@ gate_check:
 	  if grep -q "BENCH PASS" $(GATE_DIR)/$$test.log && ! grep -q "BENCH FAIL" $(GATE_DIR)/$$test.log; then \
 	    echo "gate_check $$test: pass"; else echo "gate_check $$test: FAIL"; status=1; fi; \
 	done; exit $$status
+
+# Power of a sign-off run by kind, unit, clock region, memory and threshold
+# voltage. POWER_RUN_DIR is the sign-off output folder and POWER_FLOW_DIR the
+# flow folder of the same build. The workload runs once more on the RTL of the
+# checkout, which must be that build's, with a probe that counts gate edges,
+# register changes and memory accesses. POWER_BESIDE names folders of earlier
+# runs of this target, whose key columns print beside this one's, and
+# POWER_LAYOUT=stacked prints every table once for each folder instead.
+POWER_RUN_DIR ?= $(SIGNOFF_DIR)
+POWER_FLOW_DIR ?= $(FLOW_DIR)
+# sign-off's SS extraction, or the flow's for a run that kept none
+POWER_SPEF ?= $(POWER_RUN_DIR)/parasitics/SS.spef
+POWER_LABEL ?= latest
+POWER_DIR = build/measure/$(POWER_LABEL)
+POWER_BESIDE ?=
+POWER_LAYOUT ?= side
+.PHONY: power_measure
+power_measure:
+	@test -f $(POWER_RUN_DIR)/power/instances.tsv || { echo "no power report in $(POWER_RUN_DIR)"; exit 1; }
+	@test -f $(POWER_FLOW_DIR)/final/$(TOP).odb || { echo "no final database in $(POWER_FLOW_DIR)"; exit 1; }
+	@test -f $(POWER_SPEF) || { echo "no parasitics $(POWER_SPEF)"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	ln -sfn $(abspath $(POWER_RUN_DIR)) $(POWER_DIR)/signoff
+	POWER_DATABASE=$(POWER_FLOW_DIR)/final/$(TOP).odb POWER_SPEF=$(POWER_SPEF) \
+	  POWER_CELLS=$(POWER_DIR)/cells.tsv THREADS=4 $(PNR_RUN) scripts/power_cells.tcl > $(POWER_DIR)/cells.log 2>&1 \
+	  || { tail -5 $(POWER_DIR)/cells.log; exit 1; }
+	python3 scripts/power_probe.py $(POWER_DIR)/cells.tsv $(POWER_DIR)/measure_tb.sv
+	sed 's/<= (wd_in) | (mem\[addr_in\]);/<= (wd_in);/' $(PLATFORM_DIR)/verilog/fakeram_256x128.v \
+	  $(PLATFORM_DIR)/verilog/fakeram_256x64.v > $(POWER_DIR)/fakeram_plain_write.v
+	@grep -q "| (mem" $(POWER_DIR)/fakeram_plain_write.v && { echo "fakeram copy still ORs its writes"; exit 1; } || true
+	$(SIM_RUN) $(POWER_DIR)/workload.log bsync_measure_tb --cache $(POWER_DIR)/cache $(RTL_FILES) $(BENCH_MODELS) \
+	  $(POWER_DIR)/fakeram_plain_write.v model/bsync_model.sv tb/bsync_tb.sv $(POWER_DIR)/measure_tb.sv \
+	  +test=workload +period_ns=$(CORE_PERIOD_NS) || { tail -5 $(POWER_DIR)/workload.log; exit 1; }
+	python3 scripts/power_tables.py $(POWER_DIR) $(POWER_BESIDE) --limits $(SIGNOFF_LIMITS) \
+	  --layout $(POWER_LAYOUT) > $(POWER_DIR)/tables.rst
+	@cat $(POWER_DIR)/tables.rst
 
 # Every corner is reported even after one fails, and old figures are removed
 # first so that the table never mixes runs.

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners 13_hold_eco
+load_corners 14_leakage
 set final_dir $flow_dir/final
 file mkdir $final_dir
 
@@ -55,7 +55,7 @@ if {[llength $clashes] > 0} {
 write_db $final_dir/$::env(TOP).odb
 write_def $final_dir/$::env(TOP).def
 write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $final_dir/$::env(TOP).v
-write_checkpoint 14_finish
+write_checkpoint 15_finish
 
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $final_dir/$::env(TOP).spef

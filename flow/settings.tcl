@@ -215,6 +215,8 @@ set repair_slew_margin 10
 # global routing
 set route_adjustment 0.25
 set setup_margin_route 5
+# Setup margin of the leakage recovery's threshold voltage swap after routing
+set leakage_setup_margin 15
 
 # finish
 set filler_cells {}
