@@ -477,7 +477,7 @@ RTL_MODELS = $(BENCH_MODELS) $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFOR
 .PHONY: checks scan_shift reset_xcheck clock_report
 PROJECT_CHECKS += scan_shift reset_xcheck clock_report check_floorplan
 
-checks: scan_shift reset_xcheck clock_report check_floorplan view_check gate_check equivalence_final pin_check spare_check version_trial
+checks: scan_shift reset_xcheck clock_report check_floorplan view_check gate_check equivalence_final pin_check spare_check version_trial release_targets
 
 
 # cell models of the netlist, written again when the netlist is newer
@@ -557,6 +557,16 @@ power_measure:
 	python3 scripts/power_tables.py $(POWER_DIR) $(POWER_BESIDE) --limits $(SIGNOFF_LIMITS) \
 	  --layout $(POWER_LAYOUT) > $(POWER_DIR)/tables.rst
 	@cat $(POWER_DIR)/tables.rst
+
+# Release 2.1's power targets, which are not sign-off limits, against the
+# sign-off run's power figures and the final DEF's SLVT share
+RELEASE_TARGETS_REPORT ?= $(SIGNOFF_DIR)/report.json
+RELEASE_TARGETS_LAYOUT ?= $(FINAL_DIR)/$(TOP).def
+PROJECT_CHECKS += release_targets
+.PHONY: release_targets
+release_targets: $(call missing,$(RELEASE_TARGETS_LAYOUT))
+	@test -f $(RELEASE_TARGETS_REPORT) || { echo "no sign-off report $(RELEASE_TARGETS_REPORT)"; exit 1; }
+	python3 scripts/release_targets.py $(RELEASE_TARGETS_REPORT) $(RELEASE_TARGETS_LAYOUT)
 
 # Every corner is reported even after one fails, and old figures are removed
 # first so that the table never mixes runs.

@@ -96,6 +96,21 @@ The sink counts are from the final routed layout at ``LAGS`` = 32 and include th
 memories hang on their region's gated tree with the flops: the capture memories on capture, the
 lag memories on search, the prediction memories on seq and the tracking memory on track.
 
+Leaf gates
+----------
+
+From release 2.1 some sinks have a second gate below their region gate (specification, Leaf
+gates). These gates are part of the plan, and the clock tree stage finds them by query.
+
+- Each memory has its own gate in its wrapper (two for a lag register file, one per port). It
+  stays a sink of its region's tree, and the tree builder balances the macro's clock pin through
+  it, so the gate stands on the tree beside the macro about 90 ps before the pin at SS.
+- The handover pipeline's gate, ``u_seq/u_load_clock_gate``, drives 1,429 registers. It takes
+  its clock from the seq gate's output, ``u_gate_seq/u_icg``, so its tree runs beside the seq tree
+  rather than after it. The clock tree stage takes it off the seq net while the trees are built,
+  joins it after, and puts delay buffers in front of it if its registers are earlier than the rest
+  of seq by more than half a buffer. No other region has a leaf gate that drives flops.
+
 Ungated branches
 ----------------
 

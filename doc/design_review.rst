@@ -484,3 +484,88 @@ nanoseconds, and the utilization room of the frozen core.
      - Medium
      - ``make release_1.3`` rebuilds it from its own commit, ECO included, and the plan says so.
      - ``make release_1.3``
+
+Release 2.1: power recovery
+---------------------------
+
+The power plan of release 2.1 (Landerneau-BSYNC release 2.1 power plan) was reviewed against the
+requirements and the specification by a reviewer who had no part in it and who saw no RTL,
+script, run or database. It worked the gates' enable timing, the insertion budget with a second
+gate on a clock path, hold into the memories, the pipeline gate against the strobe rules, the
+leakage swap and the power arithmetic. The rows below are its findings, with the figures of the
+first layout of release 2.1 where they answer a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 43 8 24 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-53
+     - A memory gate balanced like a flop puts the macro's clock pin one gate delay after the
+       region's flops, at 330 to 365 ps at SS, over the 350 ps cap, and the skew at 50 to 85 ps.
+     - High
+     - The tree builder treats each memory gate as the last cell of the region's tree. On the first
+       layout the gates' clocks arrive 90 ps before their macro pins, and every macro pin lies
+       inside its region's range (295 to 320 ps at SS). The clock report now prints each leaf
+       gate's clock and sink arrivals.
+     - ``make clock_report``: insertion, skew and the leaf gate lines at SS, TT and FF
+   * - DR-54
+     - The pipeline gate's tree starts after the gate, so the 1,429 pipeline registers land a gate
+       delay after the rest of seq, and the plan can only delay them further. Balancing the rest of
+       seq to them would move the latest region and the trunk plan's latencies.
+     - High
+     - The pipeline gate takes its clock from the seq gate's output, not from a leaf of the seq
+       tree, so its tree runs beside the region's. On the first layout its registers lie at 303 to
+       309 ps, inside the seq range of 292 to 309 ps. The trunk plan now lists the leaf gates and
+       where each takes its clock. A region of its own would add a tap, an enable register and a
+       trunk leg for registers that work 11 cycles a handover, for the same saving.
+     - ``make clock_report``; doc/clock_trunk.rst
+   * - DR-55
+     - With the memory clock a gate delay late, hold into every memory input rises by 25 to 60 ps
+       and the read path loses as much.
+     - Medium
+     - None needed, because the macro pins stay inside their regions' ranges (DR-53).
+     - Sign-off's slack check, hold at FF and SS
+   * - DR-56
+     - The pipeline gate opens only in ``LOAD``, so no reset edge reaches the pipeline registers.
+     - Low
+     - None needed. The pipeline registers have no reset term, as in release 2.0, and every handover
+       writes them before any read. The specification now says that registers with a reset term
+       use the synchronized reset, and that the pipeline has none.
+     - Bench runs ``reset_core`` and ``two_handovers``
+   * - DR-57
+     - Halving the standard cells' leakage at SS does not show that leakage at TT, sign-off's
+       corner, reaches 1.49 mW, and the new gates and buffers leak too.
+     - Medium
+     - Measured at TT by sign-off on the new layout, with every new cell in place.
+     - Sign-off's power check; ``make release_targets``
+   * - DR-58
+     - The plan's power table adds to 48.04 mW, because the standard cells' leakage is also inside
+       the rows above it.
+     - Low
+     - The leakage row now says that it lies inside the other rows.
+     - This review
+   * - DR-59
+     - The release's targets (43.0 mW, 1.49 mW, 11.0% SLVT) are no sign-off limits, so a miss would
+       pass unnoticed.
+     - Low
+     - ``make release_targets`` judges them against the sign-off report and the final DEF, and
+       ``make signoff`` runs it with the other checks.
+     - ``make release_targets`` (fails on release 2.0's figures)
+   * - DR-60
+     - The leakage stage holds setup to 15 ps, but its SLVT rounds go down to an 8 ps threshold.
+     - Low
+     - The SLVT rounds now end at 18 ps. A swapped cell's path must still keep the floor, which is
+       15 ps, or a scene's own worst slack less 0.5 ps where that is lower.
+     - The stage's own end check
+   * - DR-61
+     - The timing budget says a leaf gate's clock arrives with its sinks', which is false for the
+       pipeline gate, whose clock comes at the seq gate's output.
+     - Low
+     - The row now gives both cases. The pipeline gate's enable has 411 ps of slack at SS on the
+       first layout.
+     - ``make clock_report``

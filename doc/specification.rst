@@ -107,20 +107,26 @@ the only modules that name a macro or a kit cell.
      - Contents
    * - ``bsync_mem_capture``
      - ``u_capture_0`` to ``u_capture_3``
-     - fakeram_256x128 (``u_ram``) and its output register
+     - fakeram_256x128 (``u_ram``), its clock gate (``u_clock_gate``) and its output register
    * - ``bsync_mem_predict``
      - ``u_predict_0``, ``u_predict_1``
-     - fakeram_256x64 (``u_ram``) and its output register
+     - fakeram_256x64 (``u_ram``), its clock gate (``u_clock_gate``) and its output register
    * - ``bsync_mem_lag``
      - ``u_lag_0`` to ``u_lag_3``
-     - fakeregfile_64x64 (``u_ram``) and its output register
+     - fakeregfile_64x64 (``u_ram``), a clock gate for each port (``u_read_clock_gate``,
+       ``u_write_clock_gate``) and its output register
    * - ``bsync_mem_track``
      - ``u_track``
-     - fakeram7_128x64 (``u_ram``) and its output register
+     - fakeram7_128x64 (``u_ram``), its clock gate (``u_clock_gate``) and its output register
    * - ``bsync_clock_gate``
      - ``u_gate_<region>``
      - The region's enable register, reset to 1 and clocked by the ungated branch, and an ICG cell
        with its test enable on ``scan_en``
+   * - ``bsync_leaf_clock_gate``
+     - ``u_clock_gate``, ``u_read_clock_gate``, ``u_write_clock_gate`` in the memory wrappers,
+       ``u_seq/u_load_clock_gate``
+     - An ICG cell below a region gate, enabled by the access or load enable of its sinks at the
+       same edge, with its test enable on ``scan_en``
    * - ``bsync_clock_mux``
      - ``u_clkmux_core``, ``u_clkmux_dfe``, ``u_clkmux_cfg``
      - Selects ``scan_clk`` when ``test_mode`` is 1
@@ -137,9 +143,10 @@ the only modules that name a macro or a kit cell.
        ``u_tie_low``), of which the bit's value picks one to drive it, both kept
 
 Every memory output is registered in its wrapper before any logic, so a read issued at edge ``t``
-gives its data in a register at edge ``t + 2``. A wrapper's ports are ``clk``, ``enable``,
-``write``, ``address``, ``write_data`` and ``read_data`` (``bsync_mem_lag`` has a read port and
-a write port). The kit's views of fakeram7_128x64 and fakeregfile_64x64 are not usable for
+gives its data in a register at edge ``t + 2``. A wrapper's ports are ``clk``, ``test_enable``,
+``enable``, ``write``, ``address``, ``write_data`` and ``read_data`` (``bsync_mem_lag`` has a read
+port and a write port). From release 2.1 the macro's clock passes the wrapper's clock gate, which
+opens only at an edge where the macro reads or writes. The kit's views of fakeram7_128x64 and fakeregfile_64x64 are not usable for
 simulation, so the testbench has its own models of both.
 
 Pipeline
@@ -462,8 +469,10 @@ In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both ar
 at each domain's root selects scan_clk, every clock gate is open through its test enable, and the
 reset synchronizers are held released.
 
-Each domain's reset is synchronized in that domain, and every register uses the synchronizer's
-output as a synchronous reset, so every flop other than the synchronizers can be a scan flop. A
+Each domain's reset is synchronized in that domain, and every register with a reset term uses the
+synchronizer's output as a synchronous reset, so every flop other than the synchronizers can be a
+scan flop. Datapath registers that are written before they are read, such as the handover
+pipeline's, have no reset term. A
 reset of one domain also reaches the other side of each interface that it shares: the core's reset
 is synchronized into clk_dfe and clk_cfg, and the dfe and cfg resets into clk_core. Each side of
 the FIFO and of the configuration crossing stays flushed until both of its resets are released.
@@ -523,6 +532,46 @@ travels from the sequencer across the block, so it is decided a cycle early and 
 the gate wrapper beside the gate, and the hop to the ICG only has to beat the gate's own early
 clock.
 
+Leaf gates
+~~~~~~~~~~
+
+From release 2.1 some sinks have a second gate below their region gate. A leaf gate's enable is
+the one that its sinks use at the same edge, so it has no register, and the ICG's latch holds it
+through the high phase. An edge reaches a sink behind a leaf gate only when both its region gate
+and its leaf gate pass it. In shift mode ``scan_en`` opens every leaf gate too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Leaf gate
+     - Region
+     - Open at an edge when, in the cycle before it
+   * - ``u_capture_<c>/u_clock_gate``
+     - capture
+     - The macro's ``ce_in`` is 1 (a write from the packer, a replay read or a ring access)
+   * - ``u_predict_<h>/u_clock_gate``
+     - seq
+     - The macro's ``ce_in`` is 1 (the handover read or a ring access)
+   * - ``u_lag_<c>/u_read_clock_gate``
+     - search
+     - The register file's ``ren_in`` is 1 (the read port has its own clock pin, ``rclk``)
+   * - ``u_lag_<c>/u_write_clock_gate``
+     - search
+     - The register file's ``wen_in`` is 1 (on ``wclk``)
+   * - ``u_track/u_clock_gate``
+     - track
+     - The macro's ``ce_in`` is 1
+   * - ``u_seq/u_load_clock_gate``
+     - seq
+     - The sequencer is in ``LOAD`` (``loading``), which covers every load of the handover
+       pipeline's registers
+
+A memory gate hangs on its region's tree beside the macro, and the tree builder balances the macro
+pin through it. The pipeline gate drives 1,429 registers through a tree of its own, which starts
+at the seq gate's output and is balanced to the rest of the region. The trunk plan lists both
+kinds.
+
 Timing budget
 -------------
 
@@ -568,11 +617,35 @@ about 25 ps that costs about 25 ps, and at the skew limit of 80 ps it would cost
    * - Gate enable to the ICG
      - the gate's own early clock
      - Enable register beside the gate
+   * - Leaf gate enable to its ICG
+     - about one cycle, less the ICG's setup and the gate's lead on its sinks
+     - A memory gate is the last cell of its region's tree, about 90 ps ahead of its macro pin. The
+       pipeline gate takes the seq gate's output, about 145 ps ahead of its registers, and its
+       enable comes from the state register
 
 The handover keeps its 13 cycles, 11.5 ns at 888 ps, and the search its 4,170 cycles. The
 1.125 GHz grade adds no pipeline stage, because release 1.3's layout timed at 888 ps failed only
 where cells had been sized for 941 ps, and the same RTL synthesized and laid out at 888 ps closes
 (Landerneau-BSYNC 1.125 GHz grade, What fails at 888 ps).
+
+Power
+-----
+
+Sign-off computes power on the testbench's workload run at TT, on the final netlist with extracted
+wires, and adds a fixed figure for each memory (3.0 mW for a 256x128, 1.8 mW for a 256x64 and
+1.2 mW for a 64x64 or 128x64, 21.6 mW in all), which no design change moves. Release 2.1 holds
+the rest down in three ways (Landerneau-BSYNC release 2.1 power plan).
+
+- A memory's clock pin takes 1.345 pJ at every edge, whether the macro is enabled or not, so each
+  memory is clocked only when it is accessed (Leaf gates above).
+- The handover pipeline's registers are clocked only while the sequencer loads.
+- After routing, cells with slack to spare move from SLVT to LVT and from LVT to RVT, since an
+  SLVT cell leaks about ten times an LVT cell.
+
+The targets of release 2.1 are at most 43.0 mW on the workload and at most 1.49 mW of leakage,
+with the SLVT share at or below 11.0%. The regions that work on every sample (ingress, wipeoff,
+replica and egress) stay open while samples flow, and their trees and registers take most of what
+is left beside the memories' fixed figure.
 
 Floorplan
 ---------

@@ -323,7 +323,7 @@ proc swap {inst flavor} {
 # cell (at SS about 7 nW against 50 nW). A cell that was put back is not tried
 # again at that step.
 set rounds {
-  SL L {160 110 80 60 45 35 25 18 12 8}
+  SL L {160 110 80 60 45 35 25 18}
   L R {160 110 80 60 45 35 25}
 }
 # Putting a cell back is taken to recover this share of its delay on the

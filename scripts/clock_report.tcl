@@ -272,6 +272,7 @@ foreach region $trunk_regions {
 }
 set latest -Inf
 set earliest Inf
+set leaf_arrivals [dict create]
 set flops 0
 set gated_flops 0
 foreach sink $sinks {
@@ -304,6 +305,9 @@ foreach sink $sinks {
     set latest_pin $name
   }
   set earliest [expr {min($earliest, $arrival)}]
+  if {$leaf_gate ne ""} {
+    dict lappend leaf_arrivals [plain_name $leaf_gate] $arrival
+  }
 
   set inst_name [plain_name [$iterm getInst]]
   if {$gate ne ""} {
@@ -354,9 +358,11 @@ foreach entry $leaf_gates {
     fault "the enable of [plain_name $leaf_gate] is not timed"
     continue
   }
-  puts [format "leaf_gate/%s %s: region %s, enable slack %.1f ps, clock %.1f ps" $corner \
-    [plain_name $leaf_gate] $region $slack \
-    [get_property [sta::db_to_sta_pin [$leaf_gate findITerm CLK]] arrival_max_rise]]
+  set arrivals [dict get $leaf_arrivals [plain_name $leaf_gate]]
+  puts [format "leaf_gate/%s %s: region %s, enable slack %.1f ps, gate clock %.1f ps, sinks %.1f to %.1f ps" \
+    $corner [plain_name $leaf_gate] $region $slack \
+    [get_property [sta::db_to_sta_pin [$leaf_gate findITerm CLK]] arrival_max_rise] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   if {$region eq ""} {
     continue
   }
