@@ -72,7 +72,7 @@ foreach port $clock_ports {
           }
           dict set roles $name gate
         } else {
-          dict set roles $name memory_gate
+          dict set roles $name leaf_gate
         }
         if {![dict exists $clock_of $name]} {
           dict set clock_of $name $port

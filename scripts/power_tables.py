@@ -37,7 +37,7 @@ CLOCK_ROLES = {
     "trunk": "trunk, taps and ungated legs",
     "balance": "balance buffers",
     "gate": "region clock gates",
-    "memory_gate": "memory clock gates",
+    "leaf_gate": "leaf clock gates (memories and pipeline)",
     "tree": "tree buffers and inverters",
     "other": "other cells on clock nets",
 }

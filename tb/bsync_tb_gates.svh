@@ -46,6 +46,20 @@
   int gate_open_checks[GATE_REGIONS];
   int gate_misses[GATE_REGIONS][2];
 
+  // Memory clock gates, judged by their own probes at every edge of the region clock
+  localparam int MEMORY_GATES = bsync_tb_gates::MEMORY_GATES;
+  bit memory_active = 1'b0;
+  int memory_misses[MEMORY_GATES][3];
+
+  // The handover pipeline's gate, open while the sequencer loads. Spans of region 1 need it
+  // open, those of region 0 allow it.
+  bit load_active = 1'b0;
+  bit load_passed[GATE_SPAN];
+  gate_span_t load_spans[$];
+  int load_open_checks = 0;
+  int load_closed_checks = 0;
+  int load_misses[2];
+
   // Work that the bench has seen start and not yet end
   int gate_load_edge = -1;
   int gate_load_busy = 0;
@@ -177,14 +191,82 @@
     end
   endfunction
 
-  // In the gate check the probes must name every region. The testbench alone has none and
-  // judges nothing here.
+  function automatic void memory_miss(bsync_tb_gates::memory_miss_t miss);
+    string name;
+    name = bsync_tb_gates::memory_names[miss.gate];
+    memory_misses[miss.gate][miss.kind]++;
+    if (memory_misses[miss.gate][miss.kind] <= 3) begin
+      case (miss.kind)
+        0: fail($sformatf("%s memory clock gate open at edge %0d, where the macro is not accessed", name, miss.edge_number));
+        1: fail($sformatf("%s memory clock gate closed at edge %0d, where the macro is accessed", name, miss.edge_number));
+        default: fail($sformatf("%s memory enable unknown before edge %0d", name, miss.edge_number));
+      endcase
+    end
+  endfunction
+
+  // The sequencer loads from the edge after a strobe's, so the gate passes t0 + 2 to the posting
+  // edge, and one edge more either side is allowed
+  function automatic int load_span(bit need, int first, int last);
+    bit [GATE_REGIONS-1:0] kind;
+    kind = '0;
+    if (need) kind[1] = 1'b1;
+    else kind[0] = 1'b1;
+    return gate_span_add(load_spans, kind, first, last);
+  endfunction
+
+  function automatic void load_window(int t0);
+    void'(load_span(1'b1, t0 + 2, t0 + LOAD_POST_EDGES));
+    void'(load_span(1'b0, t0 + 1, t0 + LOAD_POST_EDGES + 1));
+  endfunction
+
+  // A loss or a reset at about edge d ends the load, so the gate need not be open from there on
+  function automatic void load_stop(int d);
+    foreach (load_spans[i]) if (load_spans[i].region == 1 && load_spans[i].last > d) load_spans[i].last = d;
+  endfunction
+
+  function automatic void load_judge(int edge_number);
+    bit [GATE_REGIONS-1:0] spans;
+    bit passed;
+    passed = load_passed[edge_number % GATE_SPAN];
+    spans = gate_spans_at(load_spans, edge_number);
+    if (spans[1]) begin
+      load_open_checks++;
+      if (!passed) load_miss(1'b1, edge_number);
+    end else if (!spans[0]) begin
+      load_closed_checks++;
+      if (passed) load_miss(1'b0, edge_number);
+    end
+    load_passed[edge_number % GATE_SPAN] = 1'b0;
+    if (edge_number % 256 == 0) gate_spans_prune(load_spans, edge_number);
+  endfunction
+
+  function automatic void load_miss(bit closed, int edge_number);
+    load_misses[closed]++;
+    if (load_misses[closed] <= 3) begin
+      fail($sformatf("load clock gate %s at edge %0d, where the sequencer %s", closed ? "closed" : "open", edge_number,
+                     closed ? "loads" : "does not load"));
+    end
+  endfunction
+
+  // In the gate check the probes must name every region, every memory gate, every macro port
+  // behind one and the pipeline gate, and every ICG cell must be one of them. The testbench
+  // alone has none and judges nothing here.
   initial begin
     #0.1;
     gate_active = bsync_tb_gates::probed == GATE_ALL;
     if (!gate_active && (bsync_tb_gates::probes > 0 || bsync_tb_gates::required)) begin
       fail($sformatf("clock gate probes found %0d cells, regions %b", bsync_tb_gates::probes, bsync_tb_gates::probed));
     end
+    memory_active = bsync_tb_gates::memory_probed == '1 && bsync_tb_gates::access_probed == '1;
+    if (!memory_active && (bsync_tb_gates::probes > 0 || bsync_tb_gates::required)) begin
+      fail($sformatf("memory clock gate probes found gates %b, macro ports %b", bsync_tb_gates::memory_probed,
+                     bsync_tb_gates::access_probed));
+    end
+    load_active = bsync_tb_gates::load_probed == 1;
+    if (!load_active && (bsync_tb_gates::probes > 0 || bsync_tb_gates::required)) begin
+      fail($sformatf("load clock gate probes found %0d cells", bsync_tb_gates::load_probed));
+    end
+    foreach (bsync_tb_gates::unknown_cells[i]) fail($sformatf("clock gate cell of no known gate: %s", bsync_tb_gates::unknown_cells[i]));
   end
 
   always @(posedge clk_core) begin
@@ -192,6 +274,19 @@
     gate_history[gate_edge % GATE_SPAN] = bsync_tb_gates::enable_seen;
     // The enable registers power up unknown and take the reset at the first two edges
     if (gate_active && gate_edge > GATE_LAG + 2) gate_judge(gate_edge - GATE_LAG);
+
+    // The memory gates' probes judge at the falling edge and read the number of this edge
+    bsync_tb_gates::core_edge = gate_edge;
+    bsync_tb_gates::memory_judging = memory_active && gate_edge > 2;
+    while (bsync_tb_gates::memory_misses.size() > 0) memory_miss(bsync_tb_gates::memory_misses.pop_front());
+
+    // Edges before the first two, which the unknown power-up state may pass, are never judged
+    while (bsync_tb_gates::load_edges.size() > 0) begin
+      int passed;
+      passed = bsync_tb_gates::load_edges.pop_front();
+      if (passed > 2) load_passed[passed % GATE_SPAN] = 1'b1;
+    end
+    if (gate_active && load_active && gate_edge > GATE_LAG + 2) load_judge(gate_edge - GATE_LAG);
   end
 
   // What the ports show now, for the next edge; called at the falling edge after the inputs
@@ -277,6 +372,7 @@
     if (gate_init_need != 0 && t0 <= gate_load_edge + LOAD_POST_EDGES + 1) gate_end(gate_init_need, 0);
     gate_discard(t0, 1'b0);
     gate_load_edge = t0;
+    load_window(t0);
     gate_load_busy = gate_busy((1 << GATE_WIPEOFF) | (1 << GATE_REPLICA), t0 + LOAD_POST_EDGES - 2, GATE_OPEN);
     gate_init_need = gate_need(1 << GATE_TRACK, t0 + LOAD_POST_EDGES + 1, t0 + LOAD_POST_EDGES + 1);
     void'(gate_busy(1 << GATE_TRACK, t0 + LOAD_POST_EDGES - 2, t0 + LOAD_POST_EDGES + 40));
@@ -293,11 +389,15 @@
     gate_discard(core_reset_edge, 1'b1);
     gate_end(gate_init_need, core_reset_edge);
     gate_init_need = 0;
+    // The reset's first edge may still find the sequencer loading
+    load_stop(core_reset_edge);
+    void'(load_span(1'b0, core_reset_edge + 1, core_reset_edge + 2));
   endfunction
 
   function automatic void gate_dfe_reset();
     if (!gate_active) return;
     gate_discard(dfe_reset_core_edge, 1'b1);
+    load_stop(dfe_reset_core_edge);
   endfunction
 
   // Words carrying a drop count, and the first word after a dfe reset
@@ -305,6 +405,7 @@
     if (!gate_active) return;
     void'(gate_busy(GATE_ALL, e - 8, e + 24));
     gate_discard(e, 1'b1);
+    load_stop(e - DROPS_SLACK_EDGES);
   endfunction
 
   // A block starts with its word 0 in the splitter at edge e
@@ -348,7 +449,10 @@
     gate_word_mark[e % GATE_SPAN] = 1'b1;
     number = model.word_count - 1;
 
-    if (model.event_load && gate_load_busy != 0) begin
+    // A strobe can come after the word that takes an earlier strobe's load and before that word
+    // reaches dmd_*. Such a load is matched to its own strobe edge, so that the later strobe's
+    // pending load is kept for the word that takes it and its dwell is judged.
+    if (model.event_load && gate_load_busy != 0 && model.load_post_edge - LOAD_POST_EDGES == gate_load_edge) begin
       gate_end(gate_load_busy, e + 2);
       void'(gate_need((1 << GATE_WIPEOFF) | (1 << GATE_REPLICA), gate_load_edge + LOAD_POST_EDGES + 1, e + 1));
       gate_load_busy = 0;
@@ -430,4 +534,25 @@
       end
     end
     note($sformatf("clock gate edges checked open/closed:%s", text));
+
+    if (load_active) begin
+      if (load_misses[0] > 3) fail($sformatf("load clock gate open without a load %0d times in all", load_misses[0]));
+      if (load_misses[1] > 3) fail($sformatf("load clock gate closed while loading %0d times in all", load_misses[1]));
+      note($sformatf("load clock gate edges checked open/closed: %0d/%0d", load_open_checks, load_closed_checks));
+    end
+
+    if (!memory_active) return;
+    while (bsync_tb_gates::memory_misses.size() > 0) memory_miss(bsync_tb_gates::memory_misses.pop_front());
+    text = "";
+    for (int m = 0; m < MEMORY_GATES; m++) begin
+      text = {text, $sformatf(" %s %0d/%0d", bsync_tb_gates::memory_names[m], bsync_tb_gates::memory_open_checks[m],
+                              bsync_tb_gates::memory_closed_checks[m])};
+      if (memory_misses[m][0] > 3) fail($sformatf("%s memory clock gate open without an access %0d times in all",
+                                                  bsync_tb_gates::memory_names[m], memory_misses[m][0]));
+      if (memory_misses[m][1] > 3) fail($sformatf("%s memory clock gate closed with an access %0d times in all",
+                                                  bsync_tb_gates::memory_names[m], memory_misses[m][1]));
+      if (memory_misses[m][2] > 3) fail($sformatf("%s memory enable unknown %0d times in all",
+                                                  bsync_tb_gates::memory_names[m], memory_misses[m][2]));
+    end
+    note($sformatf("memory clock edges checked with/without an access:%s", text));
   endfunction
