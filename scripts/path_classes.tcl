@@ -83,6 +83,9 @@ proc class_of {start_pin end_pin} {
   if {[string match u_gate_* [unit_of $end_instance]]} {
     return "gate enable"
   }
+  if {[regexp {/u_[a-z_]*clock_gate/u_icg/ENA$} $end_name]} {
+    return "leaf gate enable"
+  }
   if {[is_memory $start_instance] || [is_memory $end_instance]} {
     return "memory"
   }
