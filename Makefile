@@ -524,8 +524,8 @@ gate_check:
 
 # Power of a sign-off run by kind, unit, clock region, memory and threshold
 # voltage. POWER_RUN_DIR is the sign-off output folder and POWER_FLOW_DIR the
-# flow folder of the same build. The workload runs once more on the RTL of the
-# checkout, which must be that build's, with a probe that counts gate edges,
+# flow folder of the same build. The workload (POWER_TEST) runs once more on the
+# RTL of the checkout, which must be that build's, with a probe that counts gate edges,
 # register changes and memory accesses. POWER_BESIDE names folders of earlier
 # runs of this target, whose key columns print beside this one's, and
 # POWER_LAYOUT=stacked prints every table once for each folder instead.
@@ -537,6 +537,8 @@ POWER_LABEL ?= latest
 POWER_DIR = build/measure/$(POWER_LABEL)
 POWER_BESIDE ?=
 POWER_LAYOUT ?= side
+# the testbench run whose activity the sign-off run took ([power] workload)
+POWER_TEST ?= workload
 .PHONY: power_measure
 power_measure:
 	@test -f $(POWER_RUN_DIR)/power/instances.tsv || { echo "no power report in $(POWER_RUN_DIR)"; exit 1; }
@@ -553,7 +555,7 @@ power_measure:
 	@grep -q "| (mem" $(POWER_DIR)/fakeram_plain_write.v && { echo "fakeram copy still ORs its writes"; exit 1; } || true
 	$(SIM_RUN) $(POWER_DIR)/workload.log bsync_measure_tb --cache $(POWER_DIR)/cache $(RTL_FILES) $(BENCH_MODELS) \
 	  $(POWER_DIR)/fakeram_plain_write.v model/bsync_model.sv tb/bsync_tb.sv $(POWER_DIR)/measure_tb.sv \
-	  +test=workload +period_ns=$(CORE_PERIOD_NS) || { tail -5 $(POWER_DIR)/workload.log; exit 1; }
+	  +test=$(POWER_TEST) +period_ns=$(CORE_PERIOD_NS) || { tail -5 $(POWER_DIR)/workload.log; exit 1; }
 	python3 scripts/power_tables.py $(POWER_DIR) $(POWER_BESIDE) --limits $(SIGNOFF_LIMITS) \
 	  --layout $(POWER_LAYOUT) > $(POWER_DIR)/tables.rst
 	@cat $(POWER_DIR)/tables.rst
