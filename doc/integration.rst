@@ -12,7 +12,8 @@ clock, time, test and power it.
 ``make views`` builds the hand-off views from the final database: GDS, a LEF abstract, Liberty
 models at SS and FF, the netlist, SPEF at both corners and the constraints. The abstract and the
 two models are also committed in views/ (``make handoff``), and sign-off holds them equal to a
-fresh build. views/release_1.3/ and views/release_1.2/ keep the models of those releases. Each
+fresh build. views/release_2.0/, views/release_1.3/ and views/release_1.2/ keep the models of
+those releases. Each
 model is written in a session with its own corner alone. The models keep the clock-to-output arcs
 without the 5% derate of the block's constraints and the setup and hold checks with it, so the
 level above must derate the block's arcs as it derates its own cells. ``make view_check``
@@ -21,6 +22,32 @@ carry the insertion delay of clk_core, clk_dfe and clk_cfg as clock tree path ar
 trees can be balanced against them. The memories have no layout in the kit, so the GDS holds them
 as empty cells under their macro names (``fakeram_256x128``, ``fakeram_256x64``,
 ``fakeregfile_64x64``, ``fakeram7_128x64``), and the chip's GDS merge must supply them.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 1.125 GHz grade with its power brought down. It drops into the place of release
+2.0 with the same pins, outline, memories, function and clock. For the level above:
+
+- Power on the workload is 37.2 mW against release 2.0's 47.9 mW, and leakage 1.48 mW against
+  1.57 mW. On the testbench's run with two handovers it is 39.6 mW against 57.4 mW. The static
+  drop is 1.06% on each rail, against 1.50% (see Power).
+- Each memory's clock now passes a gate of its own, and the handover pipeline's registers a gate
+  that opens only while the sequencer loads. These 16 leaf gates lie below the nine region gates,
+  whose trunk plan is unchanged. In shift mode ``scan_en`` opens them all, as it opens the region
+  gates.
+- The insertion delay of clk_core is 292 to 324 ps at SS, 221 to 245 ps at TT and 180 to 205 ps
+  at FF, against release 2.0's 254 to 279, 197 to 217 and 165 to 186 ps, and its mean arrival at
+  the registers is 289.3 ps at SS, 222.7 ps at TT and 186.8 ps at FF (250.8, 196.1 and 167.1 ps
+  before). The chip's trunk must be balanced again against the new models (see Clocks).
+- The timing models in views/ are the new layout's. Release 2.0's stay in views/release_2.0/.
+- ``ID`` reads 0x4253594E43000201.
+- The pins are unchanged, and ``make pin_check`` holds the new abstract to the pin file. The 834
+  spare cells and the version bit pairs are placed again, at the positions of the new spare
+  table.
+
+The figures in the sections below come from release 2.1's whole run (commit 528a641), unless a
+paragraph names another.
 
 Release 2.0
 -----------
@@ -45,8 +72,7 @@ place of release 1.3, the 1.0625 GHz grade. For the level above:
 - Power on the workload is 47.9 mW against release 1.3's 46.6 mW at 941 ps and 47.6 mW on its
   layout at 888 ps, and the static drop stays at 1.50% (see Power).
 
-The figures in the sections below come from release 2.0's whole run (commit ab165f6), unless a
-paragraph names another. Release 1.3's figures are in its own commit's notes.
+Release 1.3's figures are in its own commit's notes.
 
 Outline and pins
 ----------------
@@ -77,8 +103,10 @@ Clocks
 clk_core passes the test clock mux at its pin and then a planned trunk of placed buffers that ends
 in one gate per region (Landerneau-BSYNC clock trunk plan). The specification caps its insertion
 delay at 350 ps at every flop and memory clock pin at every corner, so that the block matches both
-neighbours. The clock report (``make clock_report``) measured these figures with extracted
-parasitics on release 2.0's layout in its whole run:
+neighbours. Below the region gates, each memory has its own leaf gate and the handover pipeline
+another (specification, Leaf gates), and the insertion delay counts through them. The clock
+report (``make clock_report``) measured these figures with extracted parasitics on release 2.1's
+layout in its whole run:
 
 .. list-table::
    :header-rows: 1
@@ -87,21 +115,21 @@ parasitics on release 2.0's layout in its whole run:
      - Insertion over all regions (ps)
      - Skew (ps)
    * - SS
-     - 254.2 to 279.3
-     - 25.0
+     - 291.8 to 324.0
+     - 32.2
    * - TT
-     - 196.6 to 217.4
-     - 20.9
+     - 220.7 to 245.4
+     - 24.6
    * - FF
-     - 164.8 to 185.9
-     - 21.1
+     - 180.0 to 204.7
+     - 24.7
 
 The ranges of each region at SS and FF are written by the clock report from the same database:
 
 .. include:: clock_regions.rst
 
 Every clk_core budget below counts from the mean arrival of clk_core at the block's registers,
-which sign-off measured at 250.8 ps at SS, 196.1 ps at TT and 167.1 ps at FF in release 2.0's
+which sign-off measured at 289.3 ps at SS, 222.7 ps at TT and 186.8 ps at FF in release 2.1's
 whole run.
 The east neighbour exchanges ``dmd_``, ``corr_`` and ``ho_`` with the block, so it must clock its
 own registers on these ports at the same arrival, with the chip's trunk bringing the edge to both
@@ -109,14 +137,14 @@ clock pins at the same time. Any difference between the two arrivals comes out o
 neighbour clocked later than the block gains setup margin on our outputs and loses the same on
 their hold, and it loses setup margin on the inputs that it drives into us. An earlier one does
 the reverse. The west neighbour meets the block on clk_dfe only, where the same holds against our
-mean clk_dfe arrival (150.0 ps at SS, 91.3 ps at FF, same run).
+mean clk_dfe arrival (135.7 ps at SS, 82.3 ps at FF, same run).
 
 clk_dfe and clk_cfg are asynchronous to clk_core and to each other. Each has its own test clock
 mux at its pin and an ordinary tree. The ingress FIFO and the ring crossing synchronize everything
 that passes between the domains, so the chip needs no phase relation between the three clocks.
 clk_dfe must not run faster than 250 MHz, for which the core's draining of the FIFO is sized
 (Landerneau-BSYNC specification, Sample flow). The mean clk_cfg arrival at the ring registers is
-111.8 ps at SS (same run).
+108.7 ps at SS (same run).
 
 scan_clk is used in shift mode only (see Test). In functional use ``test_mode`` blocks it at the
 three muxes, and it should be held low so that the balance buffers in front of the clk_dfe and
@@ -201,10 +229,11 @@ with a load of 3 fF. A weaker driver or a longer wire at the top takes its extra
 budget, and a buffer next to the pin restores the assumption. Every output comes straight from a
 register through its port buffer. The clocked inputs pass a few cells to their registers, up to
 nine for ``corr_ready`` and up to 14 for the ring's inputs on their 10 ns clock (``make
-path_classes``). In release 2.0's whole run the block's worst setup path is
-``corr_ready`` into the correction queue at SS (+26.3 ps), and its worst hold path is hold at FF
-from ``ho_time[18]`` into the sequencer (+19.3 ps), so the east neighbour must keep to both
-budgets and to the minimum delay of 0 exactly.
+path_classes``). In release 2.1's whole run the block's worst setup path is ``ho_strobe`` into
+the seq gate's enable register at SS (+11.7 ps), then ``ho_strobe`` into the strobe time register
+and ``corr_ready`` into the correction queue (+14.2 and +15.2 ps), and its worst hold path is
+hold at FF from ``ho_time[20]`` into the sequencer (+15.0 ps), so the east neighbour must keep to
+both budgets and to the minimum delay of 0 exactly.
 
 Three interfaces have a protocol beyond sampled data, and the interface document gives their
 rules:
@@ -291,8 +320,8 @@ each chain and toggles, so it should reach only the chip's test logic.
 Power
 -----
 
-On the testbench's sustained workload (functional mode, TT, clk_core at 888 ps) release 2.0's
-whole run gives 47.9 mW for the block:
+On the testbench's sustained workload (functional mode, TT, clk_core at 888 ps) release 2.1's
+whole run gives 37.2 mW for the block:
 
 .. list-table::
    :header-rows: 1
@@ -300,31 +329,33 @@ whole run gives 47.9 mW for the block:
    * - Part
      - Power (mW)
    * - Clock network
-     - 5.0
+     - 4.2
    * - Flops
-     - 8.6
+     - 7.2
    * - Other logic
-     - 2.9
+     - 2.7
    * - Memories, from their views on the workload (estimate)
-     - 9.8
+     - 1.5
    * - Memories, the specification's figures for IR analysis (estimate)
      - 21.6
    * - Total
-     - 47.9
+     - 37.2
 
-The memories take 31.4 mW of the total. Sign-off adds the specification's per-memory figures
-for IR analysis to each memory on top of what its view gives, which is why they stand as a row of
-their own. Leakage is 1.57 mW of the total, against 1.5 mW in release 1.3, nearly all of it in
-the memories' views, although the SLVT share of the cells rose from 4.3% to 11.0%. The clock
-network and the flops take about 0.4 and 0.5 mW more than release 1.3 at 941 ps. The activity comes from a run
-without cell delays, so glitch power is left out.
+The memories take 23.1 mW of the total. Sign-off adds the specification's per-memory figures for
+IR analysis to each memory on top of what its view gives, which is why they stand as a row of
+their own. Each memory is now clocked only when it is accessed, so its view's part fell from
+9.8 mW in release 2.0 to 1.5 mW, most of it the memories' leakage of 1.42 mW. Leakage is 1.48 mW
+of the total, and the SLVT share of the cells is 2.0%. On the testbench's run with two handovers
+the block takes 39.6 mW (57.4 mW in release 2.0). The activity comes from a run without cell
+delays, so glitch power is left out. The power by unit, region and memory is in the run record of
+release 2.1.
 
 The static IR drop is computed at that power with ideal supplies on the block's own M9 pin straps,
 so it is the block's part of the chip's drop only. The drops of the levels add, and the
 specification's limit of 3% per rail is the block's share of the chip's limit. The block's own
-drop in release 2.0's whole run is 1.49% on VDD (10.5 mV, at ``u_lag_0/u_ram``) and 1.50% on VSS
-(10.5 mV, at ``u_lag_2/u_ram``), of the 0.7 V supply at TT, as in release 1.3, because the
-memories set it. So 1.5 points of the block's share are left. The chip's grid, from its supply to
+drop in release 2.1's whole run is 1.06% on VDD (7.41 mV) and 1.06% on VSS (7.43 mV), of the
+0.7 V supply at TT, against 1.50% in release 2.0, because the block draws 22% less current, most
+of the saving at the memories, which set the drop. So 1.9 points of the block's share are left. The chip's grid, from its supply to
 the block's M9 straps, must stay within the chip's limit minus these figures on each rail. Each
 memory has its own M6 and M7 straps up to the M8 and M9 mesh at 21.6 um (run record "Power grid over the memories").
 

@@ -1,5 +1,5 @@
 Release 2.1 layouts: memory gates, the pipeline gate and the leakage stage
-=========================================================================
+==========================================================================
 
 Four flow runs from the RTL to the finish stage decided the shape of release 2.1, each at 888 ps
 with 8 threads, in a working build beside the checkout. Power is sign-off's power check alone

@@ -181,13 +181,50 @@ the step that gives the figure.
      - 4 gcell edges, each with free tracks
      - 0 (sign-off); 0 router markers
      - 20,914
+   * - ``2026-12-22-power-layouts`` (memory gates)
+     - 6201f8f
+     - Finish, the flow's own timing
+     - +5.8
+     - 0
+     - +16.8
+     - not read
+     - not run
+     - not read
+   * - ``2026-12-22-power-layouts`` (pipeline gate on a leaf of the seq tree)
+     - 455af40
+     - Finish, the flow's own timing; clock report failed
+     - +1.7
+     - 0
+     - +18.3
+     - not read
+     - not run
+     - not read
+   * - ``2026-12-22-power-layouts`` (pipeline gate beside the seq tree, leakage stage)
+     - bdab968
+     - Finish, and sign-off's slack and power
+     - +11.7 (sign-off)
+     - 0
+     - +15.0 (sign-off)
+     - not read
+     - not run
+     - 21,043 (the flow's figure, taps included)
+   * - ``2026-12-22-release-2.1``
+     - 528a641
+     - Whole sign-off from a clean checkout, 888 ps
+     - +11.7
+     - 0
+     - +15.0
+     - 4 gcell edges, each with free tracks
+     - 0 (sign-off); 0 router markers
+     - 20,902
 
-Seven records decided something without a flow run of their own: ``2026-12-20-timing-model``
+Eight records decided something without a flow run of their own: ``2026-12-20-timing-model``
 (the hand-off models against the routed block), ``2026-12-21-mutants`` (three attempts at the
 mutation check), ``2026-12-21-drc-windows``, ``2026-12-21-drc-windows-1.2`` and
 ``2026-12-21-drc-windows-1.3`` (DRC with other seeds on the layouts of 59b0e2e, release 1.2 and
-release 1.3), ``2026-12-22-drc-windows-2.0`` (the same on release 2.0's layout) and
-``2026-12-21-survivor-traces`` (traces of the gate enable survivors, which found the reset fault).
-runs/signoff.csv holds the figures of the last recorded runs: release 2.0's under
+release 1.3), ``2026-12-22-drc-windows-2.0`` (the same on release 2.0's layout),
+``2026-12-21-survivor-traces`` (traces of the gate enable survivors, which found the reset fault)
+and ``2026-12-22-power-measure`` (where release 2.0's power goes, which set release 2.1's plan).
+runs/signoff.csv holds the figures of the last recorded runs: release 2.1's under
 ``bsync_1125``, and release 1.3's run of 84f5894 under ``bsync`` (its release 1.2) and
-``bsync_eco`` (its ECO). Release 1.1's ECO figures are in its record.
+``bsync_eco`` (its ECO). Release 2.0's figures are in its record. Release 1.1's ECO figures are in its record.

@@ -18,19 +18,19 @@ bsync,wire_length_um,508388
 bsync_1125,bench_dropped_samples,0
 bsync_1125,bench_handover_cycles,13
 bsync_1125,bench_search_cycles,4170
-bsync_1125,cell_area_um2,12593.7
+bsync_1125,cell_area_um2,12582
 bsync_1125,core_area_um2,35221
 bsync_1125,die_area_um2,36894.3
-bsync_1125,excepted_endpoints,3620
+bsync_1125,excepted_endpoints,3622
 bsync_1125,exceptions,18
-bsync_1125,hold_slack_ns,0.019325
+bsync_1125,hold_slack_ns,0.015046
 bsync_1125,max_delays_ns,5.888
 bsync_1125,period_ns,0.888
-bsync_1125,power_mw,47.8886
-bsync_1125,setup_slack_ns,0.026324
-bsync_1125,synth_cells,69999
-bsync_1125,timed_endpoints,60781
-bsync_1125,wire_length_um,520097
+bsync_1125,power_mw,37.2455
+bsync_1125,setup_slack_ns,0.011665
+bsync_1125,synth_cells,69499
+bsync_1125,timed_endpoints,60814
+bsync_1125,wire_length_um,509937
 bsync_eco,bench_dropped_samples,0
 bsync_eco,bench_handover_cycles,13
 bsync_eco,bench_search_cycles,4170
