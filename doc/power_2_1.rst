@@ -68,7 +68,7 @@ two prediction, four lag read, four lag write and one tracking.
   macro pin and each macro pin lies inside its region's insertion range. Hold into the memories
   and the read path keep their budgets.
 - The access enables come from registers in their units, so on the first layout every one has
-  over 350 ps of slack at SS, even with the gate's early clock.
+  at least 350 ps of slack at SS, even with the gate's early clock.
 - In shift mode ``scan_en`` forces each gate open, as at the region gates.
 - The read data registers stay on the region clock.
 
@@ -133,6 +133,15 @@ region trees balanced to the latest region. The new gates are below the region g
 trunk, taps and the latency plan do not change. The region trees of wipeoff, replica and egress
 take most of the clock network's power, and those regions have work at over 80% of their open
 edges, so shortening them would buy little.
+
+Result
+------
+
+Release 2.1's whole run (runs/2026-12-22-release-2.1.rst) gives 37.25 mW on the workload and
+39.64 mW on the two-handover run, against release 2.0's 47.89 and 57.40 mW, with 1.480 mW of
+leakage and 2.0% SLVT cells. The memories' Liberty part fell from 9.84 to 1.51 mW, the flops from
+8.56 to 7.17 mW and the clock network from 4.98 to 4.25 mW. Every limit is still met, and the
+latest clock pin at SS moved from 279 to 324 ps.
 
 Review
 ------
