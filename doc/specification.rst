@@ -717,8 +717,8 @@ where the memory's hold buffers and first logic sit. Where a standard cell would
 than 25 um from a module, as east of the tracking memory, the stage adds a module, and
 ``make spare_check`` measures the largest distance on the final layout. A module holds the 23
 cells below, so the 35 grid modules alone hold 805, about 0.9% of the 86,000 cells of release
-1.1's routed layout. The layouts of release 1.2 and release 2.0 each have 36 modules and 834
-spare cells (doc/integration_spares.rst gives release 2.0's).
+1.1's routed layout. The layouts of release 1.2, 2.0 and 2.1 each have 36 modules and 834
+spare cells (doc/integration_spares.rst gives release 2.1's).
 
 .. list-table::
    :header-rows: 1
@@ -792,7 +792,8 @@ that drives it. Both cells are dont_touch in synthesis and layout, and the spare
 unused one beside the used one, so a change of metal alone sets any version. Release 1.2 reads
 0x0102, and release 1.3, whose ECO moved bit 0's loads to its TIEHI by metal (Landerneau-BSYNC
 ECO 2), reads 0x0103. Release 2.0, the 1.125 GHz grade laid out again from the RTL, reads
-0x0200, and the reference model's ``ID`` value follows it. Synthesis keeps the tie cells' nets, so each bit reaches the ring's read logic as a signal
+0x0200, and release 2.1, with its memory and pipeline clock gates, reads 0x0201. The reference
+model's ``ID`` value follows the RTL. Synthesis keeps the tie cells' nets, so each bit reaches the ring's read logic as a signal
 and not as a constant folded into it. ``make spare_check`` also holds each pair present and side
 by side, the used cell's net with at least one load and the other cell's output with no load.
 
