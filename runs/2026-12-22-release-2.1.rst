@@ -712,5 +712,6 @@ Not run
 -------
 
 - ``signoff run --release``.
-- DRC with other seeds on release 2.1's layout. The default seed's 77 windows pass.
+- DRC on the windows that no seed drew. Seeds 1 to 14 on the same layout checked 273 of the 384
+  windows with the default one, all with 0 markers judged (runs/2026-12-22-drc-windows-2.1.rst).
 - Flat timing across a hierarchy does not apply to this flat block.

@@ -218,11 +218,12 @@ the step that gives the figure.
      - 0 (sign-off); 0 router markers
      - 20,902
 
-Eight records decided something without a flow run of their own: ``2026-12-20-timing-model``
+Nine records decided something without a flow run of their own: ``2026-12-20-timing-model``
 (the hand-off models against the routed block), ``2026-12-21-mutants`` (three attempts at the
 mutation check), ``2026-12-21-drc-windows``, ``2026-12-21-drc-windows-1.2`` and
 ``2026-12-21-drc-windows-1.3`` (DRC with other seeds on the layouts of 59b0e2e, release 1.2 and
-release 1.3), ``2026-12-22-drc-windows-2.0`` (the same on release 2.0's layout),
+release 1.3), ``2026-12-22-drc-windows-2.0`` and ``2026-12-22-drc-windows-2.1`` (the same on
+release 2.0's and 2.1's layouts),
 ``2026-12-21-survivor-traces`` (traces of the gate enable survivors, which found the reset fault)
 and ``2026-12-22-power-measure`` (where release 2.0's power goes, which set release 2.1's plan).
 runs/signoff.csv holds the figures of the last recorded runs: release 2.1's under
