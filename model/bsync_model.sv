@@ -2,7 +2,7 @@
 package bsync_model;
 
   // Sizes and fixed timing
-  localparam int LAGS = 32;
+  localparam int LAGS = 48;
   localparam int HALF_LAGS = LAGS / 2;
   localparam int CARRIERS = 4;
   localparam int BLOCK_WORDS = 1024;
@@ -44,7 +44,7 @@ package bsync_model;
   localparam bit [15:0] LAG_BASE = 16'h3000;
   localparam bit [15:0] TRACK_BASE = 16'h4000;
 
-  localparam bit [63:0] ID_VALUE = 64'h4253_594E_4300_0201;
+  localparam bit [63:0] ID_VALUE = 64'h4253_594E_4300_0300;
 
   typedef enum int {
     STATE_IDLE = 0,

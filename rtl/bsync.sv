@@ -3,7 +3,7 @@
 // Landerneau-BSYNC top level: clock muxes, reset synchronizers, region gates, units and memories
 
 module bsync #(
-  parameter int LAGS = 32
+  parameter int LAGS = 48
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
