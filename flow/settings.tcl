@@ -44,10 +44,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 
 # floorplan
 set core_utilization 0.52
-# Outline fixed at RTL freeze: 9,992 um2 of synthesized cells and 8,320 um2 of
-# memories at 52% give a 3:2 core of 229.66 x 153.36 um (568 rows, 4,253 sites).
-set frozen_core_rows 568
-set frozen_core_sites 4253
+# Outline fixed from the first synthesis at 48 lags: 10,916 um2 of cells, 147 um2
+# of taps and 8,320 um2 of memories at 52% give a 3:2 core of 236.41 x 157.68 um
+# (584 rows, 4,378 sites).
+set frozen_core_rows 584
+set frozen_core_sites 4378
 set core_aspect 1.5
 # ceiling after taps, scan, buffers and repair, for routability
 set placed_utilization_max 0.65
@@ -60,9 +61,9 @@ set trunk_gap 10.0
 set tap_distance 25
 
 # pins
-# Release 1.1's pins, from its abstract (make pin_file). PIN_FILE names
+# Release 1.1's pins moved onto this outline (make pin_rule). PIN_FILE names
 # another file for a trial.
-set pin_file [expr {[info exists ::env(PIN_FILE)] ? $::env(PIN_FILE) : "flow/pins.txt"}]
+set pin_file [expr {[info exists ::env(PIN_FILE)] ? $::env(PIN_FILE) : "flow/pins_l48.txt"}]
 # sides of the specification, which the floorplan check holds the pins to
 set west_pins {dfe_data* dfe_valid clk_dfe rst_dfe_n}
 set east_pins {dmd_* corr_* ho_*}
