@@ -3,9 +3,9 @@
 include tools/tools.mk
 
 TOP := bsync
-# the level that main builds and signs off: the 1.125 GHz grade
-SIGNOFF_CONFIG := signoff/bsync_1125.toml
-SIGNOFF_LIMITS := signoff/bsync_1125.limits.toml
+# the level that main builds and signs off: the 48-lag derivative at 888 ps
+SIGNOFF_CONFIG := signoff/bsync_l48.toml
+SIGNOFF_LIMITS := signoff/bsync_l48.limits.toml
 THREADS := 8
 DESIGN_JSON ?= design.json
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -26,8 +26,8 @@ SYNTH_DIR ?= $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(FLOW_DIR)/7_place_detail.def
 FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl
-# release 1.1's pins, which the floorplan stage places (flow/settings.tcl)
-PIN_FILE ?= flow/pins.txt
+# release 1.1's pins on this outline, which the floorplan stage places (flow/settings.tcl)
+PIN_FILE ?= flow/pins_l48.txt
 export PIN_FILE
 # the mode SDC sources its neighbours
 SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(addsuffix *.sdc,$(dir $(FLOW_SDC)))))
@@ -196,8 +196,9 @@ $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 # The abstract and both timing models are committed for the level above in
 # views/, and make handoff copies them there from the last build. Sign-off
 # holds the committed ones equal to those that its build has just written.
-# views/release_1.2/, views/release_1.3/ and views/release_2.0/ keep those releases' models.
-.PHONY: handoff view_check release_1.3 release_2.0
+# views/release_1.2/, views/release_1.3/, views/release_2.0/ and views/release_2.1/ keep
+# those releases' models.
+.PHONY: handoff view_check release_1.3 release_2.0 release_2.1
 HANDOFF_NAMES := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 handoff:
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_NAMES)) views/
@@ -223,6 +224,22 @@ release_2.0:
 	mkdir -p $(RELEASE_2_0_DIR)
 	git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_0_DIR)
 	$(MAKE) -C $(RELEASE_2_0_DIR) finish gds views
+
+# Release 2.1, the 1.125 GHz grade with clock gating and the leakage stage at
+# 32 lags, rebuilt from the commit of its sign-off run. Its final database, GDS
+# and views end in build/release_2.1/build/flow. The rebuilt abstract and
+# timing models must equal those that release 2.1 handed off, kept in
+# views/release_2.1/, and its final DEF must have release 2.1's digest.
+RELEASE_2_1 := 528a641
+RELEASE_2_1_DIR := build/release_2.1
+RELEASE_2_1_DEF_SHA256 := views/release_2.1/bsync.def.sha256
+release_2.1:
+	rm -rf $(RELEASE_2_1_DIR)
+	mkdir -p $(RELEASE_2_1_DIR)
+	git archive $(RELEASE_2_1) | tar -x -C $(RELEASE_2_1_DIR)
+	env -u PIN_FILE -u FLOW_DIR -u FLOW_SDC -u TOP -u THREADS -u PLATFORM_DIR $(MAKE) -C $(RELEASE_2_1_DIR) finish gds views
+	for view in $(HANDOFF_NAMES); do cmp views/release_2.1/$$view $(RELEASE_2_1_DIR)/build/flow/views/$$view || exit 1; done
+	cd $(RELEASE_2_1_DIR)/build/flow/final && sha256sum -c $(CURDIR)/$(RELEASE_2_1_DEF_SHA256)
 
 # Each timing model against the routed block with its SPEF, at a few ports and
 # both corners. Like the own checks below, it judges the views as they stand
@@ -265,6 +282,12 @@ pin_file:
 	git show $(PIN_RELEASE):views/$(TOP).lef > build/pin_file/release_1.1.lef
 	python3 scripts/pin_file.py build/pin_file/release_1.1.lef flow/pins.txt \
 	  --source "release 1.1's abstract, views/$(TOP).lef of commit $(PIN_RELEASE)"
+
+# Release 1.1's pins moved onto the outline of flow/settings.tcl, each at its
+# offset from the middle of its edge
+.PHONY: pin_rule
+pin_rule:
+	python3 scripts/pin_rule.py flow/pins.txt flow/pins_l48.txt --settings flow/settings.tcl
 
 # Outline, pin map and scan chain tables of doc/integration.rst. They are read
 # from the database as it stands, which make does not build here.
@@ -397,7 +420,7 @@ equivalence_final: $(call missing,$(FINAL_DIR)/$(TOP).odb)
 # is the new version in hex, and VERSION_TRIAL_NETLIST_FROM=unchanged proves
 # the unchanged netlist against it instead, which must fail.
 VERSION_TRIAL ?= 8103
-VERSION_NOW ?= 0201
+VERSION_NOW ?= 0300
 VERSION_TRIAL_DIR = $(CHECKS_DIR)/version_trial
 VERSION_TRIAL_SOURCE = $(filter %cfg_regs.sv,$(RTL_FILES))
 VERSION_TRIAL_RTL = $(subst $(VERSION_TRIAL_SOURCE),$(VERSION_TRIAL_DIR)/rtl/cfg_regs.sv,$(RTL_FILES))
@@ -477,7 +500,8 @@ RTL_MODELS = $(BENCH_MODELS) $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFOR
 .PHONY: checks scan_shift reset_xcheck clock_report
 PROJECT_CHECKS += scan_shift reset_xcheck clock_report check_floorplan
 
-checks: scan_shift reset_xcheck clock_report check_floorplan view_check gate_check equivalence_final pin_check spare_check version_trial release_targets
+checks: scan_shift reset_xcheck clock_report check_floorplan view_check gate_check gate_check_final equivalence_final \
+  pin_check spare_check version_trial release_targets
 
 
 # cell models of the netlist, written again when the netlist is newer
@@ -521,6 +545,14 @@ gate_check:
 	  if grep -q "BENCH PASS" $(GATE_DIR)/$$test.log && ! grep -q "BENCH FAIL" $(GATE_DIR)/$$test.log; then \
 	    echo "gate_check $$test: pass"; else echo "gate_check $$test: FAIL"; status=1; fi; \
 	done; exit $$status
+
+# The same runs on the final netlist with the cell models of the scan shift
+# check, so that the gates are those of the layout.
+PROJECT_CHECKS += gate_check_final
+.PHONY: gate_check_final
+gate_check_final: $(call missing,$(CHECK_NETLIST))
+	$(cell_models)
+	$(MAKE) gate_check GATE_DIR=$(CHECKS_DIR)/gate_check_final RTL_FILES="$(CELL_MODELS) $(CHECK_NETLIST)"
 
 # Power of a sign-off run by kind, unit, clock region, memory and threshold
 # voltage. POWER_RUN_DIR is the sign-off output folder and POWER_FLOW_DIR the

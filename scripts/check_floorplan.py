@@ -194,8 +194,10 @@ def main():
         floorplan = read_def(args.floorplan_def)
         synthesized = sum(area(part) for part in floorplan["components"].values()
                           if part["master"] != tap_cell and masters[part["master"]]["class"] != "BLOCK")
-        utilization = (synthesized + macro_area) / core_area
-        notes.append(f"floorplan utilization {utilization:.2%} of synthesized cells and macros")
+        taps = sum(area(part) for part in floorplan["components"].values() if part["master"] == tap_cell)
+        utilization = (synthesized + taps + macro_area) / core_area
+        notes.append(f"floorplan utilization {utilization:.2%} of synthesized cells, taps and macros "
+                     f"({synthesized:.0f}, {taps:.0f} and {macro_area:.0f} um2)")
         # Before freeze the outline is rounded up to whole rows and sites, so the share is at
         # most 52%. Once the outline is frozen, a later netlist moves the share either way and
         # the die cannot grow, so it is held to 52% at the target's whole-percent precision.
