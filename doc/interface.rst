@@ -380,16 +380,16 @@ its code at word ``w_L + D_c``. A later strobe before t0 + 12 cancels this load 
 and a strobe also cancels a posted load that no word has taken yet, so the last strobe wins.
 
 The sequencer then waits for the dwell's first block ``b``, the first block whose first word
-``1024 b`` is at least ``w_L + D_c + LAGS/2`` for every carrier. This guarantees that each
-replica started at least ``LAGS/2`` samples before the block, so every lane of the search sees
+``1024 b`` is at least ``w_L + D_c + 24`` for every carrier (24 is ``LAGS/2``). This guarantees
+that each replica started at least 24 samples before the block, so every lane of the search sees
 code and never the idle chips before the start. The dwell covers blocks ``b`` to ``b + N - 1``,
 with ``N`` from ``CONTROL.dwell`` (0 counts as 1).
 
 Search
 ------
 
-The search window is ``LAGS`` positions (32 in this design), ``delta = k - LAGS/2`` for lag ``k``
-= 0 to ``LAGS - 1``, which covers ``-LAGS/2`` to ``LAGS/2 - 1`` samples around the predicted
+The search window is ``LAGS`` positions (48 from release 3.0, 32 in release 2.1 and earlier),
+``delta = k - 24`` for lag ``k`` = 0 to 47, which covers -24 to +23 samples around the predicted
 delay. For block ``j`` of the dwell and carrier ``c``, with ``x(w)`` the 8-bit corrected sample
 of word ``w``:
 
@@ -399,12 +399,12 @@ of word ``w``:
 ``lag[c][k]`` receives ``e_k`` in the first block of the dwell and ``lag[c][k] + e_k`` in each later
 one. The running peak of carrier ``c`` is reset by the first write of the dwell to ``(0, e_0)``,
 and each later write whose value is strictly greater than the peak's replaces it, in the order lag
-0 to ``LAGS - 1`` and block by block. ``PEAK_c`` shows it. Block ``j`` is searched during block
+0 to 47 and block by block. ``PEAK_c`` shows it. Block ``j`` is searched during block
 ``j + 1``, carrier 0 to 3. ``SEARCH_CYCLES`` gives the cycles from the edge at which block
 ``j + 1``'s first sample leaves the ingress splitter to the last lag memory write of carrier 3.
 
 When the search of the dwell's last block ends, each carrier's offset is
-``delta_c = peak lag - LAGS/2``. A slip of ``delta_c`` is committed at the first word of block
+``delta_c = peak lag - 24``, from -24 to +23. A slip of ``delta_c`` is committed at the first word of block
 ``s``, the first block to start after that search ended (normally ``b + N + 1``). The filter's
 delay state becomes ``D_c + delta_c``, corrected once into ``0`` to ``L_c - 1``. Tracking starts
 with block ``s + 1``.
@@ -541,7 +541,8 @@ Word addresses are 16 bits and every word is 64 bits.
    * - 0x2000 to 0x21FF
      - Prediction table: ``0x2000 + 2 e + h`` for entry ``e = beam * 32 + segment`` and half ``h``
    * - 0x3000 to 0x30FF
-     - Lag energies: ``0x3000 + 0x40 c + k``
+     - Lag energies: ``0x3000 + 0x40 c + k`` for lag ``k`` = 0 to 47 of carrier ``c``. Words
+       ``0x3030 + 0x40 c`` to ``0x303F + 0x40 c`` are lag memory that the search never touches
    * - 0x4000 to 0x407F
      - Tracking memory
 
@@ -595,9 +596,9 @@ Addresses in 0x0000 to 0x00FF that the table does not list answer with the error
    * - 0x00
      - ``ID``
      - RO
-     - 0x4253594E43000201
-     - Block identifier [63:24] and version [15:0]. The version is 0x0201 in release 2.1, which
-       gates the memory clocks, 0x0200 in release 2.0, the 1.125 GHz grade, 0x0103 in release 1.3, which added the status clear, 0x0102 in release 1.2, which built the counter clears into the RTL
+     - 0x4253594E43000300
+     - Block identifier [63:24] and version [15:0]. The version is 0x0300 in release 3.0, the
+       48-lag derivative, 0x0201 in release 2.1, which gates the memory clocks, 0x0200 in release 2.0, the 1.125 GHz grade, 0x0103 in release 1.3, which added the status clear, 0x0102 in release 1.2, which built the counter clears into the RTL
        and added spare cells, 0x0101 in release 1.1 and 0x0100 in release 1.0. Each version bit comes from a tie cell that has a tie cell of the
        other kind beside it, so a fix by a change of metal alone also sets a new version
    * - 0x01
@@ -636,7 +637,7 @@ Addresses in 0x0000 to 0x00FF that the table does not list answer with the error
      - ``PEAK_c``
      - RO
      - 0
-     - Peak lag [5:0], peak energy [63:16] (bits 47:0 of the lag memory value)
+     - Peak lag [5:0] (0 to 47), peak energy [63:16] (bits 47:0 of the lag memory value)
    * - 0x10 + 8c
      - ``TAPS_c``
      - RW
@@ -770,7 +771,7 @@ Where requests meet on one resource, the outcome is as follows.
      - A handover read wins, and a ring access waits one cycle. A ring write of the entry that a
        handover reads in the same cycle follows the read, so the handover uses the old entry.
    * - Lag memory
-     - The energy path wins on each port, and a ring access waits, at most ``LAGS`` cycles. A ring
+     - The energy path wins on each port, and a ring access waits, at most 48 cycles. A ring
        read of a lag that is being updated returns the value before or after that block's update:
        the order is free. A ring write during a dwell may be lost or added to: software writes the
        lag memory only while the sequencer is idle.

@@ -68,8 +68,8 @@ Units
    * - Lag search
      - ``lag_search`` (``u_search``), ``lag_lane``, ``lag_energy``
      - search
-     - Two search replica generators, the ``LAGS``-stage replica shift and its shadow, ``LAGS``
-       lanes of two 20-bit accumulators, the shadow chain and the energy path into lag memory
+     - Two search replica generators, the 48-stage replica shift and its shadow, 48 lanes of two
+       20-bit accumulators (96 in all), the unload chain and the energy path into lag memory
    * - Tracking filter
      - ``track_filter`` (``u_filter``)
      - track
@@ -89,9 +89,17 @@ Units
      - Ring node on clk_cfg, a four-phase request and acknowledge crossing into clk_core, and the
        register file
 
-The lag count is the parameter ``LAGS`` of ``bsync``. The plan had 48, and 32 to 64 are accepted
-in steps of 8. It is 32 in this design, which comes nearest to the estimate of 50,000 cells. An accumulator sums at most 1,024 samples of magnitude 128, which is 2^17, so 20
-bits hold the sum exactly.
+The lag count is the parameter ``LAGS`` of ``bsync``, and 32 to 64 are accepted in steps of 8.
+Release 3.0 builds the plan's 48 lags, so the search covers -24 to +23 samples around the
+predicted delay. Release 2.1, with 32 lags, remains buildable from its own commit
+(``make release_2.1``). An accumulator sums at most 1,024 samples of magnitude 128, which is 2^17,
+so 20 bits hold the sum exactly.
+
+A search takes 2 cycles from the block's first sample to its start, ``LAGS`` + 1 to load a search
+generator and fill the shadow, 4 × 1,024 for the four carriers, ``LAGS`` + 2 to unload carrier 3
+and 5 through the energy path to the last lag memory write. That is 4,106 + 2 ``LAGS`` cycles, or
+4,202 at 48 lags against the specification's 4,352. This figure is read from the RTL's schedule
+and has not yet been measured at 48 lags.
 
 Wrappers
 ~~~~~~~~
@@ -323,7 +331,8 @@ Memories
    * - ``u_lag_c``
      - fakeregfile_64x64
      - 4
-     - 64-bit energy for each lag of carrier ``c``
+     - 64-bit energy of lag ``k`` of carrier ``c`` at address ``k``, 0 to 47. The search never
+       touches words 48 to 63
      - Read and write ports on clk_core. Read-modify-write by the energy path, except in the first
        block of a dwell. The ring uses the free cycles
    * - ``u_track``
@@ -348,13 +357,14 @@ ports are in the interface's Shared resources table.
 - The filter writes back and hands out words only in the tracking state. A strobe leaves that
   state at once and discards what no word has taken yet, and the pending correction words. The
   last strobe wins, and a strobe during a load or a search restarts the handover.
-- A dwell starts at the first block boundary at least ``LAGS``/2 samples after every replica has
-  started, so the search never correlates against the idle chips before a start. Unloads of an
+- A dwell starts at the first block boundary at least 24 samples (``LAGS``/2) after every replica
+  has started, so the search never correlates against the idle chips before a start. Unloads of an
   aborted search are dropped, and the first block of a dwell writes its energies without reading.
 - The filter never waits for the demodulator. Each carrier has one pending slot behind the port,
   and a newer word replaces it and counts an overrun.
-- The ring waits for a memory that the core owns: at most 3 cycles for capture memory, ``LAGS``
-  cycles for lag memory and 256 cycles for the tracking memory.
+- The ring waits for a memory that the core owns: at most 3 cycles for capture memory, 48 cycles
+  for lag memory (the energy path holds a port for at most ``LAGS`` consecutive cycles)
+  and 256 cycles for the tracking memory.
 
 Sequencer
 ---------
@@ -623,7 +633,8 @@ about 25 ps that costs about 25 ps, and at the skew limit of 80 ps it would cost
        pipeline gate takes the seq gate's output, about 145 ps ahead of its registers, and its
        enable comes from the state register
 
-The handover keeps its 13 cycles, 11.5 ns at 888 ps, and the search its 4,170 cycles. The
+The handover keeps its 13 cycles, 11.5 ns at 888 ps, and the search takes 4,202 cycles at 48 lags
+(4,170 at 32). The
 1.125 GHz grade adds no pipeline stage, because release 1.3's layout timed at 888 ps failed only
 where cells had been sized for 941 ps, and the same RTL synthesized and laid out at 888 ps closes
 (Landerneau-BSYNC 1.125 GHz grade, What fails at 888 ps).
@@ -642,19 +653,30 @@ the rest down in three ways (Landerneau-BSYNC release 2.1 power plan).
 - After routing, cells with slack to spare move from SLVT to LVT and from LVT to RVT, since an
   SLVT cell leaks about ten times an LVT cell.
 
-The targets of release 2.1 are at most 43.0 mW on the workload and at most 1.49 mW of leakage,
-with the SLVT share at or below 11.0%. The regions that work on every sample (ingress, wipeoff,
+The targets of release 2.1, which release 3.0 keeps at 48 lags, are at most 43.0 mW on the
+workload and at most 1.49 mW of leakage, both on the workload and on the two-handover run, with
+the SLVT share at or below 11.0%. The memories leak 1.418 mW, so the standard cells may leak
+0.072 mW. Release 2.1's 87,070 cells leaked 0.062 mW, and at that leakage per cell about 92,000
+cells leak 0.066 mW. The regions that work on every sample (ingress, wipeoff,
 replica and egress) stay open while samples flow, and their trees and registers take most of what
 is left beside the memories' fixed figure.
 
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle at 52% utilization of cells and macros over the core. The macros
-take 8,320 um²: four 16.72 × 84 um capture memories (5,618), two 16.72 × 42 um prediction memories
-(1,404), four 8.36 × 28 um lag memories (936) and one 16.72 × 21.6 um tracking memory (361). With
-7,500 um² of cells the core is (7,500 + 8,320) / 0.52 = 30,420 um², 213.6 by 142.4 um; with 9,000
-um² it is 223.5 by 149.0 um. The outline is fixed at RTL freeze from the synthesized area.
+The outline is a 3:2 rectangle at 52% utilization of the synthesized cells, taps and macros over
+the core. The macros take 8,320 um²: four 16.72 × 84 um capture memories (5,618), two 16.72 × 42
+um prediction memories (1,404), four 8.36 × 28 um lag memories (936) and one 16.72 × 21.6 um
+tracking memory (361). The outline is fixed once from the first synthesis of a lag count and does
+not follow later netlists.
+
+At 48 lags the first synthesis gives 10,916 um² of standard cells, and the 5,032 tap and end cells
+take 147 um². The core is then (10,916 + 147 + 8,320) / 0.52 = 37,273 um², which as a 3:2
+rectangle of whole rows and sites is 584 rows by 4,378 sites, 236.41 by 157.68 um. The die, with
+its 2.16 um margin, is 240.73 by 162.00 um. Release 2.1 at 32 lags had 9,992 um² of cells and
+no taps in the share, for a core of 568 rows by 4,253 sites (229.66 by 153.36 um). The floorplan
+check holds the share at 52% and the aspect at 3:2. The plan of the 48-lag layout is in
+Landerneau-BSYNC 48-lag derivative plan.
 
 Samples enter at the west and leave at the east. The macros are placed by the floorplan script
 and the standard cells by the placer, which puts each unit near the pins and memories it talks to
@@ -678,8 +700,8 @@ the replicas with 113 ps and the ``dmd_`` outputs leave with 331 ps, while sign-
 prediction pair on the south edge beside the sequencer, gained the prediction read's crossing
 into the sequencer 14 ps but lost the block 5 ps on its worst path, so the plan's placement stays (run record "Prediction memories on the south edge").
 
-Macros keep R0 or MY, sit on a 2.16 um grid (8 rows and 40 sites, which keeps their M4 pins on
-track) with a 2 um halo, and face their pins to the logic that uses them. The core keeps a
+Macros keep R0 or MY, stand on the site grid across and on a 2.16 um grid (8 rows) up, which
+keeps their M4 pins on track, with a 2 um halo, and face their pins to the logic that uses them. The core keeps a
 2.16 um margin to the die, and a 10 um gap is left between the capture row and the clock entry
 for the trunk. Their inputs need about 55 ps of hold at every corner, so the pin channels leave room
 for one or two hold buffers per input. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps
@@ -692,11 +714,20 @@ Signals route on M1 to M7.
 Pins
 ~~~~
 
-Every pin stands where release 1.1 put it, so the level above keeps its wiring. flow/pins.txt
-lists the 263 signal ports (edge, layer, centre and size) and the eleven M9 straps of each supply,
-and scripts/pin_file.py generated it once from release 1.1's abstract, the one of commit 677a2f2
-(``make pin_file``). The floorplan stage places each signal port from the file and stops on a port
-that the file lacks or an entry that the netlist lacks. The power grid stage draws the straps.
+Every pin keeps the edge, layer and order that release 1.1 gave it, so the level above keeps its
+wiring. flow/pins.txt lists release 1.1's 263 signal ports (edge, layer, centre and size) and the
+eleven M9 straps of each supply, and scripts/pin_file.py generated it once from release 1.1's
+abstract, the one of commit 677a2f2 (``make pin_file``). Releases up to 2.1 use it as it stands.
+
+The 48-lag outline is 6.75 um wider and 4.32 um taller, so each pin moves with the middle of its
+edge. ``make pin_rule`` (scripts/pin_rule.py) keeps each signal pin's offset from the middle of
+its edge and rounds the shift to whole track pitches of 0.048 um, so north and south pins move
+3.36 um east and east and west pins 2.16 um north. Order, spacing and layer are unchanged.
+The straps keep their x positions and span the new core. The rule writes flow/pins_l48.txt,
+which release 3.0 uses. clk_core is at 120.348 um, 0.018 um west of the middle of the north edge.
+
+The floorplan stage places each signal port from the pin file and stops on a port that the file
+lacks or an entry that the netlist lacks. The power grid stage draws the straps.
 The east and west pins are on M4, the north and south pins on M5, and clk_core and rst_core_n stay
 at the middle of the north edge. ``make pin_check`` holds the built abstract's pins and straps to
 the file.
@@ -708,9 +739,10 @@ A fault found after the base layers are made must be fixable by a change of meta
 layout carries spare cells. We size them for a fix of a few gates and up to two flops anywhere in
 the core.
 
-The spares come in equal modules, first on a grid of 7 columns by 5 rows over the core, 32.8 um
-apart across and 30.7 um up. Half the diagonal of one grid cell is 22.5 um, so over free rows no
-point lies more than about 25 um from a module. Eight grid points fall on memories, and a point
+The spares come in equal modules, first on a grid of 7 columns by 5 rows over the core, which is
+33.8 um apart across and 31.5 um up on the 48-lag outline (32.8 and 30.7 um at 32 lags). Half the
+diagonal of one grid cell is 23.1 um, so over free rows no point lies more than about 25 um from a
+module. Eight grid points fall on memories, and a point
 that falls on a memory or its halo moves to the nearest free point in any direction, one module to
 a spot and clear of the rows in front of a memory's pins (5 um from the pin edge, halo included),
 where the memory's hold buffers and first logic sit. Where a standard cell would still be more
@@ -718,7 +750,7 @@ than 25 um from a module, as east of the tracking memory, the stage adds a modul
 ``make spare_check`` measures the largest distance on the final layout. A module holds the 23
 cells below, so the 35 grid modules alone hold 805, about 0.9% of the 86,000 cells of release
 1.1's routed layout. The layouts of release 1.2, 2.0 and 2.1 each have 36 modules and 834
-spare cells (doc/integration_spares.rst gives release 2.1's).
+spare cells, and so does release 3.0 (the integration notes' spare table gives release 3.0's).
 
 .. list-table::
    :header-rows: 1
@@ -773,7 +805,8 @@ The clk_core spare flops are clock sinks, so the clock report counts them in ins
 and as ungated flops in the gated share, where 72 of about 13,400 flops take about half a point.
 They are on no scan chain, and the floorplan and scan check admits exactly the spares off the
 chains. The equivalence proofs see them as registers that no output reads. The floorplan check's
-52% still measures the logic and memories at the frozen outline, without the spares.
+52% still measures the synthesized cells, taps and memories at the frozen outline, without the
+spares.
 ``make spare_table`` writes the list of spares (name, kind, location and tie) from the final
 database into the integration notes. ``make spare_check`` holds the layout to that list and to the
 module recipe of the flow settings: each spare present, placed, tied and without a load, none
@@ -792,7 +825,8 @@ that drives it. Both cells are dont_touch in synthesis and layout, and the spare
 unused one beside the used one, so a change of metal alone sets any version. Release 1.2 reads
 0x0102, and release 1.3, whose ECO moved bit 0's loads to its TIEHI by metal (Landerneau-BSYNC
 ECO 2), reads 0x0103. Release 2.0, the 1.125 GHz grade laid out again from the RTL, reads
-0x0200, and release 2.1, with its memory and pipeline clock gates, reads 0x0201. The reference
+0x0200, release 2.1, with its memory and pipeline clock gates, reads 0x0201, and release 3.0,
+the 48-lag derivative, reads 0x0300. The reference
 model's ``ID`` value follows the RTL. Synthesis keeps the tie cells' nets, so each bit reaches the ring's read logic as a signal
 and not as a constant folded into it. ``make spare_check`` also holds each pair present and side
 by side, the used cell's net with at least one load and the other cell's output with no load.
@@ -806,14 +840,17 @@ Hazards
 
    * - Hazard
      - How the design meets it
-   * - Lag accumulate in one cycle, each sample fanned out to ``2 LAGS`` accumulators
+   * - Lag accumulate in one cycle, each sample fanned out to 96 accumulators (``2 LAGS``)
      - The negate is an XOR with the chip and a carry-in, the clear acts at the adder output, and
-       the replayed sample and clear are copied into ``LAGS / 8`` local registers a cycle earlier,
+       the replayed sample and clear are copied into six local registers (``LAGS / 8``) a cycle earlier,
        so no copy drives more than 16 accumulators. The plan expected about 190 ps of slack at SS
        and 941 ps, but the accumulate is among the block's deepest paths: release 1.3's layout
        timed at 888 ps missed by 24 ps here, with cells sized for 941 ps, and release 2.0's layout
-       keeps +48 ps (the flow's extraction, in release 2.0's run record). If it misses after repair at 888 ps, the accumulate is
-       restructured within its cycle, both signs of the sample added and the chip selecting
+       (both at 32 lags) keeps +48 ps (the flow's extraction, in release 2.0's run record). At 48
+       lags the placed layout meets 888 ps with 46.7 ps to spare, and the routed lanes keep the
+       leakage stage's floor (run record "Release 3.0"). If it misses after repair at 888 ps, the
+       accumulate is restructured within its cycle, both signs of the sample added and the chip
+       selecting
    * - Strobe to all NCOs and replicas loaded in 16 cycles
      - 13 cycles, as in Handover timing
    * - Search enable across the block to a gate clocked early
