@@ -7,6 +7,9 @@ row below is a fault that could be shown with a concrete case. The fixes are in 
 and the interface, and each row names the testbench run or flow run that covers it. A run named
 here as covering a case is listed in tb/pending when it does not pass yet.
 
+Cases DR-62 to DR-68 come from one independent review of the 48-lag derivative plan, made with
+only the requirements, the specification and the plan.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 38 8 27 20
@@ -569,3 +572,55 @@ first layout of release 2.1 where they answer a case.
      - The row now gives both cases. The pipeline gate's enable has 411 ps of slack at SS on the
        first layout.
      - ``make clock_report``
+   * - DR-62
+     - The 48-lag plan claimed that the larger core adds M9 straps at the same pitch. Eleven straps
+       of each supply at 21.6 um cover 216 um, and the core grows from 229.66 to 236.41 um, so no
+       strap is added. The core's east edge is 11.8 um from the last VSS strap and 9.2 um from the
+       last VDD strap, against 5.0 and 2.4 um in release 2.1, and the tracking memory and the egress
+       stand in that band.
+     - Medium
+     - The straps keep their x positions, which the pin rule holds, and the plan now says that
+       the east band is fed from further away. The drop is measured, not assumed.
+     - Sign-off's ir check on each rail (run record "Release 3.0")
+   * - DR-63
+     - The plan gave no figure for power, leakage or the SLVT share at 48 lags. The lane
+       accumulators grow from 64 to 96 and keep the leakage stage's floor, so they stay in SLVT,
+       and the SLVT share and leakage could pass their targets.
+     - Medium
+     - The plan and the run record give the trial's and the release's figures, and
+       ``make release_targets`` judges them on each run.
+     - ``make release_targets``, sign-off's power check on both runs
+   * - DR-64
+     - Left at 0x0201, ``ID`` would not tell a 48-lag block from a 32-lag one.
+     - Medium
+     - The version bits and the model read 0x0300, and the Version bits section says so.
+     - Every bench run reads ``ID`` against the model; ``make version_trial``, ``make spare_check``
+   * - DR-65
+     - Three figures at the registers move with ``LAGS``: a load at word 1,004 gives ``b = n + 1``
+       at 32 lags but ``n + 2`` at 48, the search now writes lag words 32 to 47, and the ring
+       waits up to 48 cycles for lag memory.
+     - Medium
+     - The interface states the bound of 24 samples on ``b``, the words 0 to 47 and the wait of 48
+       cycles. The RTL and the model take all three from ``LAGS``.
+     - Bench runs ``search_window`` (strobe in the last ``LAGS``/2 samples) and ``ring_collide``
+       (response window) at 48 lags
+   * - DR-66
+     - A ring write to a lag word granted between the energy path's read and write of that word
+       is lost, and a wait for both ports would take ``LAGS`` + 3 cycles.
+     - None
+     - No change. Each port is held for ``LAGS`` cycles in a row, so a ring access waits at most
+       48 cycles on its own port, and the interface already says that a ring write during a dwell
+       may be lost or added to, so software writes lag memory only while the sequencer is idle.
+     - Bench run ``ring_collide``
+   * - DR-67
+     - The timing budget still gave the 32-lag search of 4,170 cycles.
+     - Low
+     - It now gives 4,202 cycles at 48 lags, which the workload run measures.
+     - ``FIGURE search_cycles`` of the workload run
+   * - DR-68
+     - The specification put macros on a 2.16 um grid of 8 rows and 40 sites, but the lag pairs at
+       91.3 and 132.8 um and the other macros are not on a 2.16 um grid across.
+     - Low
+     - The text now says what the floorplan script and check do: the site grid across and the
+       2.16 um grid up, which keeps the M4 pins on their left edges on track.
+     - ``make check_floorplan``

@@ -106,6 +106,23 @@ set summary [open $flow_dir/reports/leakage_summary.txt w]
 puts $summary "# written by flow/leakage.tcl"
 set slvt_share_before [report_flavors before]
 
+# Port paths share their cycle with the level above, and sign-off reads them
+# further below the flow than register paths. Each keeps the port margin, or
+# its own slack before the swap less the tolerance where that is lower.
+proc port_ends {scenes slack_max} {
+  return [concat \
+    [find_timing_paths -path_delay max -scenes $scenes -from [all_inputs -no_clocks] -slack_max $slack_max \
+      -group_path_count 1000000 -endpoint_path_count 1] \
+    [find_timing_paths -path_delay max -scenes $scenes -to [all_outputs] -slack_max $slack_max \
+      -group_path_count 1000000 -endpoint_path_count 1]]
+}
+proc port_path {end} {
+  return [expr {[get_property [get_property $end startpoint] is_port] || [get_property [get_property $end endpoint] is_port]}]
+}
+proc end_key {end} {
+  return [get_full_name [get_property $end startpoint]]>[get_full_name [get_property $end endpoint]]
+}
+
 set setup_floor $leakage_setup_margin
 set hold_floor $hold_margin_eco
 set floor_tolerance 0.5
@@ -122,7 +139,16 @@ foreach scene $scenes {
 if {$setup_floor < 0 || $hold_floor < 0} {
   error "13_hold_eco fails timing (setup $setup_floor ps, hold $hold_floor ps), so no swap is judged"
 }
-puts [format "leakage: floors %.1f ps setup and %.1f ps hold in every scene" $setup_floor $hold_floor]
+set port_floors [dict create]
+foreach end [port_ends $scenes $leakage_port_setup_margin] {
+  set floor [expr {min($leakage_port_setup_margin, [get_property $end slack] - $floor_tolerance)}]
+  set key [end_key $end]
+  if {![dict exists $port_floors $key] || $floor < [dict get $port_floors $key]} {
+    dict set port_floors $key $floor
+  }
+}
+puts [format "leakage: floors %.1f ps setup and %.1f ps hold in every scene, and %.1f ps on port paths, %d of them lower" \
+  $setup_floor $hold_floor $leakage_port_setup_margin [dict size $port_floors]]
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
   [sta::max_fanout_violation_count]}]
 
@@ -255,10 +281,29 @@ proc output_slack {inst} {
 proc failing_paths {} {
   set block [ord::get_db_block]
   set paths {}
-  foreach {kind floor} [list max $::setup_floor min $::hold_floor] {
-    set ends [find_timing_paths -path_delay $kind -scenes $::scenes -slack_max $floor \
+  set setup_search [expr {max($::setup_floor, $::leakage_port_setup_margin)}]
+  foreach {kind search} [list max $setup_search min $::hold_floor] {
+    set ends [find_timing_paths -path_delay $kind -scenes $::scenes -slack_max $search \
       -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+    # The worst path to an endpoint can start at a register and hide a port
+    # path to the same endpoint.
+    if {$kind eq "max"} {
+      set ends [concat $ends [port_ends $::scenes $::leakage_port_setup_margin]]
+    }
     foreach end $ends {
+      if {$kind eq "min"} {
+        set floor $::hold_floor
+      } elseif {[port_path $end]} {
+        set floor $::leakage_port_setup_margin
+        if {[dict exists $::port_floors [end_key $end]]} {
+          set floor [dict get $::port_floors [end_key $end]]
+        }
+      } else {
+        set floor $::setup_floor
+      }
+      if {[get_property $end slack] >= $floor} {
+        continue
+      }
       set cells {}
       set previous ""
       foreach point [get_property $end points] {
@@ -454,6 +499,15 @@ foreach scene $scenes {
   set label [dict get $scene_labels $scene]
   if {[worst_slack -max -scene $scene] < $setup_floor} {
     lappend faults "$label setup under $setup_floor ps"
+  }
+  foreach end [port_ends $scene $leakage_port_setup_margin] {
+    set floor $leakage_port_setup_margin
+    if {[dict exists $port_floors [end_key $end]]} {
+      set floor [dict get $port_floors [end_key $end]]
+    }
+    if {[get_property $end slack] < $floor} {
+      lappend faults "$label setup under $floor ps on port path [end_key $end]"
+    }
   }
   if {[worst_slack -min -scene $scene] < $hold_floor} {
     lappend faults "$label hold under $hold_floor ps"
