@@ -311,6 +311,7 @@ unit_paths: $(FINAL_DIR)/$(TOP).odb
 CLASS_FLOW_DIR ?= $(FLOW_DIR)
 CLASS_DIR ?= build/checks/path_classes
 CLASS_MARGIN ?= 0
+CLASS_SPEF ?= $(CLASS_FLOW_DIR)/final/$(TOP).spef
 CLASS_PERIOD ?=
 CLASS_PERIOD_FROM ?=
 # --by-type joins the units' classes into one inside a unit and one between units
@@ -330,7 +331,7 @@ path_classes: $(call missing,$(CLASS_FLOW_DIR)/final/$(TOP).odb)
 	@status=0; lists=""; for run in $(CLASS_RUNS); do \
 	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; check=$${rest#*:}; label=$${mode}_$${corner}_$$check; \
 	  CLASS_CORNER=$$corner CLASS_CHECK=$$check CLASS_DIR=$(CLASS_DIR) CLASS_LABEL=$$label CLASS_MARGIN=$(CLASS_MARGIN) \
-	    CLASS_DATABASE=$(CLASS_FLOW_DIR)/final/$(TOP).odb CLASS_SPEF=$(CLASS_FLOW_DIR)/final/$(TOP).spef \
+	    CLASS_DATABASE=$(CLASS_FLOW_DIR)/final/$(TOP).odb CLASS_SPEF=$(CLASS_SPEF) \
 	    FLOW_SDC=$(CLASS_DIR)/constraints/$$mode.sdc FLOW_DIR=$(CLASS_FLOW_DIR) \
 	    $(PNR_RUN) scripts/path_classes.tcl > $(CLASS_DIR)/$$label.log 2>&1; \
 	  grep -q "^CLASS PATHS $$label " $(CLASS_DIR)/$$label.log || { echo "$$label: no path list"; tail -5 $(CLASS_DIR)/$$label.log; status=1; }; \
@@ -481,7 +482,7 @@ tools_check:
 	done; exit $$status
 
 clean:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(HANDOVERS_DIR)
 
 # Own checks
 # Scan shift, four-state reset, clock tree and gating: the targets that the
@@ -594,13 +595,21 @@ power_measure:
 
 # Release 2.1's power targets, which are not sign-off limits, against the
 # sign-off run's power figures and the final DEF's SLVT share
-RELEASE_TARGETS_REPORT ?= $(SIGNOFF_DIR)/report.json
+# The power targets hold on the workload and on the run with two handovers,
+# whose power comes from a sign-off run of its own on the same layout.
+HANDOVERS_CONFIG := signoff/bsync_l48_handovers.toml
+HANDOVERS_DIR := build/signoff-handovers
+RELEASE_TARGETS_REPORT ?= $(SIGNOFF_DIR)/report.json $(HANDOVERS_DIR)/report.json
 RELEASE_TARGETS_LAYOUT ?= $(FINAL_DIR)/$(TOP).def
 PROJECT_CHECKS += release_targets
-.PHONY: release_targets
+.PHONY: release_targets power_handovers
+power_handovers: $(call missing,$(FINAL_DIR)/$(TOP).def)
+	signoff run $(HANDOVERS_CONFIG) -j $(THREADS) --only power --out $(HANDOVERS_DIR) > $(FLOW_DIR)/logs/signoff_handovers.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/logs/signoff_handovers.log; exit 1; }
 release_targets: $(call missing,$(RELEASE_TARGETS_LAYOUT))
-	@test -f $(RELEASE_TARGETS_REPORT) || { echo "no sign-off report $(RELEASE_TARGETS_REPORT)"; exit 1; }
-	python3 scripts/release_targets.py $(RELEASE_TARGETS_REPORT) $(RELEASE_TARGETS_LAYOUT)
+	@if [ ! -f $(HANDOVERS_DIR)/report.json ]; then $(MAKE) power_handovers; fi
+	@for report in $(RELEASE_TARGETS_REPORT); do test -f $$report || { echo "no sign-off report $$report"; exit 1; }; done
+	python3 scripts/release_targets.py $(RELEASE_TARGETS_LAYOUT) $(RELEASE_TARGETS_REPORT)
 
 # Every corner is reported even after one fails, and old figures are removed
 # first so that the table never mixes runs.

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Release 2.1's power targets against a sign-off report and the final DEF."""
+"""The release's power targets against sign-off reports and the final DEF."""
 
 import argparse
 import json
 import re
 import sys
 
-# release 2.1's targets (specification, Power)
+# release 2.1's targets, which release 3.0 keeps (specification, Power)
 POWER_MW_MAX = 43.0
 LEAKAGE_MW_MAX = 1.49
 SLVT_PERCENT_MAX = 11.0
@@ -40,22 +40,25 @@ def slvt_share(def_path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report", help="sign-off report.json with the power figures")
     parser.add_argument("layout", help="final DEF")
+    parser.add_argument("reports", nargs="+", help="sign-off report.json of each workload's power run")
     args = parser.parse_args()
 
-    with open(args.report) as stream:
-        figures = json.load(stream).get("figures", {})
     failed = False
-    for name, limit in (("power_mw", POWER_MW_MAX), ("leakage_power_mw", LEAKAGE_MW_MAX)):
-        value = figures.get(name)
-        if not isinstance(value, (int, float)):
-            print(f"release_targets {name}: no figure in {args.report}: FAIL")
-            failed = True
-            continue
-        verdict = "pass" if value <= limit else "FAIL"
-        failed |= verdict == "FAIL"
-        print(f"release_targets {name}: {value:.3f} mW, target {limit} mW: {verdict}")
+    for report in args.reports:
+        with open(report) as stream:
+            data = json.load(stream)
+        figures = data.get("figures", {})
+        run = data.get("name", report)
+        for name, limit in (("power_mw", POWER_MW_MAX), ("leakage_power_mw", LEAKAGE_MW_MAX)):
+            value = figures.get(name)
+            if not isinstance(value, (int, float)):
+                print(f"release_targets {run} {name}: no figure in {report}: FAIL")
+                failed = True
+                continue
+            verdict = "pass" if value <= limit else "FAIL"
+            failed |= verdict == "FAIL"
+            print(f"release_targets {run} {name}: {value:.3f} mW, target {limit} mW: {verdict}")
 
     share, slvt, cells = slvt_share(args.layout)
     verdict = "pass" if share <= SLVT_PERCENT_MAX else "FAIL"
