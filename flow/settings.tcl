@@ -218,10 +218,10 @@ set route_adjustment 0.25
 set setup_margin_route 5
 # Setup margin of the leakage recovery's threshold voltage swap after routing
 set leakage_setup_margin 15
-# Paths from an input or to an output carry the level above's budget, and
-# sign-off read them up to 8 ps under the flow at 48 lags, so the swap leaves
-# them the margin they had in release 2.0, which had no such stage.
-set leakage_port_setup_margin 35
+# Paths from an input or to an output carry the level above's budget, so the
+# swap leaves them release 2.0's 26.3 ps at sign-off, which had no such stage,
+# plus the 10.7 ps by which sign-off read release 2.1's port paths under the flow.
+set leakage_port_setup_margin 40
 
 # finish
 set filler_cells {}
