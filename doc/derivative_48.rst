@@ -71,11 +71,17 @@ this file, and ``make pin_check`` holds the abstract to it.
 Power grid and IR drop
 ----------------------
 
-The grid keeps its layers, widths and pitches, so the larger core adds straps at the same 21.6 um
-pitch and each cell sees the same strap spacing as before. The block draws about 2% more power
-than release 2.1 for about 6% more cells, most of it in the search, and the memories' own M6 and M7
-straps are unchanged. We expect the drop to stay close to release 2.1's, well under the 3% target,
-and the sign-off run measures it on each rail.
+The grid keeps its layers, widths and pitches. Eleven M9 straps of each supply at 21.6 um span
+216 um, so the 6.75 um wider core gains no strap: the straps keep their x positions, which the pin
+rule holds, and the core's east edge is 11.8 um from the last VSS strap and 9.2 um from the last
+VDD strap (5.0 and 2.4 um in release 2.1). The tracking memory and the egress stand in that band,
+fed over the M8 and lower straps. The memories' own M6 and M7 straps are unchanged. The drop is
+not assumed from release 2.1's: the trial's sign-off run reads 1.04% on VDD and 1.09% on VSS,
+against the 3% target, the VSS peak at a clock buffer beside the east edge.
+
+The trial's power is 37.42 mW on the workload with 1.483 mW of leakage and 1.80% SLVT, against
+43.0 mW, 1.49 mW and 11.0%. The lane accumulators keep the leakage stage's floor, and most stay
+RVT or LVT, so the SLVT share fell rather than rose.
 
 Clock trunk and insertion
 -------------------------
@@ -88,6 +94,12 @@ spine and the larger search region. The search region's tree grows from 3,500 to
 sinks, which adds at most one tree level (about 15 ps at SS) if the builder needs it. The trial
 gives 290.5 to 324.4 ps at SS and 177.9 to 206.8 ps at FF after the leakage stage, with 33.9 ps of
 skew at SS, so no change to the plan is needed.
+
+Version bits
+------------
+
+``ID`` reads 0x4253594E43000300, so software can tell the 48-lag block from release 2.1. The spare
+stage places the 16 tie pairs again beside their loads on the new outline.
 
 Lag accumulate and replica shift
 --------------------------------

@@ -12,8 +12,8 @@ clock, time, test and power it.
 ``make views`` builds the hand-off views from the final database: GDS, a LEF abstract, Liberty
 models at SS and FF, the netlist, SPEF at both corners and the constraints. The abstract and the
 two models are also committed in views/ (``make handoff``), and sign-off holds them equal to a
-fresh build. views/release_2.0/, views/release_1.3/ and views/release_1.2/ keep the models of
-those releases. Each
+fresh build. views/release_2.1/, views/release_2.0/, views/release_1.3/ and views/release_1.2/
+keep the models of those releases. Each
 model is written in a session with its own corner alone. The models keep the clock-to-output arcs
 without the 5% derate of the block's constraints and the setup and hold checks with it, so the
 level above must derate the block's arcs as it derates its own cells. ``make view_check``
@@ -22,6 +22,39 @@ carry the insertion delay of clk_core, clk_dfe and clk_cfg as clock tree path ar
 trees can be balanced against them. The memories have no layout in the kit, so the GDS holds them
 as empty cells under their macro names (``fakeram_256x128``, ``fakeram_256x64``,
 ``fakeregfile_64x64``, ``fakeram7_128x64``), and the chip's GDS merge must supply them.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 48-lag derivative at 888 ps. Its function differs from release 2.1 only in the
+search window, and it has an outline and pin positions of its own, so the chip floorplan must
+take it as a new block. For the level above:
+
+- The outline is 240.732 × 162.000 um (core 236.412 × 157.680 um at 2.16 um from each edge),
+  against release 2.1's 233.982 × 157.680 um. The pin map below gives the new positions.
+- Every signal pin keeps its edge, layer and order and its offset from the middle of its edge,
+  rounded to the track pitch: north and south pins are 3.36 um further east and east and west
+  pins 2.16 um further north than in release 2.1. clk_core stays at the middle of the north edge
+  (120.348 um). The M9 straps keep their x positions and span the taller core.
+- The abstract and both timing models in views/ are the new layout's; release 2.1's stay in
+  views/release_2.1/.
+- The insertion delay of clk_core is 290.5 to 324.4 ps at SS, 217.7 to 246.0 ps at TT and 177.9
+  to 206.8 ps at FF, and its mean arrival at the registers is 282.4 ps at SS, 218.1 ps at TT and
+  183.5 ps at FF (289.3, 222.7 and 186.8 ps in release 2.1). The chip's trunk must be balanced
+  again against the new models.
+- Power is 37.42 mW on the workload and 40.45 mW on the testbench's run with two handovers, with
+  1.483 mW of leakage. The static drop is 1.04% on VDD and 1.09% on VSS.
+- The search window is ``LAGS`` = 48 positions, -24 to +23 samples, and a handover's first
+  searched block starts at least 24 samples after every replica (Landerneau-BSYNC interface,
+  Search). Software writes lag words 0 to 47 of each carrier, and a ring access waits at most 48
+  cycles for lag memory.
+- ``ID`` reads 0x4253594E43000300.
+- The 834 spare cells and the version pairs are placed again on the new outline, as the spare
+  table gives.
+
+The figures in the sections below come from release 2.1's whole run (commit 528a641) unless a
+paragraph names another; the pin map, scan chain table and spare table are release 3.0's
+(commit e4fc90e).
 
 Release 2.1
 -----------
