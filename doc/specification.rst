@@ -653,6 +653,16 @@ the rest down in three ways (Landerneau-BSYNC release 2.1 power plan).
 - After routing, cells with slack to spare move from SLVT to LVT and from LVT to RVT, since an
   SLVT cell leaks about ten times an LVT cell.
 
+The swap keeps a setup floor in the flow's own timing, which sign-off's extraction reads
+differently by class of path. On release 2.1's layout sign-off read register and memory paths
+near the floor 0.2 to 2.2 ps above the flow, so those keep 15 ps. It read port paths up to
+10.7 ps below the flow (``ho_strobe`` into the seq gate's enable register), and those paths carry
+the level above's budget. The swap had taken them from 34 to 120 ps down to 12 to 15 ps at
+sign-off for at most 1 uW of leakage at TT (run record "Release 2.1: sign-off's clock skew figure,
+and the flow's slack against sign-off's by path class"). A path from an input or to an output
+therefore keeps 40 ps, release 2.0's 26.3 ps at sign-off plus that gap, or its own slack before
+the swap where that is lower.
+
 The targets of release 2.1, which release 3.0 keeps at 48 lags, are at most 43.0 mW on the
 workload and at most 1.49 mW of leakage, both on the workload and on the two-handover run, with
 the SLVT share at or below 11.0%. The memories leak 1.418 mW, so the standard cells may leak
