@@ -217,15 +217,38 @@ the step that gives the figure.
      - 4 gcell edges, each with free tracks
      - 0 (sign-off); 0 router markers
      - 20,902
+   * - ``2026-12-22-release-3.0`` (trial)
+     - 77211e4
+     - Whole flow at 48 lags and a sign-off run on it, 888 ps
+     - +6.9
+     - 0
+     - +21.6
+     - 2 gcell edges, each with free tracks
+     - 0 (sign-off); 0 router markers
+     - 21,787
+   * - ``2026-12-22-release-3.0``
+     - e4fc90e
+     - Whole sign-off from a clean checkout, 888 ps, 48 lags
+     - +6.8
+     - 0
+     - +21.6
+     - 2 gcell edges, each with free tracks
+     - 0 (sign-off); 0 router markers
+     - 21,787
 
-Nine records decided something without a flow run of their own: ``2026-12-20-timing-model``
+Ten records decided something without a flow run of their own: ``2026-12-20-timing-model``
 (the hand-off models against the routed block), ``2026-12-21-mutants`` (three attempts at the
 mutation check), ``2026-12-21-drc-windows``, ``2026-12-21-drc-windows-1.2`` and
 ``2026-12-21-drc-windows-1.3`` (DRC with other seeds on the layouts of 59b0e2e, release 1.2 and
 release 1.3), ``2026-12-22-drc-windows-2.0`` and ``2026-12-22-drc-windows-2.1`` (the same on
 release 2.0's and 2.1's layouts),
 ``2026-12-21-survivor-traces`` (traces of the gate enable survivors, which found the reset fault)
-and ``2026-12-22-power-measure`` (where release 2.0's power goes, which set release 2.1's plan).
-runs/signoff.csv holds the figures of the last recorded runs: release 2.1's under
-``bsync_1125``, and release 1.3's run of 84f5894 under ``bsync`` (its release 1.2) and
+``2026-12-22-power-measure`` (where release 2.0's power goes, which set release 2.1's plan)
+and ``2026-12-22-skew-and-slack-gap`` (sign-off's skew figure and the slack gap by class on
+release 2.1's rebuilt layout, which set the leakage stage's port floor). The trial's sign-off
+failed its rebuilt and record checks, as the views were not yet handed off and no 48-lag figures
+were recorded, and a first version of the port floor failed the leakage stage's own end check;
+the release 3.0 record gives both.
+runs/signoff.csv holds the figures of the last recorded runs: release 3.0's under ``bsync_l48``,
+release 2.1's under ``bsync_1125``, and release 1.3's run of 84f5894 under ``bsync`` (its release 1.2) and
 ``bsync_eco`` (its ECO). Release 2.0's figures are in its record. Release 1.1's ECO figures are in its record.
