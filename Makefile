@@ -125,11 +125,11 @@ $(FLOW_DIR)/9_cts.key: $(FLOW_DIR)/8_clock_trunk.def flow/cts.tcl $(LATE_SCRIPTS
 	$(write_key)
 $(FLOW_DIR)/10_scan_clock.key: $(FLOW_DIR)/9_cts.def flow/scan_clock.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
 	$(write_key)
-$(FLOW_DIR)/11_route_global.key: $(FLOW_DIR)/10_scan_clock.def flow/route_global.tcl $(LATE_SCRIPTS) FORCE
+$(FLOW_DIR)/11_route_global.key: $(FLOW_DIR)/10_scan_clock.def flow/route_global.tcl flow/port_hold.tcl $(LATE_SCRIPTS) FORCE
 	$(write_key)
 $(FLOW_DIR)/12_route_detail.key: $(FLOW_DIR)/11_route_global.def flow/route_detail.tcl $(LATE_SCRIPTS) FORCE
 	$(write_key)
-$(FLOW_DIR)/13_hold_eco.key: $(FLOW_DIR)/12_route_detail.def flow/hold_eco.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
+$(FLOW_DIR)/13_hold_eco.key: $(FLOW_DIR)/12_route_detail.def flow/hold_eco.tcl flow/port_hold.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
 	$(write_key)
 $(FLOW_DIR)/14_leakage.key: $(FLOW_DIR)/13_hold_eco.def flow/leakage.tcl $(LATE_SCRIPTS) $(SDC_FILES) FORCE
 	$(write_key)
@@ -421,7 +421,7 @@ equivalence_final: $(call missing,$(FINAL_DIR)/$(TOP).odb)
 # is the new version in hex, and VERSION_TRIAL_NETLIST_FROM=unchanged proves
 # the unchanged netlist against it instead, which must fail.
 VERSION_TRIAL ?= 8103
-VERSION_NOW ?= 0300
+VERSION_NOW ?= 0301
 VERSION_TRIAL_DIR = $(CHECKS_DIR)/version_trial
 VERSION_TRIAL_SOURCE = $(filter %cfg_regs.sv,$(RTL_FILES))
 VERSION_TRIAL_RTL = $(subst $(VERSION_TRIAL_SOURCE),$(VERSION_TRIAL_DIR)/rtl/cfg_regs.sv,$(RTL_FILES))

@@ -72,8 +72,10 @@ estimate_parasitics -placement
 # Delay buffers go in front of a region's tap until its gated sinks reach the
 # latest region, and in front of its branch root until the free-running flops
 # reach the gated ones. The target is fixed in the first round, and a leg gets
-# as many buffers as the nearest whole number of steps, so it ends within half
-# a step of the target.
+# as many buffers as whole steps fit below its target, so it ends within one
+# step under it and never past it. Rounding to the nearest step let legs end up
+# to half a step past the latest region, and the seq region, whose sinks spread
+# over 26 ps, then reached 349.7 ps at SS against the 350 ps cap.
 proc region_latencies {} {
   set latencies [dict create]
   foreach region $::trunk_regions {
@@ -105,7 +107,7 @@ for {set round 1} {$round <= 6} {incr round} {
     puts [format "balance round %d: %-8s gated %6.1f ps, free-running %6.1f ps, target %6.1f ps" \
       $round $region $gated $free $target]
     foreach {leg lag} [list tap [expr {$target - $gated}] free [expr {$gated - $free}]] {
-      set count [expr {int(round($lag / $balance_step))}]
+      set count [expr {int(floor($lag / $balance_step))}]
       if {$count > 0} {
         add_delay $region $leg $count
         incr added $count
@@ -122,9 +124,9 @@ if {$added > 0} {
   error "regions still apart after $round rounds of balancing"
 }
 
-# A leaf gate's flops are brought to the mean of the other gated sinks of
-# their region by delay buffers in front of the leaf gate, in one round,
-# since the region's own sinks do not move with them.
+# A leaf gate's flops are brought up to the mean of the other gated sinks of
+# their region, and never past it, by delay buffers in front of the leaf gate,
+# in one round, since the region's own sinks do not move with them.
 proc leaf_latencies {inst region} {
   set leaf_sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
   set leaf_names [lmap iterm $leaf_sinks {$iterm getName}]
@@ -140,7 +142,7 @@ foreach entry $flop_leaf_gates {
   lassign $entry inst region
   lassign [leaf_latencies $inst $region] leaf others
   set name [plain_name $inst]
-  set count [expr {int(round(($others - $leaf) / $balance_step))}]
+  set count [expr {int(floor(($others - $leaf) / $balance_step))}]
   puts [format "leaf gate %s: its flops %.1f ps, the region's other sinks %.1f ps, %d delay buffers" \
     $name $leaf $others [expr {max($count, 0)}]]
   set box [$inst getBBox]

@@ -18,6 +18,9 @@ global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin {*}$repair_design_args
 repair_timing -setup -setup_margin $setup_margin_route
 repair_timing -hold -hold_margin $hold_margin
+set port_hold_hold_scenes {slow fast}
+set port_hold_margin $hold_margin
+source [file join [file dirname [info script]] port_hold.tcl]
 detailed_placement
 check_placement -report_file_name $flow_dir/reports/route_global_legality.rpt
 global_route -end_incremental -congestion_report_file $flow_dir/reports/route_global_congestion_final.rpt

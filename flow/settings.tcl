@@ -223,6 +223,17 @@ set leakage_setup_margin 15
 # plus the 10.7 ps by which sign-off read release 2.1's port paths under the flow.
 set leakage_port_setup_margin 40
 
+# Hold buffers on input port paths within 10 ps of the port margin are moved
+# onto the short branches that need them (flow/port_hold.tcl), at global route
+# and again on the routed layout. The 10 ps cover the hold ECO's routing, after
+# which corr_ready into corr_word[56] fell from above 40 ps to 36.8 ps. A pin
+# takes a buffer only with the floor and one buffer's delay at SS to spare.
+set port_hold_setup_floor [expr {$leakage_port_setup_margin + 10}]
+set port_hold_setup_scene slow
+set port_hold_buffer BUFx2_ASAP7_75t_R
+set port_hold_buffer_delay 30
+set port_hold_rounds 8
+
 # finish
 set filler_cells {}
 foreach flavor {R L SL} {
