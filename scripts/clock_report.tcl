@@ -8,6 +8,8 @@ set skew_max 80.0
 set enable_slack_min 0.0
 set gated_share_min 0.85
 set slvt_share_max 0.35
+# the releases' own SLVT target from release 2.1 on, which scripts/release_targets.py also holds
+set slvt_share_release_max 0.11
 
 # A clock net that drives more pins than this has no tree below it.
 set tree_fanout_max 64
@@ -446,8 +448,9 @@ if {$worst_slack != Inf} {
 }
 judge gated_share [expr {$gated_share < $gated_share_min}] \
   [format "%.1f%% of %d clk_core flops, limit %.0f%%" [expr {100 * $gated_share}] $flops [expr {100 * $gated_share_min}]]
-judge slvt_share [expr {$slvt_share > $slvt_share_max}] \
-  [format "%.1f%% of %d cells, limit %.0f%%" [expr {100 * $slvt_share}] $cells [expr {100 * $slvt_share_max}]]
+judge slvt_share [expr {$slvt_share > $slvt_share_max || $slvt_share > $slvt_share_release_max}] \
+  [format "%.1f%% of %d cells, limit %.0f%% (requirements) and %.0f%% (release target)" [expr {100 * $slvt_share}] \
+    $cells [expr {100 * $slvt_share_max}] [expr {100 * $slvt_share_release_max}]]
 
 # Figures by region, for the hand-off table
 set stream [open $out_dir/$corner.csv w]
