@@ -836,7 +836,8 @@ unused one beside the used one, so a change of metal alone sets any version. Rel
 0x0102, and release 1.3, whose ECO moved bit 0's loads to its TIEHI by metal (Landerneau-BSYNC
 ECO 2), reads 0x0103. Release 2.0, the 1.125 GHz grade laid out again from the RTL, reads
 0x0200, release 2.1, with its memory and pipeline clock gates, reads 0x0201, and release 3.0,
-the 48-lag derivative, reads 0x0300. The reference
+the 48-lag derivative, reads 0x0300, and release 3.1, laid out again from the same RTL with a new
+hold repair on the port paths, reads 0x0301. The reference
 model's ``ID`` value follows the RTL. Synthesis keeps the tie cells' nets, so each bit reaches the ring's read logic as a signal
 and not as a constant folded into it. ``make spare_check`` also holds each pair present and side
 by side, the used cell's net with at least one load and the other cell's output with no load.
