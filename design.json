@@ -87,12 +87,12 @@
       "+test=reset_dfe",
       "+test=reset_cfg",
       "+test=ring_collide",
-      "+test=search_window",
+      "+test=search_window,delay_ceiling",
       "+test=two_handovers",
       "+test=strobe_offsets",
       "+test=corr_stall",
       "+test=idle_access,status_clear",
-      "+test=long_delay",
+      "+test=long_delay,delay_limits",
       "+test=ingress_full"
     ],
     "timescale": "1ns/1ps"

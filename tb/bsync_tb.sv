@@ -217,6 +217,7 @@ module bsync_tb;
   `include "tb/bsync_tb_gates.svh"
   `include "tb/bsync_tb_tasks.svh"
   `include "tb/bsync_tb_tests.svh"
+  `include "tb/bsync_tb_limits.svh"
 
   // Run selection
   initial begin
@@ -247,6 +248,17 @@ module bsync_tb;
         run_status_clear(1'b0);
       end
       "long_delay": run_long_delay();
+      "delay_limits": run_delay_limits(1'b1);
+      "delay_ceiling": run_delay_ceiling(1'b1);
+      // The runs at the delay limits each follow a short run in one simulation, from a core reset
+      "long_delay,delay_limits": begin
+        run_long_delay();
+        run_delay_limits(1'b0);
+      end
+      "search_window,delay_ceiling": begin
+        run_search_window();
+        run_delay_ceiling(1'b0);
+      end
       "ingress_full": run_ingress_full();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
