@@ -8,7 +8,10 @@ and the interface, and each row names the testbench run or flow run that covers 
 here as covering a case is listed in tb/pending when it does not pass yet.
 
 Cases DR-62 to DR-68 come from one independent review of the 48-lag derivative plan, made with
-only the requirements, the specification and the plan.
+only the requirements, the specification and the plan. Cases DR-69 to DR-82 come from one
+independent review of the testbench's field-range table (tb/README.rst, Field ranges), made with
+only the interface, the specification and that table, looking for limits that no run drives and
+for runs that could not fail. Where no run covers a case yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -624,3 +627,73 @@ first layout of release 2.1 where they answer a case.
      - The text now says what the floorplan script and check do: the site grid across and the
        2.16 um grid up, which keeps the M4 pins on their left edges on track.
      - ``make check_floorplan``
+   * - DR-69
+     - ``D_c`` of 524,285 and 1,048,574 is checked only in the tracking memory and for 16 blocks of its countdown, so a design that drops bit 19 of ``D_c`` in the replica or in the dwell's start passes. No searched delay reaches 2^19.
+     - High
+     - None in this release. A search at 2^19 samples or more adds over 2 ms of simulation, which the bench's 40 s cannot take.
+     - Not covered; tb/README.rst, Known weaknesses
+   * - DR-70
+     - The shift ``Rd`` is 0 in every run, so a filter that ignores it passes, and ``Rb`` and ``Rf`` never reach 31.
+     - High
+     - ``delay_limits`` now tracks with ``Rd`` 5 and ``Rf`` and ``Rb`` 31 (``post_mirror_gains``). ``Rd`` at 31 is still not driven.
+     - Run ``delay_limits``
+   * - DR-71
+     - No correction of ``D_c`` starts at -1, -``L_c``, ``L_c`` or 2 ``L_c`` - 1, and no run loads ``D_c`` = 0, so a compare written as greater than ``L_c`` passes.
+     - Medium
+     - None yet.
+     - Not covered
+   * - DR-72
+     - The lowest interpolated delay (``delay0`` 0, lowest rate, top offset, -1,024 samples) is not driven, nor a case where rounding towards minus infinity differs from truncation.
+     - Medium
+     - None yet.
+     - Not covered
+   * - DR-73
+     - ``Kp`` and ``Kr`` are never negative, and each gain reaches only one end of its range.
+     - Medium
+     - ``delay_limits`` now uses the other end of every gain (``post_mirror_gains``), ``Kp`` and ``Kr`` at -32,768.
+     - Run ``delay_limits``
+   * - DR-74
+     - The table gives no row for the search offset, and no slip that carries ``D_c + delta_c`` below 0.
+     - Medium
+     - The offsets -24 and +23 (peak lags 0 and 47) are planted by ``search_window``, ``long_delay`` and ``delay_ceiling``, and ``delay_limits`` wraps a slip past ``L_c`` - 1. A slip below 0 is not driven.
+     - Runs ``search_window``, ``delay_limits``; below 0 not covered
+   * - DR-75
+     - The 9-bit ``seq`` never wraps (512 updates, about 2.1 ms).
+     - Medium
+     - None; the slip clamp at -8 and 7 is driven by ``delay_ceiling``.
+     - Slip clamp: ``delay_ceiling``; wrap not covered
+   * - DR-76
+     - The full-scale samples of ``delay_ceiling`` are checked only as sent.
+     - Medium
+     - No change needed: the monitor compares every ``dmd_*`` sample with the model in every cycle, these too. The table now says so.
+     - Monitor, run ``delay_ceiling``
+   * - DR-77
+     - ``START_c`` = 0 is never used.
+     - Low
+     - None; the register then never leaves 0, as the interface implies.
+     - Not covered
+   * - DR-78
+     - No handover pairs a Doppler near ±2^31 with a scale above 0x8000, so a design that saturates ``f_c`` passes.
+     - Low
+     - None yet.
+     - Not covered
+   * - DR-79
+     - ``DROPS`` and ``OVERRUNS`` saturation and ``corr_ready`` have no row in the table.
+     - Low
+     - ``DROPS`` saturates in ``ingress_full``'s 0.2 ns burst and ``corr_stall`` drives ``corr_ready``; ``OVERRUNS`` needs 65,535 blocks and is listed as not driven.
+     - Runs ``ingress_full``, ``corr_stall``; ``OVERRUNS`` not covered
+   * - DR-80
+     - The countdown figure of ``delay_ceiling`` (17,580 words in 16 blocks) cannot hold if the 16 blocks start at the load: they end at most 17,407 words after it.
+     - Low
+     - The run waits 16,384 words from the load and counts 17,580 by the end of its last reads; the text now gives both.
+     - Text
+   * - DR-81
+     - The README said the clock phases drift through every value, but 4.0 and 10.0 ns share 8 ps with 888 ps, so each takes 111 phases and no edge meets a clk_core edge.
+     - Low
+     - Text corrected.
+     - Text
+   * - DR-82
+     - The addresses outside the windows that ``idle_access`` probes leave out the last address below each window and addresses that differ only in a middle bit.
+     - Low
+     - None yet; ``idle_access`` is one of the twelve locked runs.
+     - Not covered

@@ -69,6 +69,13 @@
     post_write(TRACK_BASE + 16'd2, {19'b0, 5'd31, 3'b0, 5'd0, 3'b0, 5'd31, 3'b0, 5'd16, 3'b0, 5'd31, 3'b0, 5'd0});
   endfunction
 
+  // The other end of each gain, and shifts that the other sets leave out: Rd at 5, Rf and Rb at 31
+  function automatic void post_mirror_gains();
+    post_write(TRACK_BASE + 16'd0, {16'h8000, 16'h7FFF, 16'h8000, 16'h7FFF});
+    post_write(TRACK_BASE + 16'd1, {32'b0, 16'h7FFF, 16'h8000});
+    post_write(TRACK_BASE + 16'd2, {19'b0, 5'd0, 3'b0, 5'd31, 3'b0, 5'd0, 3'b0, 5'd31, 3'b0, 5'd0, 3'b0, 5'd5});
+  endfunction
+
   // The integer delays that the model took at the load must be the ones the run aims at
   function automatic void check_load_delays(longint expected[CARRIERS]);
     for (int c = 0; c < CARRIERS; c++) begin
@@ -133,7 +140,7 @@
     scales = '{16'hFFFF, 16'h0000, 16'h8000, 16'h4000};
     post_register_codes(lengths);
     post_scale_set(scales);
-    post_gains();
+    post_mirror_gains();
 
     // The table's last entry. The top offset and the lowest delay rate take 2^18 (1,024
     // samples) off delay0, and the lowest Doppler rate takes the Doppler below -2^31, so it
