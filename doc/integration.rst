@@ -23,6 +23,25 @@ trees can be balanced against them. The memories have no layout in the kit, so t
 as empty cells under their macro names (``fakeram_256x128``, ``fakeram_256x64``,
 ``fakeregfile_64x64``, ``fakeram7_128x64``), and the chip's GDS merge must supply them.
 
+Release 3.1
+-----------
+
+Release 3.1 replaces release 3.0 in place. Its RTL differs only in ``ID``, which reads
+0x4253594E43000301, and its outline, pins, memories and function are release 3.0's. The layout was
+built again, so for the level above:
+
+- The abstract and both timing models in views/ are the new layout's; release 3.0's stay in
+  views/release_3.0/.
+- The insertion delay of clk_core is 283.3 to 325.4 ps at SS, 214.6 to 253.9 ps at TT and 175.1
+  to 219.0 ps at FF, and its mean arrival at the registers is 287.3 ps at SS, 223.1 ps at TT and
+  188.9 ps at FF (282.4, 218.1 and 183.5 ps in release 3.0). The chip's trunk must be balanced
+  again against the new models.
+- Power is 37.51 mW on the workload with 1.481 mW of leakage, and the static drop is 1.04% on VDD
+  and 1.10% on VSS.
+- The spare cells moved with the placement; the spare table below is release 3.1's.
+- The block is not signed off: its sign-off ended in SIGNOFF FAIL on a netlist simulation that
+  ran out of time, with every other check passed (README, Targets and results).
+
 Release 3.0
 -----------
 
@@ -48,13 +67,13 @@ take it as a new block. For the level above:
   searched block starts at least 24 samples after every replica (Landerneau-BSYNC interface,
   Search). Software writes lag words 0 to 47 of each carrier, and a ring access waits at most 48
   cycles for lag memory.
-- ``ID`` reads 0x4253594E43000300.
+- ``ID`` reads 0x4253594E43000300 (0x4253594E43000301 from release 3.1).
 - The 834 spare cells and the version pairs are placed again on the new outline, as the spare
   table gives.
 
 The figures in the sections below come from release 2.1's whole run (commit 528a641) unless a
-paragraph names another; the pin map, scan chain table and spare table are release 3.0's
-(commit e4fc90e).
+paragraph names another. The pin map and scan chain table are release 3.0's (commit e4fc90e), and
+release 3.1's layout gives the same tables; the spare table is release 3.1's (commit 98ab6e2).
 
 Release 2.1
 -----------
