@@ -1,5 +1,5 @@
 Release 3.1: the testbench at the interface's limits, and port hold on the short branches
-========================================================================================
+=========================================================================================
 
 Release 3.1 is commit 98ab6e2. It has release 3.0's RTL with ``ID`` 0x4253594E43000301, a
 testbench that drives the interface's delay and field limits, the clock gate check counted by the
@@ -24,6 +24,7 @@ it needs about 24 minutes where ``patience`` = 4 gave 20. The same run passed on
 netlist from all four starts. ``patience`` is now 6 (30 minutes); no whole sign-off has run with it. A
 repeat of the check's own command for seed 1 on the final netlist, run by hand without the time
 limit, had not ended when this record was written.
+
 Since the verdict is not SIGNOFF PASS, ``signoff run --release`` was not run on this build. It
 would fail its mutation bar in any case, because the testbench alone catches 24 of 30 and the
 release counts no extra bench.
