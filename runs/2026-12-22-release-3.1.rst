@@ -21,9 +21,17 @@ Every other check passed, the mutation check for the first time. The failure is 
 mismatch: on the final netlist the netlist simulation runs at about 0.8 us of simulated time a
 second (the synthesized netlist at about 5), and ``long_delay,delay_limits`` covers 1.15 ms, so
 it needs about 24 minutes where ``patience`` = 4 gave 20. The same run passed on the synthesized
-netlist from all four starts. ``patience`` is now 6 (30 minutes); no whole sign-off has run with it. A
-repeat of the check's own command for seed 1 on the final netlist, run by hand without the time
-limit, had not ended when this record was written.
+netlist from all four starts. A repeat of the check's own command for seed 1 on the final netlist
+(``final/run.test=long_delay,delay_limits.seed1.log.cmd``), run by hand without the time limit
+while a CI run shared the machine, ended in BENCH PASS after 1,632 s (0.72 us a second)::
+
+    [67922.432 ns] handover beam 7: strobe at edge 76466, loaded word 2281, delays 262400 262400 262400 131071, dwell from block 259
+    [1140138.920 ns] update 2 slips -8 -8 2 2, delay states 262369 3 262425 131066
+    BENCH PASS
+    - Verilator: $finish at 1ms; walltime 1631.901 s; speed 724.672 ns/s
+
+``patience`` is now 8, which gives each netlist run 40 minutes; no whole sign-off has run with
+it, and seeds 2 and 3 and the all-ones start were not repeated.
 
 Since the verdict is not SIGNOFF PASS, ``signoff run --release`` was not run on this build. It
 would fail its mutation bar in any case, because the testbench alone catches 24 of 30 and the
@@ -303,5 +311,5 @@ and func hold at FF::
      - 283.3 to 325.4 ps, 42.1 ps
 
 What was not run: ``signoff run --release`` on this build, and a whole sign-off with
-``patience`` = 6.
+``patience`` = 8.
 

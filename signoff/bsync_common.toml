@@ -7,11 +7,11 @@ flow = "build/flow"
 
 # By hand, the mutation check's proofs of the two gate enable survivors needed 69 to 74 s of
 # CPU, four times the 20 s that each proof gets. With this value set, the proofs still ran
-# with the 20 s limit (runs/2026-12-21-mutants.rst). From release 3.1 the value is 6: on the
-# final netlist the netlist runs simulate about 0.8 us a second, so long_delay,delay_limits
-# (1.15 ms) needs about 24 minutes, and at 4 it had no verdict after 20
-# (runs/2026-12-22-release-3.1.rst).
-patience = 6
+# with the 20 s limit (runs/2026-12-21-mutants.rst). From release 3.1 the value is 8: on the
+# final netlist the netlist runs simulate 0.7 to 0.8 us a second, so long_delay,delay_limits
+# (1.15 ms) took 1,632 s when repeated by hand on a busy machine, and at 4 it had no verdict
+# after 20 minutes (runs/2026-12-22-release-3.1.rst).
+patience = 8
 
 # modes
 [[mode]]
