@@ -328,14 +328,19 @@ the Landerneau-BSYNC interface, Clocks and resets.
      - ``dmd_valid`` and ``corr_valid`` are 0. ``ho_strobe`` is ignored. Words on ``dfe_*`` are
        dropped and counted. A ring request for the block gets the not-ready response (0xFE)
      - Registers hold their reset values and the sequencer is idle. Samples pass again with the
-       NCOs at zero and the replicas stopped until the next handover. The memories keep their
-       contents
+       NCOs at zero and the replicas stopped until the next handover. The dropped words are added
+       to ``DROPS`` with the first word after the reset, and ``continuity_lost`` stays 0, so a
+       strobe from the third clk_core edge after the release starts a handover. The memories keep
+       their contents
    * - ``rst_dfe_n``
-     - Words on ``dfe_*`` are ignored and no new sample reaches ``dmd_*``. The sequencer drops to
-       idle, queued correction words are deleted, and a word already presented stays until it is
-       taken. The ring works on
-     - The word count restarts at zero and ``continuity_lost`` stays set. Tracking resumes only
-       after a new handover strobe. NCOs, replicas and registers keep their values
+     - Words on ``dfe_*`` are ignored and no new sample reaches ``dmd_*``. When the core first
+       sees the reset, one or two clk_core edges after ``rst_dfe_n`` falls, the sequencer drops to
+       idle, queued correction words are deleted and ``continuity_lost`` is set. A word already
+       presented stays until it is taken. A later strobe during the reset starts a handover whose
+       loads wait for the first word after it. The ring works on
+     - The word count restarts at zero. ``continuity_lost`` stays set only if no strobe came during
+       the reset. Tracking resumes after a strobe during or after the reset. NCOs, replicas and
+       registers keep their values
    * - ``rst_cfg_n``
      - The ring node forwards nothing (``cfg_out_frame`` is 0) and drops a frame in progress
        without a response. The core works on

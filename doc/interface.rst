@@ -242,17 +242,24 @@ alone does:
      - Every core register returns to its reset value (registers table), the sequencer to idle,
        the NCO contexts to zero, the replicas stop, and both correction-word queues empty.
        ``dmd_valid`` and ``corr_valid`` are 0. The FIFO's write side is flushed until the core is
-       out of reset, and words presented meanwhile are dropped and counted. The ring node answers a
+       out of reset, and words presented meanwhile are dropped. Their count is added to ``DROPS``
+       with the first word that the core takes after the reset, and it is no loss of continuity,
+       because the word count starts again with the reset. The ring node answers a
        request addressed to it with the not-ready response, and a request in progress ends with
        that response. Memories keep their contents. The reset acts at the first clk_core edge
        after ``rst_core_n`` falls, so a word presented at that edge is not taken, even with
        ``corr_ready`` high, and ``corr_word`` keeps it.
    * - ``rst_dfe_n``
      - The FIFO's write side is reset, and words presented while it is in reset are ignored. The
-       core sees the reset through its own synchronizer: it flushes the FIFO's read side until
-       both sides are released, restarts its word count at zero, drops the sequencer to idle,
-       discards pending write-backs and queued words as a strobe does, and sets the sticky
-       ``continuity_lost`` status bit. NCO contexts, replicas and registers keep their values.
+       core sees the reset through its own synchronizer from the first or second clk_core edge
+       after ``rst_dfe_n`` falls (edge tD) until after the release. It flushes the FIFO's read
+       side until both sides are released and restarts its word count at zero. At edge tD alone
+       it drops the sequencer to idle, discards pending loads, write-backs and queued words as a
+       strobe does, and sets the sticky ``continuity_lost`` status bit. A strobe at edge tD is
+       lost, because a loss wins over a strobe at the same edge. A strobe after edge tD, during
+       the reset or after it, starts a handover and clears ``continuity_lost`` as usual. Its loads
+       wait for the first word after the reset, word 0. NCO contexts, replicas and registers keep
+       their values.
    * - ``rst_cfg_n``
      - The ring node resets and drops any frame in progress without a response. The core side of
        the configuration crossing returns to its idle phase. An access already issued to the core
@@ -275,7 +282,9 @@ Ingress FIFO
 The FIFO holds 16 words. A word presented while the FIFO is full, or while its write side is
 flushed, is dropped. The write side counts dropped words, saturating at 15, and hands the count to
 the core with the next word it accepts. The core adds it to the ``DROPS`` register and treats a
-non-zero count as lost continuity (sequencer to idle, ``continuity_lost`` set). With an empty FIFO
+non-zero count as lost continuity (sequencer to idle, ``continuity_lost`` set). The first word
+after a core reset is the exception: its count holds the words dropped while the write side was
+flushed for that reset, and it is only added to ``DROPS``. With an empty FIFO
 the core waits. The core drains 281.25 M words/s at 1.125 GHz (265.6 M words/s at 1.0625 GHz)
 against 250 M words/s arriving, so the FIFO never fills in steady operation.
 
@@ -596,8 +605,8 @@ Addresses in 0x0000 to 0x00FF that the table does not list answer with the error
    * - 0x00
      - ``ID``
      - RO
-     - 0x4253594E43000301
-     - Block identifier [63:24] and version [15:0]. The version is 0x0301 in release 3.1, whose layout moves hold delay
+     - 0x4253594E43000302
+     - Block identifier [63:24] and version [15:0]. The version is 0x0302 in release 3.2, which repairs the handover strobe around resets, 0x0301 in release 3.1, whose layout moves hold delay
        off the port paths, 0x0300 in release 3.0, the 48-lag derivative, 0x0201 in release 2.1, which gates the memory clocks, 0x0200 in release 2.0, the 1.125 GHz grade, 0x0103 in release 1.3, which added the status clear, 0x0102 in release 1.2, which built the counter clears into the RTL
        and added spare cells, 0x0101 in release 1.1 and 0x0100 in release 1.0. Each version bit comes from a tie cell that has a tie cell of the
        other kind beside it, so a fix by a change of metal alone also sets a new version

@@ -291,7 +291,8 @@ Control
      - One correction word per cycle, carrier 0 first
    * - ``continuity_gap``, ``dfe_reset_seen``
      - ingress, reset synchronizer to sequencer
-     - A word arrived with dropped words before it; the dfe reset is active in the core
+     - A word arrived with dropped words before it, never the first word after a core reset; the
+       dfe reset is active in the core, and the sequencer takes its first edge as the loss
 
 Ring accesses
 ~~~~~~~~~~~~~
@@ -394,8 +395,12 @@ Sequencer
      - strobe, dfe reset or lost continuity
      - load or idle
 
-A strobe in any state goes to load and raises ``discard``. A dfe reset or a word with dropped
-words before it goes to idle, raises ``discard`` and sets ``continuity_lost``.
+A strobe in any state goes to load and raises ``discard``. A loss goes to idle, raises
+``discard`` and sets ``continuity_lost``, and it wins over a strobe at the same edge. A loss is the
+first edge at which ``dfe_reset_seen`` is 1, or a word with dropped words before it. The sequencer
+registers the rising edge of ``dfe_reset_seen`` and not its level, so a strobe during the rest of
+the dfe reset starts a handover whose loads wait for word 0 after it. The ingress never raises
+``continuity_gap`` for the first word after a core reset, whose drops were made in the reset.
 
 In the dwell, capture is on for blocks ``b`` to ``b + N - 1``. The search of block ``j`` starts at
 the boundary of block ``j + 1``, or when the previous search ends if that is later. When the
@@ -837,7 +842,8 @@ unused one beside the used one, so a change of metal alone sets any version. Rel
 ECO 2), reads 0x0103. Release 2.0, the 1.125 GHz grade laid out again from the RTL, reads
 0x0200, release 2.1, with its memory and pipeline clock gates, reads 0x0201, and release 3.0,
 the 48-lag derivative, reads 0x0300, and release 3.1, laid out again from the same RTL with a new
-hold repair on the port paths, reads 0x0301. The reference
+hold repair on the port paths, reads 0x0301. Release 3.2, laid out again with the repairs of
+the handover strobe around a dfe reset and after a core reset, reads 0x0302. The reference
 model's ``ID`` value follows the RTL. Synthesis keeps the tie cells' nets, so each bit reaches the ring's read logic as a signal
 and not as a constant folded into it. ``make spare_check`` also holds each pair present and side
 by side, the used cell's net with at least one load and the other cell's output with no load.
