@@ -63,6 +63,7 @@ module ingress_fifo (
   logic [3:0]  slot_drops;
   logic        last_carrier;
   logic        gap_q;
+  logic        first_word_q;
   logic [15:0] drops_q;
   logic [16:0] drops_sum;
 
@@ -183,12 +184,18 @@ module ingress_fifo (
   // dropped words
   assign drops_sum = {1'b0, drops_q} + {13'd0, slot_drops};
 
+  // The first word after a core reset carries the words dropped in that reset. The word count
+  // starts again with it, so they are counted but are no gap.
   always_ff @(posedge clk) begin
     if (rst) begin
       drops_q <= '0;
       gap_q <= 1'b0;
+      first_word_q <= 1'b1;
     end else begin
-      gap_q <= take && slot_drops != 4'd0;
+      gap_q <= take && slot_drops != 4'd0 && !first_word_q;
+      if (take) begin
+        first_word_q <= 1'b0;
+      end
       // The clear comes from across the block, so it selects at the register beside the sum
       // rather than feeding it. A take at the clear's edge keeps only its own drops.
       if (clear_drops) begin

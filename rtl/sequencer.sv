@@ -112,17 +112,22 @@ module sequencer #(
 
   logic        strobe_q;
   logic        lost_q;
+  logic        dfe_reset_q;
   logic [2:0]  beam_q;
   logic [23:0] time_q;
 
+  // Only the first edge of a dfe reset is a loss. Its level would cancel every strobe made
+  // while the front end stays in reset.
   always_ff @(posedge clk_free) begin
     if (rst) begin
       strobe_q <= 1'b0;
       lost_q <= 1'b0;
+      dfe_reset_q <= 1'b0;
       beam_q <= 3'd0;
     end else begin
       strobe_q <= ho_strobe;
-      lost_q <= continuity_gap | dfe_reset_seen;
+      lost_q <= continuity_gap | (dfe_reset_seen & ~dfe_reset_q);
+      dfe_reset_q <= dfe_reset_seen;
       if (ho_strobe) begin
         beam_q <= ho_beam;
       end
