@@ -19,12 +19,13 @@ prediction memories. At the foot of the trunk two more BUFx24 SLVT
 buffers, ``clock_trunk_west`` and ``clock_trunk_east``, drive the two arms of the spine on M6, each
 with the taps on its side. Splitting the spine into two arms halves the load of each driver.
 
-The spine lies at 41% of the core height, which is 65 um in the present outline of 229.7 by
-153.4 um, about 6 um under the capture memories (whose lower edge is at 71.3 um). The capture row
-ends at 107.1 um and the prediction memories start at 161.9 um, and the trunk runs down at the
-clk_core pin, 117 um from the west edge. Every trunk net is routed on M6 and
-M7 with twice the layers' width and spacing, is marked dont_touch, and its cells are fixed, so
-that neither the tree builder nor timing repair changes it.
+The spine lies at 41% of the core height. Release 3.1's die is 240.73 by 162.00 um, with a core
+of 236.41 by 157.68 um at 2.16 um from each edge, so the spine buffers stand in the row at
+66.7 um, about 9 um under the capture memories (whose lower edge is at 75.6 um). The capture row
+ends at 110.5 um and the prediction memories start at 166.9 um, and the trunk runs down between
+them at the clk_core pin, 120.35 um from the west edge. Every trunk net is routed on M6 and M7
+with twice the layers' width and spacing, is marked dont_touch, and its cells are fixed, so that
+neither the tree builder nor timing repair changes it.
 
 Taps and gates
 --------------
@@ -45,56 +46,58 @@ tap. The tap's output net is ``clock_region_<region>`` and the branch's is
      - Tap along the spine
      - Tap x (um)
      - Arm
-     - Gated sinks
+     - Sinks
    * - ingress
      - 0.27
-     - 64.2
+     - 66.0
      - west
-     - 107
+     - 151
    * - capture
      - 0.31
-     - 73.4
+     - 75.4
      - west
-     - 1,386
+     - 1,392
    * - search
      - 0.40
-     - 94.0
+     - 96.7
      - west
-     - 3,730
+     - 5,051
    * - replica
      - 0.52
-     - 121.6
+     - 125.1
      - east
-     - 1,664
+     - 1,675
    * - wipeoff
      - 0.56
-     - 130.8
+     - 134.6
      - east
-     - 1,455
+     - 1,456
    * - track
      - 0.60
-     - 140.0
+     - 144.0
      - east
-     - 1,958
+     - 1,969
    * - cfg
      - 0.76
-     - 176.7
+     - 181.8
      - east
-     - 649
+     - 660
    * - seq
      - 0.82
-     - 190.5
+     - 196.0
      - east
-     - 1,740
+     - 1,772
    * - egress
      - 0.90
-     - 208.9
+     - 214.9
      - east
-     - 597
+     - 612
 
-The sink counts are from the final routed layout at ``LAGS`` = 32 and include the memories. The
-memories hang on their region's gated tree with the flops: the capture memories on capture, the
-lag memories on search, the prediction memories on seq and the tracking memory on track.
+Tap x is the planned position on release 3.1's outline. The sink counts are release 3.1's, from
+the clock report's region table (Landerneau-BSYNC integration notes, Clocks), and cover the flop
+and memory clock pins of the region, gated and free-running. The memories hang on their region's
+gated tree with the flops: the capture memories on capture, the lag memories on search, the
+prediction memories on seq and the tracking memory on track.
 
 Leaf gates
 ----------
@@ -108,8 +111,9 @@ gates). These gates are part of the plan, and the clock tree stage finds them by
 - The handover pipeline's gate, ``u_seq/u_load_clock_gate``, drives 1,429 registers. It takes
   its clock from the seq gate's output, ``u_gate_seq/u_icg``, so its tree runs beside the seq tree
   rather than after it. The clock tree stage takes it off the seq net while the trees are built,
-  joins it after, and puts delay buffers in front of it if its registers are earlier than the rest
-  of seq by more than half a buffer. No other region has a leaf gate that drives flops.
+  joins it after, and puts in front of it as many delay buffers as whole steps fit between the
+  mean latency of its registers and that of the rest of seq, in one round. No other region has a
+  leaf gate that drives flops.
 
 Ungated branches
 ----------------
@@ -151,92 +155,83 @@ per branch on the final layout.
 Latency plan
 ------------
 
-The budget of the specification at SS is 350 ps at every flop and memory clock pin. The table
-sets it against the layout of commit 7a92749, from extracted wires at SS with the late
-derate of the constraints included, as ``make clock_report`` prints it stage by stage. The region
-tree row runs from the gate's output to the region's sinks, free-running flops included.
+The budget of the specification at SS is 350 ps at every flop and memory clock pin. The plan
+shares it out by stage, counted as the clock report counts, from extracted wires at SS with the
+late derate of the constraints included. The clock report's log gives these stages for every
+region. The region tree row runs from the gate's output to the region's sinks, free-running flops
+included.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Budget (ps)
-     - Final routed layout (ps)
    * - Port and test clock mux
      - 40
-     - 28
    * - Trunk to the tap output
      - 60
-     - 95 to 165
    * - Gate
      - 60
-     - 18 to 27
    * - Region tree
      - 145
-     - 73 to 145
    * - Margin to the latest pin
      - 45
-     - 43
 
-The trunk takes more than its share, and the gate and the tree take less. The trunk row is a range
-because it carries the delay that brings the regions together. The region trees are built in SLVT
-buffers, and a tree under a large region (search) is one level deeper than under a small one
-(ingress). So every region is brought to the latency of the latest one by delay buffers (BUFx2,
-LVT, about 22 ps each at SS) in its tap leg, between the spine and the tap. The ungated branch is
-short, so it gets its own delay buffers between the tap and the branch root until its flops arrive
-with the gated flops beside them. This is the fix of DR-8 in the design review: the FIFO read
-pointer and the gate enables are clocked at their region's latency, not 100 ps early.
+The region trees are built in SLVT buffers, and a tree under a large region (search) is one level
+deeper than under a small one (ingress). So every region is brought to the latency of the latest
+one by delay buffers (BUFx2, LVT, about 22 ps each at SS) in its tap leg, between the spine and
+the tap, and that delay falls in the trunk's share. The ungated branch is short, so it gets its
+own delay buffers between the tap and the branch root. This is the fix of DR-8 in the design
+review: the FIFO read pointer and the gate enables are clocked at their region's latency, not
+100 ps early.
 
-The clock tree stage (``flow/cts.tcl``) fixes the target at the latest region's mean gated
-latency, measured after the trees are built, and adds whole buffers until every leg is within half
-a buffer of it. The layout of commit 7a92749 needed these delay buffers:
+The clock tree stage (``flow/cts.tcl``) measures the mean latency of each region's gated sinks
+and of its branch after the trees are built, and fixes the target at the latest region's mean
+gated latency. A tap leg then gets as many delay buffers as whole steps of 22 ps fit between its
+region's mean gated latency and the target, and a branch leg as many as fit between the mean
+latency of its flops and that of the region's gated sinks. A leg therefore ends less than one
+step below its target and never past it. The stage measures again and repeats this with the same
+target, for at most six rounds, and it stops with an error if a leg still takes a buffer in the
+sixth.
+
+In release 3.1's routed layout the clock report measured clk_core at 283.3 to 325.4 ps at SS,
+214.6 to 253.9 ps at TT and 175.1 to 219.0 ps at FF, with 42.1 ps of skew at SS, so 24.6 ps of
+the 350 ps cap is left at the latest pin, in seq. By region (run record of release 3.1, and the
+clock report's region table):
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Mean gated latency before balancing (ps)
-     - Tap leg
-     - Branch leg
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
    * - ingress
-     - 217
-     - 4
-     - 2
+     - 283 to 300
+     - 182 to 192
    * - wipeoff
-     - 285
-     - 1
-     - 7
+     - 297 to 307
+     - 188 to 202
    * - replica
-     - 246
-     - 3
-     - 5
+     - 298 to 305
+     - 186 to 195
    * - capture
-     - 256
-     - 2
-     - 5
+     - 287 to 313
+     - 175 to 208
    * - search
-     - 259
-     - 2
-     - 5
+     - 290 to 307
+     - 183 to 196
    * - track
-     - 256
-     - 2
-     - 5
+     - 291 to 316
+     - 184 to 215
    * - seq
-     - 298
-     - 0
-     - 5
+     - 286 to 325
+     - 183 to 219
    * - egress
-     - 256
-     - 2
-     - 5
+     - 299 to 318
+     - 190 to 207
    * - cfg
-     - 247
-     - 3
-     - 3
-
-The latencies are placement estimates at SS from the clock tree stage. The final insertion
-delays, per region and corner, are in ``reports/finish_clocks.txt`` of the flow.
+     - 293 to 312
+     - 186 to 202
 
 Other clocks
 ------------
