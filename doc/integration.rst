@@ -195,8 +195,8 @@ clk_dfe and clk_cfg are asynchronous to clk_core and to each other. Each has its
 mux at its pin and an ordinary tree. The ingress FIFO and the ring crossing synchronize everything
 that passes between the domains, so the chip needs no phase relation between the three clocks.
 clk_dfe must not run faster than 250 MHz, for which the core's draining of the FIFO is sized
-(Landerneau-BSYNC specification, Sample flow). The mean clk_cfg arrival at the ring registers is
-108.7 ps at SS (same run).
+(Landerneau-BSYNC specification, Sample flow), and it must run during a core reset (see
+Resets). The mean clk_cfg arrival at the ring registers is 108.7 ps at SS (same run).
 
 scan_clk is used in shift mode only (see Test). In functional use ``test_mode`` blocks it at the
 three muxes, and it should be held low so that the balance buffers in front of the clk_dfe and
@@ -271,21 +271,23 @@ that edge and that our outputs hold their value until it.
      - 100 ps
 
 These are the budgets of the Landerneau-BSYNC interface (Port timing). constraints/func.sdc and
-constraints/shift.sdc apply them from the mean arrival, and sign-off holds them a second time, in
-signoff/bsync_1125.limits.toml for the specification's ports and in signoff/bsync_1125.toml for
-``corr_ready`` and the scan ports. The functional scan budget only keeps the chain ends timed,
-since the chains carry no data in that mode.
+constraints/shift.sdc apply them from the mean arrival, and the sign-off of level ``bsync_l48``
+holds them a second time, in signoff/bsync_l48.limits.toml for the specification's ports and in
+signoff/bsync_common.toml, which signoff/bsync_l48.toml includes, for ``corr_ready`` and the scan
+ports. The functional scan budget only keeps the chain ends timed, since the chains carry no data
+in that mode.
 
 Every input was timed as driven by a BUFx2_ASAP7_75t_R, the clock pins included, and every output
 with a load of 3 fF. A weaker driver or a longer wire at the top takes its extra delay out of the
 budget, and a buffer next to the pin restores the assumption. Every output comes straight from a
 register through its port buffer. The clocked inputs pass a few cells to their registers, up to
 nine for ``corr_ready`` and up to 14 for the ring's inputs on their 10 ns clock (``make
-path_classes``). In release 2.1's whole run the block's worst setup path is ``ho_strobe`` into
-the seq gate's enable register at SS (+11.7 ps), then ``ho_strobe`` into the strobe time register
-and ``corr_ready`` into the correction queue (+14.2 and +15.2 ps), and its worst hold path is
-hold at FF from ``ho_time[20]`` into the sequencer (+15.0 ps), so the east neighbour must keep to
-both budgets and to the minimum delay of 0 exactly.
+path_classes``). The run record of release 3.1 gives its worst port paths. For setup at SS with
+sign-off's extraction, ``corr_ready`` into ``u_corr_out/overruns[33]`` has +32.9 ps, ``ho_strobe``
+into the seq gate's enable register +44.4 ps and ``dmd_q[1]`` +98.8 ps. For hold at FF with the
+flow's extraction, ``dfe_data[31]`` into the FIFO's storage has +24.1 ps and ``corr_ready`` into
+``u_corr_out/corr_word[92]`` +27.2 ps. So both neighbours must keep to the budgets and to the
+minimum delay of 0 exactly.
 
 Three interfaces have a protocol beyond sampled data, and the interface document gives their
 rules:
@@ -307,7 +309,8 @@ Each domain has its own active-low reset: ``rst_core_n`` on the north edge besid
 asynchronously and released through two flops in its own domain. Inputs sampled at the first two
 rising edges of that clock after the pin rises are ignored, and the next edge can take a transfer.
 The clock must run while its reset is asserted, for at least four of its own cycles and at least
-two clk_cfg cycles.
+two clk_cfg cycles, and clk_dfe must run for at least two of its cycles while ``rst_core_n`` is
+asserted, because the FIFO's write side takes the core reset only at a clk_dfe edge.
 
 The resets need no order. Each side of the FIFO and of the ring crossing stays flushed until both
 of its resets are released, so the three can be released in any order. At power-up we assert all

@@ -198,8 +198,8 @@ same trunk. The constraints use these figures in both corners.
      - BUFx2_ASAP7_75t_R
      - 3 fF
 
-Every output is driven straight from a register, and every clocked input goes to a register
-through at most one level of logic.
+Every output is driven straight from a register. An input can pass several cells before its
+register, and the budgets in the table are what the block meets.
 
 Clocks and resets
 -----------------
@@ -227,7 +227,11 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 domain, so the logic behind a reset port leaves reset at the second rising edge of its clock after
 the port rises. An input sampled at either of those two edges is ignored, and no port accepts a
 transfer while the logic behind it is in reset. Each clock must run while its reset is asserted,
-for at least four of its own cycles and at least two clk_cfg cycles.
+for at least four of its own cycles and at least two clk_cfg cycles, and clk_dfe must run for at
+least two of its cycles while ``rst_core_n`` is asserted. The FIFO's write side takes the core reset
+only at a clk_dfe edge. Without those edges its write pointer keeps its old value while the read
+side starts again from zero, so samples from before the reset come out on ``dmd_*`` again and
+later ones are doubled or lost.
 
 A reset of one domain also reaches the other side of each interface it shares. What each reset
 alone does:
@@ -392,7 +396,7 @@ The sequencer then waits for the dwell's first block ``b``, the first block whos
 ``1024 b`` is at least ``w_L + D_c + 24`` for every carrier (24 is ``LAGS/2``). This guarantees
 that each replica started at least 24 samples before the block, so every lane of the search sees
 code and never the idle chips before the start. The dwell covers blocks ``b`` to ``b + N - 1``,
-with ``N`` from ``CONTROL.dwell`` (0 counts as 1).
+with ``N`` from ``CONTROL.dwell`` as it stands when block ``b`` starts (0 counts as 1).
 
 Search
 ------
@@ -531,7 +535,10 @@ access and sends a response frame to node 0x00 with the request's address, start
 cycles after the request's last byte and at most 48 cycles after it. The ring carries one
 transaction at a time: the master sends the next request only after the response. A frame that
 arrives while the node has a request outstanding or is sending a response is dropped and not
-forwarded.
+forwarded. That includes a frame whose first byte comes in the idle cycle after a response (the
+13th cycle of a send), so the next request can start one cycle later. A frame whose first byte
+comes before the third clk_cfg edge after ``rst_cfg_n`` rises is dropped whole, without a
+response, and is not forwarded.
 
 Address map
 ~~~~~~~~~~~
@@ -546,7 +553,8 @@ Word addresses are 16 bits and every word is 64 bits.
    * - 0x0000 to 0x00FF
      - Registers
    * - 0x1000 to 0x17FF
-     - Capture memory of carrier ``c``: ``0x1000 + 0x200 c + 2 a + h`` for word ``a`` and half ``h``
+     - Capture memory of carrier ``c``: ``0x1000 + 0x200 c + 2 a + h`` for word ``a`` and half
+       ``h``. Sample ``i`` of the word's eight is in bits [16i+15:16i], I in the low byte
    * - 0x2000 to 0x21FF
      - Prediction table: ``0x2000 + 2 e + h`` for entry ``e = beam * 32 + segment`` and half ``h``
    * - 0x3000 to 0x30FF
@@ -556,9 +564,10 @@ Word addresses are 16 bits and every word is 64 bits.
      - Tracking memory
 
 Half 0 is bits [63:0] of a 128-bit word. A write of half 0 of the capture or prediction memory
-goes to a staging register of that memory, and a write of half 1 writes the whole word, half 0
-from the staging register, in one cycle, so a handover never reads a torn entry. Reads return each
-half as stored. The tracking memory holds the filter's gains and states:
+goes to a staging register, and a write of half 1 writes the whole word, half 0 from the staging
+register, in one cycle, so a handover never reads a torn entry. One staging register serves the
+four capture memories, and another the prediction table. Reads return each half as stored. The
+tracking memory holds the filter's gains and states:
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +583,7 @@ half as stored. The tracking memory holds the filter's gains and states:
    * - 8 + 2c
      - ``f_c`` [31:0], ``r_c`` [55:32]
    * - 9 + 2c
-     - ``tau_c`` [31:0], ``D_c`` [51:32]
+     - ``tau_c`` [31:0], signed, ``D_c`` [51:32], unsigned
    * - 16
      - ``b`` [31:0], ``w`` [63:32]
    * - 17
@@ -583,7 +592,7 @@ half as stored. The tracking memory holds the filter's gains and states:
      - last ``de_c`` [21:0], last ``dp_c`` [52:32]
 
 The other words are free for software. Software writes the gains before the first handover.
-Unused bits of the filter's words read 0.
+The filter writes the unused bits of its words as 0, and a ring write keeps them as written.
 
 Registers
 ~~~~~~~~~
@@ -621,7 +630,8 @@ Addresses in 0x0000 to 0x00FF that the table does not list answer with the error
      - 0
      - ``state`` [2:0] (0 idle, 1 load, 2 wait, 3 dwell, 4 settle, 5 track), ``continuity_lost``
        [3] (sticky, cleared by the next strobe and, from release 1.3, by a write to ``STATUS``),
-       beam [6:4], block count [31:16]
+       beam [6:4] (of the latest strobe), block count [31:16] (blocks started since the latest
+       strobe while the sequencer was not idle, modulo 2^16)
    * - 0x03
      - ``DROPS``
      - RO, clear
