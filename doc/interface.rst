@@ -535,8 +535,9 @@ access and sends a response frame to node 0x00 with the request's address, start
 cycles after the request's last byte and at most 48 cycles after it. The ring carries one
 transaction at a time: the master sends the next request only after the response. A frame that
 arrives while the node has a request outstanding or is sending a response is dropped and not
-forwarded. That includes a frame whose first byte comes in the idle cycle after a response (the
-13th cycle of a send), so the next request can start one cycle later. A frame whose first byte
+forwarded. A frame may start in the idle cycle after a response, in which ``cfg_out_frame`` is 0
+again, and one whose first byte comes while the response's last byte is on ``cfg_out_data`` is
+dropped. A frame whose first byte
 comes before the third clk_cfg edge after ``rst_cfg_n`` rises is dropped whole, without a
 response, and is not forwarded.
 
