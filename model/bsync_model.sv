@@ -498,6 +498,10 @@ package bsync_model;
     bit [2:0] strobe_beam[$];
     bit [23:0] strobe_time[$];
 
+    // Dfe resets whose loss is not yet applied, with the window of edge tD
+    int reset_loss_first[$];
+    int reset_loss_last[$];
+
     // A ring write that may or may not land before a handover reads the same entry
     bit alternative_set;
     int alternative_index;
@@ -618,6 +622,8 @@ package bsync_model;
       strobe_edge.delete();
       strobe_beam.delete();
       strobe_time.delete();
+      reset_loss_first.delete();
+      reset_loss_last.delete();
       word_count = 0;
       port_valid = 1'b0;
       lag_updating = 1'b0;
@@ -714,12 +720,27 @@ package bsync_model;
       return beam;
     endfunction
 
+    // Strobes and dfe reset losses before before_edge, in edge order. A loss wins over a strobe at
+    // its edge, so that strobe is applied first and then discarded.
     function void apply_strobes(int before_edge);
-      while (strobe_edge.size() > 0 && strobe_edge[0] < before_edge) begin
-        start_handover(strobe_edge[0], strobe_beam[0], strobe_time[0]);
-        void'(strobe_edge.pop_front());
-        void'(strobe_beam.pop_front());
-        void'(strobe_time.pop_front());
+      bit strobe_due;
+      bit loss_due;
+      forever begin
+        strobe_due = strobe_edge.size() > 0 && strobe_edge[0] < before_edge;
+        loss_due = reset_loss_last.size() > 0 && reset_loss_last[0] < before_edge;
+        if (strobe_due && (!loss_due || strobe_edge[0] <= reset_loss_last[0])) begin
+          start_handover(strobe_edge[0], strobe_beam[0], strobe_time[0]);
+          void'(strobe_edge.pop_front());
+          void'(strobe_beam.pop_front());
+          void'(strobe_time.pop_front());
+        end else if (loss_due) begin
+          tear_update(reset_loss_first[0]);
+          drop_to_idle();
+          void'(reset_loss_first.pop_front());
+          void'(reset_loss_last.pop_front());
+        end else begin
+          break;
+        end
       end
     endfunction
 
@@ -757,15 +778,27 @@ package bsync_model;
       ho_latency = HO_LATENCY_CYCLES;
     endfunction
 
-    // Lost continuity: a dfe reset or dropped words, which sets continuity_lost at one edge from
-    // first to last
-    function void lose_continuity(int first, int last);
+    function void drop_to_idle();
       discard_work();
       active = 1'b0;
       continuity_lost = 1'b1;
+      for (int c = 0; c < CARRIERS; c++) pending_valid[c] = 1'b0;
+    endfunction
+
+    // Lost continuity from dropped words, which sets continuity_lost at one edge from first to last
+    function void lose_continuity(int first, int last);
+      drop_to_idle();
       continuity.add(1'b1, first, last);
       losses++;
-      for (int c = 0; c < CARRIERS; c++) pending_valid[c] = 1'b0;
+    endfunction
+
+    // A dfe reset is a loss at edge tD, the first or second edge after rst_dfe_n falls. Its window
+    // goes to continuity_lost at once, as a strobe's does, and the rest waits for that edge.
+    function void dfe_reset(int first, int last);
+      continuity.add(1'b1, first, last);
+      losses++;
+      reset_loss_first.push_back(first);
+      reset_loss_last.push_back(last);
     endfunction
 
     // A discard that meets a filter update stops it between two memory writes, so every word
@@ -782,6 +815,12 @@ package bsync_model;
     function void count_drops(int count, int at_edge);
       drops.add(0, (count > 15) ? 15 : count, at_edge - DROPS_SLACK_EDGES, at_edge + DROPS_SLACK_EDGES);
       lose_continuity(at_edge - DROPS_SLACK_EDGES, at_edge + DROPS_SLACK_EDGES);
+    endfunction
+
+    // Words dropped while a core reset flushed the write side, counted with the first word after
+    // the reset. The word count starts again with the reset, so they are no loss.
+    function void count_reset_drops(int count, int at_edge);
+      drops.add(0, (count > 15) ? 15 : count, at_edge - DROPS_SLACK_EDGES, at_edge + DROPS_SLACK_EDGES);
     endfunction
 
     function void restart_count();

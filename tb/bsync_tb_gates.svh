@@ -400,10 +400,12 @@
     load_stop(dfe_reset_core_edge);
   endfunction
 
-  // Words carrying a drop count, and the first word after a dfe reset
-  function automatic void gate_continuity(int e);
+  // Words carrying a drop count, and the first word after a dfe reset. Only the drops of a full
+  // FIFO are a loss.
+  function automatic void gate_continuity(int e, bit loss);
     if (!gate_active) return;
     void'(gate_busy(GATE_ALL, e - 8, e + 24));
+    if (!loss) return;
     gate_discard(e, 1'b1);
     load_stop(e - DROPS_SLACK_EDGES);
   endfunction

@@ -22,6 +22,7 @@
   int splitter_edge_latest = 0;
   int drops_word_edge = 0;
   int block_start_edge = 0;
+  longint core_flush_first = 0;
 
   // Words that the FIFO accepted, with the time at which the core took each
   typedef struct {
@@ -155,23 +156,20 @@
       end
     end
 
-    // The core sees the dfe reset from its assertion until after the release, and the first word
-    // after it comes later still
-    if (entry.restart) begin
-      model.apply_strobes(splitter_edge);
-      model.tear_update(dfe_reset_core_edge);
-      model.lose_continuity(dfe_reset_core_edge, splitter_edge + DROPS_SLACK_EDGES);
-      model.restart_count();
-    end
+    // The dfe reset's loss came at its edge tD, in order with the strobes, and the first word after
+    // the reset is word 0, which takes the load of a strobe made after tD
+    if (entry.restart) model.restart_count();
     if (model.word_count % BLOCK_WORDS == 0) block_start_edge = splitter_edge;
     updates_before = model.updates_sent;
     commits_before = model.writebacks_committed;
     model.take_word(splitter_edge, entry.data, expected_i, expected_q);
-    if (entry.restart) gate_continuity(splitter_edge);
+    if (entry.restart) gate_continuity(splitter_edge, 1'b0);
+
+    // Every word presented from the core reset's fall to this one was dropped by the flush
     if (core_drops_pending) begin
       core_drops_pending = 1'b0;
-      model.count_drops(15, splitter_edge);
-      gate_continuity(splitter_edge);
+      model.count_reset_drops(int'(entry.index - core_flush_first), splitter_edge);
+      gate_continuity(splitter_edge, 1'b0);
       drops_word_edge = splitter_edge;
     end
 
@@ -179,7 +177,7 @@
     if (fifo_drops_open && chosen > 0 && !entry.restart) begin
       model.tear_update(splitter_edge);
       model.count_drops(chosen, splitter_edge);
-      gate_continuity(splitter_edge);
+      gate_continuity(splitter_edge, 1'b1);
       drops_word_edge = splitter_edge;
     end
     words_seen++;

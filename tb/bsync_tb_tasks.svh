@@ -78,6 +78,8 @@
     rst_core_n = 1'b0;
     core_in_reset = 1'b1;
     core_reset_edge = core_edge;
+    // A word presented at the next clk_dfe edge already meets the flushed write side
+    core_flush_first = (clk_dfe === 1'b0 && dfe_valid === 1'b1) ? sent_index - 1 : sent_index;
     gate_core_reset();
     model.reset();
     all_words_may();
@@ -93,20 +95,30 @@
     dfe_may_until_edge = dfe_edge + 8;
   endtask
 
-  task automatic dfe_reset_pulse(real low_ns);
+  // Dfe reset alone. The core takes it as a loss at edge tD, one or two edges after the fall.
+  task automatic dfe_reset_assert();
     @(negedge clk_dfe);
     #0.5;
     rst_dfe_n = 1'b0;
     dfe_reset_core_edge = core_edge;
+    model.dfe_reset(dfe_reset_core_edge + 1, dfe_reset_core_edge + 2);
     gate_dfe_reset();
     dfe_reset_window = 1'b1;
     dfe_release_edge = 0;
     all_words_may();
-    #(low_ns);
+  endtask
+
+  task automatic dfe_reset_release();
     @(posedge clk_dfe);
     #1.0;
     rst_dfe_n = 1'b1;
     dfe_release_edge = dfe_edge + 1;
+  endtask
+
+  task automatic dfe_reset_pulse(real low_ns);
+    dfe_reset_assert();
+    #(low_ns);
+    dfe_reset_release();
   endtask
 
   task automatic cfg_reset_pulse(real low_ns);

@@ -498,13 +498,19 @@
     if (model.losses == losses) fail("stimulus: no loss from the dfe reset before the STATUS write");
     reg_check(REG_STATUS);
 
-    // A core reset in traffic clears the bit, and the words dropped in it set it again with the
-    // first word after it
+    // A core reset in traffic clears the bit, and its dropped words are no loss. A dfe reset once
+    // the first word after it has come sets the bit again before the write reaches the core.
     wait_core(200);
     losses = model.losses;
     core_reset_pulse(300.0, 1'b1, 1'b1);
-    status_write_at(cfg_edge_after(core_reset_end()), "core");
-    if (model.losses == losses) fail("stimulus: no loss from the words dropped in the core reset before the STATUS write");
+    fork
+      status_write_at(cfg_edge_after(core_reset_end()), "core");
+      begin
+        while (core_drops_pending) @(negedge clk_core);
+        dfe_reset_pulse(40.0);
+      end
+    join
+    if (model.losses == losses) fail("stimulus: no loss from the dfe reset before the STATUS write");
     reg_check(REG_STATUS);
     reg_check(REG_DROPS);
 
