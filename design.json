@@ -83,8 +83,8 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_dfe",
+      "+test=reset_core,core_reset_handover",
+      "+test=reset_dfe,dfe_reset_handover",
       "+test=reset_cfg",
       "+test=ring_collide",
       "+test=search_window,delay_ceiling",

@@ -218,6 +218,7 @@ module bsync_tb;
   `include "tb/bsync_tb_tasks.svh"
   `include "tb/bsync_tb_tests.svh"
   `include "tb/bsync_tb_limits.svh"
+  `include "tb/bsync_tb_reset_strobes.svh"
 
   // Run selection
   initial begin
@@ -260,6 +261,17 @@ module bsync_tb;
         run_delay_ceiling(1'b0);
       end
       "ingress_full": run_ingress_full();
+      "dfe_reset_handover": run_dfe_reset_handover(1'b1);
+      "core_reset_handover": run_core_reset_handover(1'b1);
+      // Each reset run is followed by the handover run of its reset, which starts with a core reset
+      "reset_dfe,dfe_reset_handover": begin
+        run_reset_dfe();
+        run_dfe_reset_handover(1'b0);
+      end
+      "reset_core,core_reset_handover": begin
+        run_reset_core();
+        run_core_reset_handover(1'b0);
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

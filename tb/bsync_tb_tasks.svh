@@ -108,9 +108,15 @@
     all_words_may();
   endtask
 
-  task automatic dfe_reset_release();
+  // With core_high the release waits for a clk_dfe edge after which clk_core is still high, so
+  // that a strobe can be driven for the first clk_core edge after the release
+  task automatic dfe_reset_release(bit core_high = 1'b0);
     @(posedge clk_dfe);
     #1.0;
+    while (core_high && clk_core !== 1'b1) begin
+      @(posedge clk_dfe);
+      #1.0;
+    end
     rst_dfe_n = 1'b1;
     dfe_release_edge = dfe_edge + 1;
   endtask
