@@ -11,7 +11,9 @@ Cases DR-62 to DR-68 come from one independent review of the 48-lag derivative p
 only the requirements, the specification and the plan. Cases DR-69 to DR-82 come from one
 independent review of the testbench's field-range table (tb/README.rst, Field ranges), made with
 only the interface, the specification and that table, looking for limits that no run drives and
-for runs that could not fail. Where no run covers a case yet, the row says so.
+for runs that could not fail. Cases DR-83 and DR-84 are two faults of release 3.1's RTL, each
+shown by a handover strobe that the interface accepts and the block lost. Where no run covers a
+case yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -697,3 +699,13 @@ first layout of release 2.1 where they answer a case.
      - Low
      - None yet; ``idle_access`` is one of the twelve locked runs.
      - Not covered
+   * - DR-83
+     - A strobe made while ``rst_dfe_n`` is low, or in the two edges after its release, is lost: the sequencer took the synchronized reset's level as a loss in every cycle, and a loss wins over a strobe. With the front end idle in a 40 ns reset and a strobe in its middle, ``STATUS`` reads idle with ``continuity_lost`` set and ``HO_LATENCY`` 0, and no load follows.
+     - High
+     - The sequencer takes the reset's first edge as the loss, so ``discard`` is one pulse and a later strobe starts a handover whose loads wait for word 0 after the reset (interface, Clocks and resets).
+     - Run ``dfe_reset_handover`` (with ``reset_dfe``)
+   * - DR-84
+     - A strobe from the third edge after a core reset until the first word after it is cancelled: the words dropped in the reset came to the core as a gap, which set ``continuity_lost`` and sent the sequencer to idle. With words at full rate through a 30 ns reset and a strobe at the third edge, ``STATUS`` reads idle with ``continuity_lost`` set.
+     - High
+     - The first word after a core reset adds its count to ``DROPS`` and raises no gap (interface, Ingress FIFO).
+     - Run ``core_reset_handover`` (with ``reset_core``)
