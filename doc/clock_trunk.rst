@@ -19,7 +19,7 @@ prediction memories. At the foot of the trunk two more BUFx24 SLVT
 buffers, ``clock_trunk_west`` and ``clock_trunk_east``, drive the two arms of the spine on M6, each
 with the taps on its side. Splitting the spine into two arms halves the load of each driver.
 
-The spine lies at 41% of the core height. Release 3.1's die is 240.73 by 162.00 um, with a core
+The spine lies at 41% of the core height. Release 3.2's die is 240.73 by 162.00 um, with a core
 of 236.41 by 157.68 um at 2.16 um from each edge, so the spine buffers stand in the row at
 66.7 um, about 9 um under the capture memories (whose lower edge is at 75.6 um). The capture row
 ends at 110.5 um and the prediction memories start at 166.9 um, and the trunk runs down between
@@ -56,7 +56,7 @@ tap. The tap's output net is ``clock_region_<region>`` and the branch's is
      - 0.31
      - 75.4
      - west
-     - 1,392
+     - 1,393
    * - search
      - 0.40
      - 96.7
@@ -86,14 +86,14 @@ tap. The tap's output net is ``clock_region_<region>`` and the branch's is
      - 0.82
      - 196.0
      - east
-     - 1,772
+     - 1,773
    * - egress
      - 0.90
      - 214.9
      - east
      - 612
 
-Tap x is the planned position on release 3.1's outline. The sink counts are release 3.1's, from
+Tap x is the planned position on release 3.2's outline. The sink counts are release 3.2's, from
 the clock report's region table (Landerneau-BSYNC integration notes, Clocks), and cover the flop
 and memory clock pins of the region, gated and free-running. The memories hang on their region's
 gated tree with the flops: the capture memories on capture, the lag memories on search, the
@@ -194,9 +194,9 @@ step below its target and never past it. The stage measures again and repeats th
 target, for at most six rounds, and it stops with an error if a leg still takes a buffer in the
 sixth.
 
-In release 3.1's routed layout the clock report measured clk_core at 283.3 to 325.4 ps at SS,
-214.6 to 253.9 ps at TT and 175.1 to 219.0 ps at FF, with 42.1 ps of skew at SS, so 24.6 ps of
-the 350 ps cap is left at the latest pin, in seq. By region (run record of release 3.1, and the
+In release 3.2's routed layout the clock report measured clk_core at 272.8 to 317.5 ps at SS,
+209.0 to 244.2 ps at TT and 173.7 to 207.8 ps at FF, with 44.7 ps of skew at SS, so 32.5 ps of
+the 350 ps cap is left at the latest pin, in seq. By region (run record of release 3.2, and the
 clock report's region table):
 
 .. list-table::
@@ -206,32 +206,32 @@ clock report's region table):
      - Insertion at SS (ps)
      - Insertion at FF (ps)
    * - ingress
-     - 283 to 300
-     - 182 to 192
+     - 273 to 299
+     - 174 to 193
    * - wipeoff
-     - 297 to 307
-     - 188 to 202
+     - 308 to 315
+     - 189 to 202
    * - replica
-     - 298 to 305
-     - 186 to 195
+     - 302 to 312
+     - 190 to 202
    * - capture
-     - 287 to 313
-     - 175 to 208
+     - 302 to 316
+     - 186 to 205
    * - search
-     - 290 to 307
-     - 183 to 196
+     - 283 to 304
+     - 179 to 202
    * - track
-     - 291 to 316
-     - 184 to 215
+     - 288 to 308
+     - 182 to 200
    * - seq
-     - 286 to 325
-     - 183 to 219
-   * - egress
      - 299 to 318
-     - 190 to 207
+     - 189 to 208
+   * - egress
+     - 301 to 317
+     - 191 to 204
    * - cfg
-     - 293 to 312
-     - 186 to 202
+     - 289 to 312
+     - 184 to 201
 
 Other clocks
 ------------
