@@ -12,8 +12,8 @@ clock, time, test and power it.
 ``make views`` builds the hand-off views from the final database: GDS, a LEF abstract, Liberty
 models at SS and FF, the netlist, SPEF at both corners and the constraints. The abstract and the
 two models are also committed in views/ (``make handoff``), and sign-off holds them equal to a
-fresh build. views/release_2.1/, views/release_2.0/, views/release_1.3/ and views/release_1.2/
-keep the models of those releases. Each
+fresh build. views/release_3.1/, views/release_3.0/, views/release_2.1/, views/release_2.0/,
+views/release_1.3/ and views/release_1.2/ keep the models of those releases. Each
 model is written in a session with its own corner alone. The models keep the clock-to-output arcs
 without the 5% derate of the block's constraints and the setup and hold checks with it, so the
 level above must derate the block's arcs as it derates its own cells. ``make view_check``
@@ -22,6 +22,32 @@ carry the insertion delay of clk_core, clk_dfe and clk_cfg as clock tree path ar
 trees can be balanced against them. The memories have no layout in the kit, so the GDS holds them
 as empty cells under their macro names (``fakeram_256x128``, ``fakeram_256x64``,
 ``fakeregfile_64x64``, ``fakeram7_128x64``), and the chip's GDS merge must supply them.
+
+Release 3.2
+-----------
+
+Release 3.2 replaces release 3.1 in place. Its outline, pins, memories and flow are release 3.1's,
+and its RTL repairs two faults that lost a handover strobe around a reset (Landerneau-BSYNC
+interface, Clocks and resets, and Resets below):
+
+- A strobe during a dfe reset, after the edge at which the core first sees it, starts a handover
+  whose loads wait for the first word after the reset. Release 3.1 lost every strobe from the
+  reset's assertion to two clk_core edges after its release.
+- The words dropped in a core reset are added to ``DROPS`` and are no loss of continuity, so a
+  strobe from the third clk_core edge after the release starts a handover. Release 3.1 set
+  ``continuity_lost`` with the first word after the reset and cancelled such a strobe.
+- ``ID`` reads 0x4253594E43000302.
+- The layout was built again. The abstract and both timing models in views/ are the new layout's,
+  and release 3.1's stay in views/release_3.1/.
+- The insertion delay of clk_core is 272.8 to 317.5 ps at SS, 209.0 to 244.2 ps at TT and 173.7
+  to 207.8 ps at FF, and its mean arrival at the registers is 285.4 ps at SS, 220.9 ps at TT and
+  186.2 ps at FF (287.3, 223.1 and 188.9 ps in release 3.1). The chip's trunk must be balanced
+  again against the new models.
+- Power is 37.72 mW on the workload with 1.486 mW of leakage, and the static drop is 1.04% on
+  VDD and 1.00% on VSS.
+- The spare cells and scan chains moved with the placement. The spare table and the chain table
+  below are release 3.2's, and chains 2 and 5 now hold 1,831 flops each.
+- The block is signed off: its sign-off ended in SIGNOFF PASS (README, Targets and results).
 
 Release 3.1
 -----------
@@ -38,7 +64,7 @@ built again, so for the level above:
   again against the new models.
 - Power is 37.51 mW on the workload with 1.481 mW of leakage, and the static drop is 1.04% on VDD
   and 1.10% on VSS.
-- The spare cells moved with the placement; the spare table below is release 3.1's.
+- The spare cells moved with the placement.
 - The block is not signed off: its sign-off ended in SIGNOFF FAIL on a netlist simulation that
   ran out of time, with every other check passed (README, Targets and results).
 
@@ -72,8 +98,8 @@ take it as a new block. For the level above:
   table gives.
 
 The figures in the sections below come from release 2.1's whole run (commit 528a641) unless a
-paragraph names another. The pin map and scan chain table are release 3.0's (commit e4fc90e), and
-release 3.1's layout gives the same tables; the spare table is release 3.1's (commit 98ab6e2).
+paragraph names another. The pin map is release 3.0's (commit e4fc90e), which releases 3.1 and
+3.2 keep, and the scan chain table and the spare table are release 3.2's (commit 84cbcf1).
 
 Release 2.1
 -----------
