@@ -272,6 +272,16 @@ the step that gives the figure.
      - not read
      - 0 (sign-off); 0 router markers
      - 21,832
+   * - ``2026-12-23-release-3.2`` (``--release`` on the same build)
+     - 943f84f
+     - Whole sign-off with the release bars; failed on the mutation bar alone (25 of 30 by the
+       testbench, 85% needed)
+     - +19.0
+     - 0
+     - +17.0
+     - not read
+     - 0 (sign-off); 0 router markers
+     - 21,832
 
 Ten records decided something without a flow run of their own: ``2026-12-20-timing-model``
 (the hand-off models against the routed block), ``2026-12-21-mutants`` (three attempts at the
