@@ -448,7 +448,7 @@ equivalence_final: $(call missing,$(FINAL_DIR)/$(TOP).odb)
 # is the new version in hex, and VERSION_TRIAL_NETLIST_FROM=unchanged proves
 # the unchanged netlist against it instead, which must fail.
 VERSION_TRIAL ?= 8103
-VERSION_NOW ?= 0302
+VERSION_NOW ?= 0303
 VERSION_TRIAL_DIR = $(CHECKS_DIR)/version_trial
 VERSION_TRIAL_SOURCE = $(filter %cfg_regs.sv,$(RTL_FILES))
 VERSION_TRIAL_RTL = $(subst $(VERSION_TRIAL_SOURCE),$(VERSION_TRIAL_DIR)/rtl/cfg_regs.sv,$(RTL_FILES))

@@ -44,7 +44,7 @@ package bsync_model;
   localparam bit [15:0] LAG_BASE = 16'h3000;
   localparam bit [15:0] TRACK_BASE = 16'h4000;
 
-  localparam bit [63:0] ID_VALUE = 64'h4253_594E_4300_0302;
+  localparam bit [63:0] ID_VALUE = 64'h4253_594E_4300_0303;
 
   typedef enum int {
     STATE_IDLE = 0,

@@ -51,7 +51,7 @@ module cfg_regs (
 );
 
   // release 1.3
-  localparam logic [15:0] VERSION = 16'h0302;
+  localparam logic [15:0] VERSION = 16'h0303;
 
   logic [15:0] version;
   logic [63:0] block_id;

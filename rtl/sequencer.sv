@@ -122,12 +122,10 @@ module sequencer #(
     if (rst) begin
       strobe_q <= 1'b0;
       lost_q <= 1'b0;
-      dfe_reset_q <= 1'b0;
       beam_q <= 3'd0;
     end else begin
       strobe_q <= ho_strobe;
       lost_q <= continuity_gap | (dfe_reset_seen & ~dfe_reset_q);
-      dfe_reset_q <= dfe_reset_seen;
       if (ho_strobe) begin
         beam_q <= ho_beam;
       end
@@ -138,6 +136,12 @@ module sequencer #(
     if (ho_strobe) begin
       time_q <= ho_time;
     end
+  end
+
+  // The edge detector follows the dfe reset through a core reset as well, so a dfe reset
+  // whose first edge fell inside the core reset is no loss when the core comes out of it.
+  always_ff @(posedge clk_free) begin
+    dfe_reset_q <= dfe_reset_seen;
   end
 
   assign discard = strobe_q | lost_q;
