@@ -364,7 +364,8 @@ the Landerneau-BSYNC interface, Clocks and resets.
    * - ``rst_dfe_n``
      - Words on ``dfe_*`` are ignored and no new sample reaches ``dmd_*``. When the core first
        sees the reset, one or two clk_core edges after ``rst_dfe_n`` falls, the sequencer drops to
-       idle, queued correction words are deleted and ``continuity_lost`` is set. A word already
+       idle, queued correction words are deleted and ``continuity_lost`` is set, unless the core is
+       in its own reset at that edge. A word already
        presented stays until it is taken. A later strobe during the reset starts a handover whose
        loads wait for the first word after it. The ring works on
      - The word count restarts at zero. ``continuity_lost`` stays set only if no strobe came during

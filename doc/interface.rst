@@ -259,7 +259,10 @@ alone does:
        after ``rst_dfe_n`` falls (edge tD) until after the release. It flushes the FIFO's read
        side until both sides are released and restarts its word count at zero. At edge tD alone
        it drops the sequencer to idle, discards pending loads, write-backs and queued words as a
-       strobe does, and sets the sticky ``continuity_lost`` status bit. A strobe at edge tD is
+       strobe does, and sets the sticky ``continuity_lost`` status bit. An edge tD that comes while
+       the core is in its own reset, from the first clk_core edge after ``rst_core_n`` falls to the
+       second after it rises, is no loss, so the core leaves that reset with ``continuity_lost`` at
+       0 and takes a strobe from the third edge after the release. A strobe at edge tD is
        lost, because a loss wins over a strobe at the same edge. A strobe after edge tD, during
        the reset or after it, starts a handover and clears ``continuity_lost`` as usual. Its loads
        wait for the first word after the reset, word 0. NCO contexts, replicas and registers keep

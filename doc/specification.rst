@@ -399,8 +399,11 @@ A strobe in any state goes to load and raises ``discard``. A loss goes to idle, 
 ``discard`` and sets ``continuity_lost``, and it wins over a strobe at the same edge. A loss is the
 first edge at which ``dfe_reset_seen`` is 1, or a word with dropped words before it. The sequencer
 registers the rising edge of ``dfe_reset_seen`` and not its level, so a strobe during the rest of
-the dfe reset starts a handover whose loads wait for word 0 after it. The ingress never raises
-``continuity_gap`` for the first word after a core reset, whose drops were made in the reset.
+the dfe reset starts a handover whose loads wait for word 0 after it. The register that holds the
+last value of ``dfe_reset_seen`` has no reset and follows it through a core reset too, so a dfe
+reset whose first edge came while the core was in reset is no loss when the core leaves it. The
+ingress never raises ``continuity_gap`` for the first word after a core reset, whose drops were
+made in the reset.
 
 In the dwell, capture is on for blocks ``b`` to ``b + N - 1``. The search of block ``j`` starts at
 the boundary of block ``j + 1``, or when the previous search ends if that is later. When the
@@ -843,8 +846,9 @@ ECO 2), reads 0x0103. Release 2.0, the 1.125 GHz grade laid out again from the R
 0x0200, release 2.1, with its memory and pipeline clock gates, reads 0x0201, and release 3.0,
 the 48-lag derivative, reads 0x0300, and release 3.1, laid out again from the same RTL with a new
 hold repair on the port paths, reads 0x0301. Release 3.2, laid out again with the repairs of
-the handover strobe around a dfe reset and after a core reset, reads 0x0302. The reference
-model's ``ID`` value follows the RTL. Synthesis keeps the tie cells' nets, so each bit reaches the ring's read logic as a signal
+the handover strobe around a dfe reset and after a core reset, reads 0x0302. Release 3.3, laid
+out again with the repair of a strobe after a core reset inside a dfe reset, reads 0x0303. The
+reference model's ``ID`` value follows the RTL. Synthesis keeps the tie cells' nets, so each bit reaches the ring's read logic as a signal
 and not as a constant folded into it. ``make spare_check`` also holds each pair present and side
 by side, the used cell's net with at least one load and the other cell's output with no load.
 
