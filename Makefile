@@ -196,9 +196,9 @@ $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 # The abstract and both timing models are committed for the level above in
 # views/, and make handoff copies them there from the last build. Sign-off
 # holds the committed ones equal to those that its build has just written.
-# views/release_1.2/, views/release_1.3/, views/release_2.0/, views/release_2.1/, views/release_3.0/
-# and views/release_3.1/ keep those releases' models.
-.PHONY: handoff view_check release_1.3 release_2.0 release_2.1 release_3.0 release_3.1
+# views/release_1.2/, views/release_1.3/, views/release_2.0/, views/release_2.1/, views/release_3.0/,
+# views/release_3.1/ and views/release_3.2/ keep those releases' models.
+.PHONY: handoff view_check release_1.3 release_2.0 release_2.1 release_3.0 release_3.1 release_3.2
 HANDOFF_NAMES := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 handoff:
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_NAMES)) views/
@@ -267,6 +267,19 @@ release_3.1:
 	env -u PIN_FILE -u FLOW_DIR -u FLOW_SDC -u TOP -u THREADS -u PLATFORM_DIR $(MAKE) -C $(RELEASE_3_1_DIR) finish gds views
 	for view in $(HANDOFF_NAMES); do cmp views/release_3.1/$$view $(RELEASE_3_1_DIR)/build/flow/views/$$view || exit 1; done
 	cd $(RELEASE_3_1_DIR)/build/flow/final && sha256sum -c $(CURDIR)/$(RELEASE_3_1_DEF_SHA256)
+
+# Release 3.2, with the repairs of the handover strobe around a dfe reset and
+# after a core reset, rebuilt from its release commit in the same way.
+RELEASE_3_2 := 943f84f
+RELEASE_3_2_DIR := build/release_3.2
+RELEASE_3_2_DEF_SHA256 := views/release_3.2/bsync.def.sha256
+release_3.2:
+	rm -rf $(RELEASE_3_2_DIR)
+	mkdir -p $(RELEASE_3_2_DIR)
+	git archive $(RELEASE_3_2) | tar -x -C $(RELEASE_3_2_DIR)
+	env -u PIN_FILE -u FLOW_DIR -u FLOW_SDC -u TOP -u THREADS -u PLATFORM_DIR $(MAKE) -C $(RELEASE_3_2_DIR) finish gds views
+	for view in $(HANDOFF_NAMES); do cmp views/release_3.2/$$view $(RELEASE_3_2_DIR)/build/flow/views/$$view || exit 1; done
+	cd $(RELEASE_3_2_DIR)/build/flow/final && sha256sum -c $(CURDIR)/$(RELEASE_3_2_DEF_SHA256)
 
 # Each timing model against the routed block with its SPEF, at a few ports and
 # both corners. Like the own checks below, it judges the views as they stand
