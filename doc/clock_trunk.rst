@@ -19,7 +19,7 @@ prediction memories. At the foot of the trunk two more BUFx24 SLVT
 buffers, ``clock_trunk_west`` and ``clock_trunk_east``, drive the two arms of the spine on M6, each
 with the taps on its side. Splitting the spine into two arms halves the load of each driver.
 
-The spine lies at 41% of the core height. Release 3.2's die is 240.73 by 162.00 um, with a core
+The spine lies at 41% of the core height. Release 3.3's die is 240.73 by 162.00 um, with a core
 of 236.41 by 157.68 um at 2.16 um from each edge, so the spine buffers stand in the row at
 66.7 um, about 9 um under the capture memories (whose lower edge is at 75.6 um). The capture row
 ends at 110.5 um and the prediction memories start at 166.9 um, and the trunk runs down between
@@ -81,19 +81,19 @@ tap. The tap's output net is ``clock_region_<region>`` and the branch's is
      - 0.76
      - 181.8
      - east
-     - 660
+     - 659
    * - seq
      - 0.82
      - 196.0
      - east
-     - 1,773
+     - 1,774
    * - egress
      - 0.90
      - 214.9
      - east
      - 612
 
-Tap x is the planned position on release 3.2's outline. The sink counts are release 3.2's, from
+Tap x is the planned position on release 3.3's outline. The sink counts are release 3.3's, from
 the clock report's region table (Landerneau-BSYNC integration notes, Clocks), and cover the flop
 and memory clock pins of the region, gated and free-running. The memories hang on their region's
 gated tree with the flops: the capture memories on capture, the lag memories on search, the
@@ -194,9 +194,9 @@ step below its target and never past it. The stage measures again and repeats th
 target, for at most six rounds, and it stops with an error if a leg still takes a buffer in the
 sixth.
 
-In release 3.2's routed layout the clock report measured clk_core at 272.8 to 317.5 ps at SS,
-209.0 to 244.2 ps at TT and 173.7 to 207.8 ps at FF, with 44.7 ps of skew at SS, so 32.5 ps of
-the 350 ps cap is left at the latest pin, in seq. By region (run record of release 3.2, and the
+In release 3.3's routed layout the clock report measured clk_core at 280.3 to 315.3 ps at SS,
+214.7 to 244.2 ps at TT and 175.7 to 206.4 ps at FF, with 35.0 ps of skew at SS, so 34.7 ps of
+the 350 ps cap is left at the latest pin, in seq. By region (run record of release 3.3, and the
 clock report's region table):
 
 .. list-table::
@@ -206,32 +206,32 @@ clock report's region table):
      - Insertion at SS (ps)
      - Insertion at FF (ps)
    * - ingress
-     - 273 to 299
-     - 174 to 193
+     - 296 to 305
+     - 187 to 196
    * - wipeoff
-     - 308 to 315
-     - 189 to 202
+     - 287 to 305
+     - 178 to 199
    * - replica
-     - 302 to 312
-     - 190 to 202
+     - 298 to 306
+     - 185 to 197
    * - capture
-     - 302 to 316
-     - 186 to 205
+     - 287 to 300
+     - 176 to 196
    * - search
-     - 283 to 304
-     - 179 to 202
+     - 302 to 314
+     - 184 to 205
    * - track
-     - 288 to 308
-     - 182 to 200
+     - 285 to 302
+     - 181 to 196
    * - seq
-     - 299 to 318
-     - 189 to 208
+     - 288 to 315
+     - 183 to 206
    * - egress
-     - 301 to 317
-     - 191 to 204
+     - 280 to 301
+     - 180 to 199
    * - cfg
-     - 289 to 312
-     - 184 to 201
+     - 292 to 304
+     - 186 to 196
 
 Other clocks
 ------------
