@@ -84,7 +84,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core,core_reset_handover",
-      "+test=reset_dfe,dfe_reset_handover",
+      "+test=reset_dfe,dfe_reset_handover,core_reset_in_dfe_reset",
       "+test=reset_cfg",
       "+test=ring_collide",
       "+test=search_window,delay_ceiling",

@@ -502,6 +502,10 @@ package bsync_model;
     int reset_loss_first[$];
     int reset_loss_last[$];
 
+    // Latest core reset, from its first edge to the second edge after its release
+    int core_reset_first = 1;
+    int core_reset_last = 0;
+
     // A ring write that may or may not land before a handover reads the same entry
     bit alternative_set;
     int alternative_index;
@@ -793,8 +797,10 @@ package bsync_model;
     endfunction
 
     // A dfe reset is a loss at edge tD, the first or second edge after rst_dfe_n falls. Its window
-    // goes to continuity_lost at once, as a strobe's does, and the rest waits for that edge.
+    // goes to continuity_lost at once, as a strobe's does, and the rest waits for that edge. An
+    // edge tD inside a core reset is no loss.
     function void dfe_reset(int first, int last);
+      if (first >= core_reset_first && last <= core_reset_last) return;
       continuity.add(1'b1, first, last);
       losses++;
       reset_loss_first.push_back(first);
@@ -821,6 +827,12 @@ package bsync_model;
     // the reset. The word count starts again with the reset, so they are no loss.
     function void count_reset_drops(int count, int at_edge);
       drops.add(0, (count > 15) ? 15 : count, at_edge - DROPS_SLACK_EDGES, at_edge + DROPS_SLACK_EDGES);
+    endfunction
+
+    // The last edge is not known until the release, so it stays open until then
+    function void core_reset_edges(int first, int last = 32'h7FFF_FFFF);
+      core_reset_first = first;
+      core_reset_last = last;
     endfunction
 
     function void restart_count();

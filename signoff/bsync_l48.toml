@@ -9,7 +9,7 @@ name = "bsync_l48"
 [[extra_bench]]
 top = "bsync_gate_tb"
 files = ["model/bsync_model.sv", "tb/bsync_tb.sv", "tb/bsync_gate_tb.sv"]
-plusargs = ["+test=workload", "+test=reset_core,core_reset_handover", "+test=reset_dfe,dfe_reset_handover",
-            "+test=reset_cfg", "+test=ring_collide",
+plusargs = ["+test=workload", "+test=reset_core,core_reset_handover",
+            "+test=reset_dfe,dfe_reset_handover,core_reset_in_dfe_reset", "+test=reset_cfg", "+test=ring_collide",
             "+test=search_window,delay_ceiling", "+test=two_handovers", "+test=strobe_offsets", "+test=corr_stall",
             "+test=idle_access,status_clear", "+test=long_delay,delay_limits", "+test=ingress_full"]

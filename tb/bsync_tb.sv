@@ -263,10 +263,18 @@ module bsync_tb;
       "ingress_full": run_ingress_full();
       "dfe_reset_handover": run_dfe_reset_handover(1'b1);
       "core_reset_handover": run_core_reset_handover(1'b1);
+      "core_reset_in_dfe_reset": run_core_reset_in_dfe_reset(1'b1);
       // Each reset run is followed by the handover run of its reset, which starts with a core reset
       "reset_dfe,dfe_reset_handover": begin
         run_reset_dfe();
         run_dfe_reset_handover(1'b0);
+      end
+      // The sign-off command takes twelve runs at most, so the core resets inside dfe resets
+      // follow the dfe reset's handover run in the same simulation
+      "reset_dfe,dfe_reset_handover,core_reset_in_dfe_reset": begin
+        run_reset_dfe();
+        run_dfe_reset_handover(1'b0);
+        run_core_reset_in_dfe_reset(1'b0);
       end
       "reset_core,core_reset_handover": begin
         run_reset_core();

@@ -2,6 +2,7 @@
 
   localparam int DFE_HANDOVER_US = 150;
   localparam int CORE_HANDOVER_US = 150;
+  localparam int CORE_IN_DFE_US = 100;
 
   localparam int DFE_HANDOVER_ENTRY = 5 * 32 + 3;
   localparam bit [18:0] DFE_HANDOVER_OFFSET = 19'h01234;
@@ -152,6 +153,106 @@
     for (int c = 0; c < CARRIERS; c++) post_read(REG_PEAK + 16'(c));
     post_lags(0, 0, LAGS - 1);
     post_lags(3, HALF_LAGS - 2, HALF_LAGS + 2);
+    ring_sync();
+    reg_read(REG_SEARCH_CYCLES, value);
+    if (value[15:0] < 16'd4096 || value[15:0] > 16'd4352) fail($sformatf("SEARCH_CYCLES %0d outside 4096 to 4352", value[15:0]));
+    wait_updates(1);
+    check_filter_words();
+    wait_updates(1);
+    check_status();
+    reg_check(REG_STATUS);
+    reg_check(REG_DROPS);
+  endtask
+
+  // STATUS after a core reset with no strobe since, while the dfe reset goes on
+  task automatic check_status_zero(string when);
+    bit [63:0] value;
+    reg_read(REG_STATUS, value);
+    note($sformatf("STATUS %h %s", value, when));
+    if (value != 64'd0) fail($sformatf("STATUS %h %s, expected 0", value, when));
+  endtask
+
+  // Core resets inside dfe resets with the words stopped. The first core reset falls after edge
+  // tD and the second holds edge tD, and STATUS must read 0 after each. The third is timed as the
+  // release 3.2 failure: a core reset from 15 to 42 ns into a dfe reset of 77 ns, and a strobe at
+  // the third edge after the core's release, which word 0 after the dfe reset must load.
+  task automatic run_core_reset_in_dfe_reset(bit alone);
+    int loads_before;
+    real fall_time;
+    bit [63:0] value;
+    string when;
+    limits_start(alone, CORE_IN_DFE_US);
+    standard_setup();
+    post_entry(DFE_HANDOVER_ENTRY, ring_queue::make_entry(128100, 262144, 64'h0100_0000, 24'd1000000, 20'h5A5A5));
+    ring_sync();
+    check_status();
+    stop_words();
+
+    dfe_reset_assert();
+    #15.0;
+    core_reset_pulse(27.0, 1'b0);
+    note($sformatf("dfe reset from after edge %0d, core reset from edge %0d to release edge %0d", dfe_reset_core_edge,
+                   core_reset_edge + 1, core_release_edge));
+    wait_core(4);
+    check_status_zero("after a core reset inside the dfe reset");
+    dfe_reset_release();
+    wait_core(100);
+
+    fork
+      core_reset_pulse(40.0, 1'b0);
+      begin
+        #12.0;
+        dfe_reset_assert();
+        if (!core_in_reset) fail("stimulus: the dfe reset did not fall inside the core reset");
+      end
+    join
+    note($sformatf("core reset from edge %0d to release edge %0d, dfe reset from after edge %0d", core_reset_edge + 1,
+                   core_release_edge, dfe_reset_core_edge));
+    wait_core(4);
+    check_status_zero("after a core reset that held edge tD of the dfe reset");
+    dfe_reset_release();
+    wait_core(100);
+
+    // The failing case of release 3.2
+    when = "at the third edge after a core reset inside the dfe reset";
+    loads_before = loads_seen;
+    dfe_reset_assert();
+    fall_time = $realtime;
+    #15.0;
+    core_reset_pulse(27.0, 1'b0);
+    @(posedge clk_core);
+    strobe(5, {5'd3, DFE_HANDOVER_OFFSET});
+    if (strobe_last_ignored || rst_dfe_n !== 1'b0 || strobe_last_edge != core_release_edge + 2) begin
+      fail("stimulus: strobe not at the third edge after a core reset inside the dfe reset");
+    end
+    #(fall_time + 77.0 - $realtime);
+    dfe_reset_release();
+    note($sformatf("dfe reset from after edge %0d, core reset from edge %0d to release edge %0d, strobe at edge %0d, dfe released after edge %0d",
+                   dfe_reset_core_edge, core_reset_edge + 1, core_release_edge, strobe_last_edge, core_edge));
+
+    // The loads are posted at t0 + 12, so a read after that shows wait
+    wait_core(400 - (core_edge - strobe_last_edge));
+    reg_read(REG_STATUS, value);
+    note($sformatf("STATUS %h after the strobe %s", value, when));
+    if (job_first_core <= strobe_last_edge + 13) fail("stimulus: STATUS read before the loads were posted");
+    if (value[2:0] != 3'(STATE_WAIT)) fail($sformatf("STATUS state %0d after the strobe %s, expected wait", value[2:0], when));
+    reg_read(REG_HO_LATENCY, value);
+    if (value[7:0] != 8'(HO_LATENCY_CYCLES)) begin
+      fail($sformatf("HO_LATENCY %0d after the strobe %s, expected %0d", value[7:0], when, HO_LATENCY_CYCLES));
+    end
+
+    // The core reset left the replica registers at their reset values, and the pilot follows them
+    set_signal_codes();
+    dfe_enable = 1'b1;
+    wait_reset_load(loads_before, when);
+    if (model.load_word != 0) fail($sformatf("the load of the strobe %s went to word %0d, not word 0", when, model.load_word));
+    check_status();
+    wait_search_done();
+    for (int c = 0; c < CARRIERS; c++) post_read(REG_PEAK + 16'(c));
+    post_lags(1, 0, 1);
+    post_lags(2, HALF_LAGS - 1, HALF_LAGS + 1);
+    post_lags(3, LAGS - 2, LAGS - 1);
+    post_capture(0, (model.dwell_first + model.dwell_blocks - 1) % 2, 0, 2);
     ring_sync();
     reg_read(REG_SEARCH_CYCLES, value);
     if (value[15:0] < 16'd4096 || value[15:0] > 16'd4352) fail($sformatf("SEARCH_CYCLES %0d outside 4096 to 4352", value[15:0]));

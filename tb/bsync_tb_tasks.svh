@@ -82,6 +82,7 @@
     core_flush_first = (clk_dfe === 1'b0 && dfe_valid === 1'b1) ? sent_index - 1 : sent_index;
     gate_core_reset();
     model.reset();
+    model.core_reset_edges(core_reset_edge + 1);
     all_words_may();
     discard_edges.delete();
     core_drops_pending = traffic;
@@ -92,15 +93,20 @@
     rst_core_n = 1'b1;
     core_release_edge = core_edge + 1;
     core_in_reset = 1'b0;
+    model.core_reset_edges(core_reset_edge + 1, core_release_edge + 1);
     dfe_may_until_edge = dfe_edge + 8;
   endtask
 
-  // Dfe reset alone. The core takes it as a loss at edge tD, one or two edges after the fall.
+  // Dfe reset alone. The core takes it as a loss at edge tD, one or two edges after the fall,
+  // unless tD falls inside a core reset.
   task automatic dfe_reset_assert();
     @(negedge clk_dfe);
     #0.5;
     rst_dfe_n = 1'b0;
     dfe_reset_core_edge = core_edge;
+    if (!core_in_reset && dfe_reset_core_edge == core_release_edge) begin
+      fail("stimulus: edge tD of the dfe reset may fall on either side of the core reset's last edge");
+    end
     model.dfe_reset(dfe_reset_core_edge + 1, dfe_reset_core_edge + 2);
     gate_dfe_reset();
     dfe_reset_window = 1'b1;
