@@ -11,9 +11,9 @@ Cases DR-62 to DR-68 come from one independent review of the 48-lag derivative p
 only the requirements, the specification and the plan. Cases DR-69 to DR-82 come from one
 independent review of the testbench's field-range table (tb/README.rst, Field ranges), made with
 only the interface, the specification and that table, looking for limits that no run drives and
-for runs that could not fail. Cases DR-83 and DR-84 are two faults of release 3.1's RTL, each
-shown by a handover strobe that the interface accepts and the block lost. Where no run covers a
-case yet, the row says so.
+for runs that could not fail. Cases DR-83 and DR-84 are two faults of release 3.1's RTL, and
+DR-85 is one of release 3.2's, each shown by a handover strobe that the interface accepts and the
+block lost. Where no run covers a case yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -709,3 +709,8 @@ first layout of release 2.1 where they answer a case.
      - High
      - The first word after a core reset adds its count to ``DROPS`` and raises no gap (interface, Ingress FIFO).
      - Run ``core_reset_handover`` (with ``reset_core``)
+   * - DR-85
+     - A strobe at the third edge after a core reset that ends while ``rst_dfe_n`` is still low is lost: the core reset cleared the register that holds the last value of the synchronized dfe reset, so the core saw a new rising edge of that signal when it left its own reset and took a second loss at the strobe's edge. With the front end idle, ``rst_dfe_n`` low from T to T + 77 ns, ``rst_core_n`` low from T + 15 ns to T + 42 ns and a strobe at the third edge after the release, ``STATUS`` reads 0x58 (idle, ``continuity_lost`` set, beam 5) and no load follows. Without the strobe ``STATUS`` reads 0x08 after the core's release instead of 0.
+     - High
+     - The register has no reset and follows the dfe reset through a core reset, so a dfe reset already seen raises no second loss, an edge tD inside a core reset is no loss, and the core leaves its reset with ``continuity_lost`` at 0 (interface, Clocks and resets).
+     - Run ``core_reset_in_dfe_reset`` (with ``reset_dfe`` and ``dfe_reset_handover``)
