@@ -50,16 +50,16 @@ bsync_eco,wire_length_um,508581
 bsync_l48,bench_dropped_samples,0
 bsync_l48,bench_handover_cycles,13
 bsync_l48,bench_search_cycles,4202
-bsync_l48,cell_area_um2,13512.1
+bsync_l48,cell_area_um2,13517.6
 bsync_l48,core_area_um2,37277.4
 bsync_l48,die_area_um2,38998.6
 bsync_l48,excepted_endpoints,3620
 bsync_l48,exceptions,18
-bsync_l48,hold_slack_ns,0.017047
+bsync_l48,hold_slack_ns,0.020706
 bsync_l48,max_delays_ns,5.888
 bsync_l48,period_ns,0.888
-bsync_l48,power_mw,37.7217
-bsync_l48,setup_slack_ns,0.019032
-bsync_l48,synth_cells,74115
+bsync_l48,power_mw,37.6059
+bsync_l48,setup_slack_ns,0.019265
+bsync_l48,synth_cells,74079
 bsync_l48,timed_endpoints,66076
-bsync_l48,wire_length_um,529246
+bsync_l48,wire_length_um,527285
