@@ -12,8 +12,8 @@ clock, time, test and power it.
 ``make views`` builds the hand-off views from the final database: GDS, a LEF abstract, Liberty
 models at SS and FF, the netlist, SPEF at both corners and the constraints. The abstract and the
 two models are also committed in views/ (``make handoff``), and sign-off holds them equal to a
-fresh build. views/release_3.1/, views/release_3.0/, views/release_2.1/, views/release_2.0/,
-views/release_1.3/ and views/release_1.2/ keep the models of those releases. Each
+fresh build. views/release_3.2/, views/release_3.1/, views/release_3.0/, views/release_2.1/,
+views/release_2.0/, views/release_1.3/ and views/release_1.2/ keep the models of those releases. Each
 model is written in a session with its own corner alone. The models keep the clock-to-output arcs
 without the 5% derate of the block's constraints and the setup and hold checks with it, so the
 level above must derate the block's arcs as it derates its own cells. ``make view_check``
@@ -22,6 +22,33 @@ carry the insertion delay of clk_core, clk_dfe and clk_cfg as clock tree path ar
 trees can be balanced against them. The memories have no layout in the kit, so the GDS holds them
 as empty cells under their macro names (``fakeram_256x128``, ``fakeram_256x64``,
 ``fakeregfile_64x64``, ``fakeram7_128x64``), and the chip's GDS merge must supply them.
+
+Release 3.3
+-----------
+
+Release 3.3 replaces release 3.2 in place. Its outline, pins, memories and flow are release 3.2's,
+and its RTL repairs one more fault that lost a handover strobe around a reset (Landerneau-BSYNC
+interface, Clocks and resets, and Resets below):
+
+- A core reset that ends while ``rst_dfe_n`` is still asserted leaves ``continuity_lost`` at 0,
+  and a strobe from the third clk_core edge after its release starts a handover whose loads wait
+  for the first word after the dfe reset. Release 3.2 took a second loss at the core's first edge
+  out of reset, which set ``continuity_lost`` and cancelled a strobe at the third edge.
+- ``ID`` reads 0x4253594E43000303.
+- The layout was built again. The abstract and both timing models in views/ are the new layout's,
+  and release 3.2's stay in views/release_3.2/.
+- The insertion delay of clk_core is 280.3 to 315.3 ps at SS, 214.7 to 244.2 ps at TT and 175.7
+  to 206.4 ps at FF, and its mean arrival at the registers is 285.3 ps at SS, 221.2 ps at TT and
+  186.6 ps at FF (285.4, 220.9 and 186.2 ps in release 3.2). The chip's trunk must be balanced
+  again against the new models.
+- Power is 37.61 mW on the workload with 1.484 mW of leakage, and the static drop is 1.07% on
+  VDD and 1.13% on VSS.
+- The spare cells moved with the placement, and the spare table below is release 3.3's. The
+  scan chains hold the same flops as in release 3.2.
+- The block is signed off: its sign-off ended in SIGNOFF PASS (README, Targets and results).
+
+The figures in the sections below come from release 3.3's release run (commit f9bc69b), unless a
+paragraph names another.
 
 Release 3.2
 -----------
@@ -37,8 +64,8 @@ interface, Clocks and resets, and Resets below):
   strobe from the third clk_core edge after the release starts a handover. Release 3.1 set
   ``continuity_lost`` with the first word after the reset and cancelled such a strobe.
 - ``ID`` reads 0x4253594E43000302.
-- The layout was built again. The abstract and both timing models in views/ are the new layout's,
-  and release 3.1's stay in views/release_3.1/.
+- The layout was built again. Its abstract and both timing models are kept in
+  views/release_3.2/, and release 3.1's in views/release_3.1/.
 - The insertion delay of clk_core is 272.8 to 317.5 ps at SS, 209.0 to 244.2 ps at TT and 173.7
   to 207.8 ps at FF, and its mean arrival at the registers is 285.4 ps at SS, 220.9 ps at TT and
   186.2 ps at FF (287.3, 223.1 and 188.9 ps in release 3.1). The chip's trunk must be balanced
@@ -46,8 +73,8 @@ interface, Clocks and resets, and Resets below):
 - Power is 37.72 mW on the workload with 1.486 mW of leakage, and the static drop is 1.04% on
   VDD and 1.00% on VSS.
 - The spare cells and scan chains moved with the placement. The spare table and the chain table
-  below are release 3.2's, and chains 2 and 5 now hold 1,831 flops each.
-- The block is signed off: its sign-off ended in SIGNOFF PASS (README, Targets and results).
+  were release 3.2's, and chains 2 and 5 hold 1,831 flops each.
+- Its sign-off ended in SIGNOFF PASS (run record of release 3.2).
 
 Release 3.1
 -----------
@@ -124,9 +151,6 @@ Release 2.1 is the 1.125 GHz grade with its power brought down. It drops into th
   spare cells and the version bit pairs are placed again, at the positions of the new spare
   table.
 
-The figures in the sections below come from release 2.1's whole run (commit 528a641), unless a
-paragraph names another.
-
 Release 2.0
 -----------
 
@@ -183,8 +207,8 @@ in one gate per region (Landerneau-BSYNC clock trunk plan). The specification ca
 delay at 350 ps at every flop and memory clock pin at every corner, so that the block matches both
 neighbours. Below the region gates, each memory has its own leaf gate and the handover pipeline
 another (specification, Leaf gates), and the insertion delay counts through them. The clock
-report (``make clock_report``) measured these figures with extracted parasitics on release 2.1's
-layout in its whole run:
+report (``make clock_report``) measured these figures with extracted parasitics on release 3.3's
+layout in its release run:
 
 .. list-table::
    :header-rows: 1
@@ -193,36 +217,36 @@ layout in its whole run:
      - Insertion over all regions (ps)
      - Skew (ps)
    * - SS
-     - 291.8 to 324.0
-     - 32.2
+     - 280.3 to 315.3
+     - 35.0
    * - TT
-     - 220.7 to 245.4
-     - 24.6
+     - 214.7 to 244.2
+     - 29.5
    * - FF
-     - 180.0 to 204.7
-     - 24.7
+     - 175.7 to 206.4
+     - 30.7
 
 The ranges of each region at SS and FF are written by the clock report from the same database:
 
 .. include:: clock_regions.rst
 
 Every clk_core budget below counts from the mean arrival of clk_core at the block's registers,
-which sign-off measured at 289.3 ps at SS, 222.7 ps at TT and 186.8 ps at FF in release 2.1's
-whole run.
+which sign-off measured at 285.3 ps at SS, 221.2 ps at TT and 186.6 ps at FF in release 3.3's
+release run.
 The east neighbour exchanges ``dmd_``, ``corr_`` and ``ho_`` with the block, so it must clock its
 own registers on these ports at the same arrival, with the chip's trunk bringing the edge to both
 clock pins at the same time. Any difference between the two arrivals comes out of the budgets. A
 neighbour clocked later than the block gains setup margin on our outputs and loses the same on
 their hold, and it loses setup margin on the inputs that it drives into us. An earlier one does
 the reverse. The west neighbour meets the block on clk_dfe only, where the same holds against our
-mean clk_dfe arrival (135.7 ps at SS, 82.3 ps at FF, same run).
+mean clk_dfe arrival (141.3 ps at SS, 86.1 ps at FF, same run).
 
 clk_dfe and clk_cfg are asynchronous to clk_core and to each other. Each has its own test clock
 mux at its pin and an ordinary tree. The ingress FIFO and the ring crossing synchronize everything
 that passes between the domains, so the chip needs no phase relation between the three clocks.
 clk_dfe must not run faster than 250 MHz, for which the core's draining of the FIFO is sized
 (Landerneau-BSYNC specification, Sample flow), and it must run during a core reset (see
-Resets). The mean clk_cfg arrival at the ring registers is 108.7 ps at SS (same run).
+Resets). The mean clk_cfg arrival at the ring registers is 109.4 ps at SS (same run).
 
 scan_clk is used in shift mode only (see Test). In functional use ``test_mode`` blocks it at the
 three muxes, and it should be held low so that the balance buffers in front of the clk_dfe and
@@ -308,12 +332,12 @@ with a load of 3 fF. A weaker driver or a longer wire at the top takes its extra
 budget, and a buffer next to the pin restores the assumption. Every output comes straight from a
 register through its port buffer. The clocked inputs pass a few cells to their registers, up to
 nine for ``corr_ready`` and up to 14 for the ring's inputs on their 10 ns clock (``make
-path_classes``). The run record of release 3.1 gives its worst port paths. For setup at SS with
-sign-off's extraction, ``corr_ready`` into ``u_corr_out/overruns[33]`` has +32.9 ps, ``ho_strobe``
-into the seq gate's enable register +44.4 ps and ``dmd_q[1]`` +98.8 ps. For hold at FF with the
-flow's extraction, ``dfe_data[31]`` into the FIFO's storage has +24.1 ps and ``corr_ready`` into
-``u_corr_out/corr_word[92]`` +27.2 ps. So both neighbours must keep to the budgets and to the
-minimum delay of 0 exactly.
+path_classes``). The run record of release 3.3 gives its worst port paths. For setup at SS with
+sign-off's extraction, ``corr_ready`` into ``u_corr_out/overruns[44]`` has +41.4 ps, ``ho_strobe``
+into ``u_seq/time_q[8]`` +49.8 ps and ``dmd_carrier[1]`` +111.7 ps. For hold at FF with the
+flow's extraction, ``dfe_data[1]`` into the FIFO's storage has +24.6 ps, ``corr_ready`` into
+``u_corr_out/overruns[48]`` +32.0 ps and ``ho_time[17]`` into ``u_seq/time_q[17]`` +32.4 ps. So
+both neighbours must keep to the budgets and to the minimum delay of 0 exactly.
 
 Three interfaces have a protocol beyond sampled data, and the interface document gives their
 rules:
@@ -407,8 +431,8 @@ each chain and toggles, so it should reach only the chip's test logic.
 Power
 -----
 
-On the testbench's sustained workload (functional mode, TT, clk_core at 888 ps) release 2.1's
-whole run gives 37.2 mW for the block:
+On the testbench's sustained workload (functional mode, TT, clk_core at 888 ps) release 3.3's
+release run gives 37.61 mW for the block:
 
 .. list-table::
    :header-rows: 1
@@ -416,35 +440,33 @@ whole run gives 37.2 mW for the block:
    * - Part
      - Power (mW)
    * - Clock network
-     - 4.2
+     - 4.42
    * - Flops
-     - 7.2
+     - 7.32
    * - Other logic
-     - 2.7
+     - 2.76
    * - Memories, from their views on the workload (estimate)
-     - 1.5
+     - 1.51
    * - Memories, the specification's figures for IR analysis (estimate)
-     - 21.6
+     - 21.60
    * - Total
-     - 37.2
+     - 37.61
 
-The memories take 23.1 mW of the total. Sign-off adds the specification's per-memory figures for
+The memories take 23.11 mW of the total. Sign-off adds the specification's per-memory figures for
 IR analysis to each memory on top of what its view gives, which is why they stand as a row of
-their own. Each memory is now clocked only when it is accessed, so its view's part fell from
-9.8 mW in release 2.0 to 1.5 mW, most of it the memories' leakage of 1.42 mW. Leakage is 1.48 mW
-of the total, and the SLVT share of the cells is 2.0%. On the testbench's run with two handovers
-the block takes 39.6 mW (57.4 mW in release 2.0). The activity comes from a run without cell
-delays, so glitch power is left out. The power by unit, region and memory is in the run record of
-release 2.1.
+their own. Each memory is clocked only when it is accessed, so its view's part is small, most of
+it the memories' leakage of 1.42 mW. Leakage is 1.484 mW of the total, and the SLVT share of the
+cells is 1.8%. On the testbench's run with two handovers the block takes 40.68 mW. The activity
+comes from a run without cell delays, so glitch power is left out.
 
 The static IR drop is computed at that power with ideal supplies on the block's own M9 pin straps,
 so it is the block's part of the chip's drop only. The drops of the levels add, and the
 specification's limit of 3% per rail is the block's share of the chip's limit. The block's own
-drop in release 2.1's whole run is 1.06% on VDD (7.41 mV) and 1.06% on VSS (7.43 mV), of the
-0.7 V supply at TT, against 1.50% in release 2.0, because the block draws 22% less current, most
-of the saving at the memories, which set the drop. So 1.9 points of the block's share are left. The chip's grid, from its supply to
-the block's M9 straps, must stay within the chip's limit minus these figures on each rail. Each
-memory has its own M6 and M7 straps up to the M8 and M9 mesh at 21.6 um (run record "Power grid over the memories").
+drop in release 3.3's release run is 1.07% on VDD (7.48 mV) and 1.13% on VSS (7.94 mV), of the
+0.7 V supply at TT, both at a clock buffer on the east edge, so 1.87 points of the block's share
+are left on the worse rail. The chip's grid, from its supply to the block's M9 straps, must stay
+within the chip's limit minus these figures on each rail. Each memory has its own M6 and M7
+straps up to the M8 and M9 mesh at 21.6 um (run record "Power grid over the memories").
 
 Spare cells
 -----------
@@ -459,8 +481,8 @@ needs no change to a clock tree. A fix lists the spares that it uses in a file t
 spare as released.
 
 The version field of ``ID`` is set the same way. ``make version_trial`` moves the wires of the
-five bits in which 0x0200 and 0x8103 differ (0, 1, 8, 9 and 15) to the other tie cell of their
-pairs on a copy of the final database, which gives version 0x8103 with no cell added or moved,
+two bits in which 0x0303 and 0x8103 differ (9 and 15) to the other tie cell of their pairs on a
+copy of the final database, which gives version 0x8103 with no cell added or moved,
 and proves the copy's netlist equal to the RTL with that
 version. With the netlist left unchanged, the same proof ends without an answer and the target
 fails.

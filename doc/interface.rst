@@ -618,8 +618,8 @@ Addresses in 0x0000 to 0x00FF that the table does not list answer with the error
    * - 0x00
      - ``ID``
      - RO
-     - 0x4253594E43000302
-     - Block identifier [63:24] and version [15:0]. The version is 0x0302 in release 3.2, which repairs the handover strobe around resets, 0x0301 in release 3.1, whose layout moves hold delay
+     - 0x4253594E43000303
+     - Block identifier [63:24] and version [15:0]. The version is 0x0303 in release 3.3, which repairs the strobe after a core reset inside a dfe reset, 0x0302 in release 3.2, which repairs the handover strobe around resets, 0x0301 in release 3.1, whose layout moves hold delay
        off the port paths, 0x0300 in release 3.0, the 48-lag derivative, 0x0201 in release 2.1, which gates the memory clocks, 0x0200 in release 2.0, the 1.125 GHz grade, 0x0103 in release 1.3, which added the status clear, 0x0102 in release 1.2, which built the counter clears into the RTL
        and added spare cells, 0x0101 in release 1.1 and 0x0100 in release 1.0. Each version bit comes from a tie cell that has a tie cell of the
        other kind beside it, so a fix by a change of metal alone also sets a new version
