@@ -945,6 +945,96 @@
     reg_check(REG_STATUS);
   endtask
 
+  // A ring access to the tracking memory with a strobe at edge t0 = request edge + offset, where
+  // the request edge is the clk_core edge after the clk_cfg edge that takes the last byte
+  task automatic track_access_at_strobe(bit write, bit [15:0] address, bit [63:0] data, int offset);
+    int start;
+    int request_edge;
+    start = cfg_edge + 3;
+    request_edge = core_edge_at_cfg_edge(start + 11) + 1;
+    fork
+      ring_job(write ? JOB_WRITE : JOB_READ, NODE_ID, write ? OP_WRITE : OP_READ, address, data, 12, start, 1'b0);
+      begin
+        while (core_edge < request_edge + offset - 2) @(negedge clk_core);
+        strobe(1, {5'd3, 19'd100000});
+      end
+    join
+    if (strobe_last_edge - job_first_core != offset) begin
+      fail($sformatf("stimulus: strobe %0d edges after the tracking memory request, aimed at %0d",
+                     strobe_last_edge - job_first_core, offset));
+    end
+  endtask
+
+  // Request edge, counted from the end of the dwell's last search, of a tracking memory access
+  // that meets the delay adjustment. On the RTL as it stands the access reaches the filter 39 or
+  // 40 edges after its request edge, and the adjustment holds the memory from 5 to 14 edges after
+  // the search ends. The interface gives neither figure.
+  localparam int ADJUST_AIM = -30;
+
+  // The dwell's last search ends SEARCH_CYCLES after the first word of its block enters the
+  // splitter. A clk_cfg cycle is about eleven edges, so a gap of up to two words just before
+  // that block, four or five edges each, brings the request within about two edges of the aim.
+  task automatic track_access_at_adjustment(bit write, bit [15:0] address, bit [63:0] data);
+    bit [63:0] value;
+    longint block;
+    int search_cycles;
+    int block_predicted;
+    int block_edge;
+    int best;
+    int start;
+    int gap;
+    int offset;
+    int request_edge;
+    int latency;
+    string kind;
+    kind = write ? "write" : "read";
+    if (!model.active || !model.load_happened) fail("stimulus: no dwell under way for the adjustment");
+    block = model.dwell_first + longint'(model.dwell_blocks);
+    reg_read(REG_SEARCH_CYCLES, value);
+    search_cycles = int'(value[15:0]);
+    if (model.word_count > block * BLOCK_WORDS - 24) fail("stimulus: too late to aim at the delay adjustment");
+    wait_word(block * BLOCK_WORDS - 24);
+    block_predicted = splitter_edge_latest +
+                      int'($floor(real'(block * BLOCK_WORDS - model.word_count + 1) * 4.0 / (core_low_ns + core_high_ns)));
+
+    best = 1 << 30;
+    start = 0;
+    gap = 0;
+    for (int words = 0; words < 3; words++) begin
+      for (int candidate = cfg_edge + 3; candidate < cfg_edge + 500; candidate++) begin
+        offset = core_edge_at_cfg_edge(candidate + 11) + 1 - (block_predicted + search_cycles + ADJUST_AIM) -
+                 int'($floor(real'(words) * 4.0 / (core_low_ns + core_high_ns)));
+        if ((offset < 0 ? -offset : offset) < best) begin
+          best = offset < 0 ? -offset : offset;
+          start = candidate;
+          gap = words;
+        end
+      end
+    end
+    if (gap > 0) begin
+      @(negedge clk_dfe);
+      dfe_enable = 1'b0;
+      repeat (gap) @(negedge clk_dfe);
+      dfe_enable = 1'b1;
+    end
+
+    ring.post(write ? JOB_WRITE : JOB_READ, NODE_ID, write ? OP_WRITE : OP_READ, address, data, 12, start, 1'b0);
+    wait_word(block * BLOCK_WORDS + 1);
+    block_edge = block_start_edge;
+    ring_sync();
+    request_edge = job_first_core;
+    latency = job_latency;
+
+    // SEARCH_CYCLES now holds the last search's own length
+    reg_read(REG_SEARCH_CYCLES, value);
+    offset = request_edge - (block_edge + int'(value[15:0]));
+    note($sformatf("tracking memory %s at the delay adjustment: request %0d edges from the search's end (gap %0d words), answered after %0d cycles",
+                   kind, offset, gap, latency));
+    if (offset < ADJUST_AIM - 3 || offset > ADJUST_AIM + 3) begin
+      fail($sformatf("stimulus: tracking memory request %0d edges from the search's end, aimed at %0d", offset, ADJUST_AIM));
+    end
+  endtask
+
   // Ring accesses that meet the core on each memory
   task automatic run_ring_collide();
     bit [127:0] entry_a;
@@ -953,7 +1043,14 @@
     frame_t response;
     bit got;
     int bytes_before;
-    start_run(140);
+    int idle_latency;
+    int read_latency;
+    int window;
+    int steps;
+    int longer_reads;
+    int longer_writes;
+    int readbacks;
+    start_run(180);
     standard_setup();
     set_dwell(2);
     set_planted(1, -1, 2, -2);
@@ -1006,6 +1103,42 @@
       reg_check(PREDICT_BASE + 16'd71);
     end
 
+    // Tracking memory during the initialization after a load. The core takes an access at some
+    // edge of an idle read's window, from the request edge to the last edge before the response,
+    // and the initialization writes ten words from t0 + 13. The strobe therefore steps four edges
+    // at a time from 26 edges before the request edge to 12 before the window's end, so that
+    // several steps meet the initialization wherever the crossing puts the access.
+    set_dwell(1);
+    reg_check(TRACK_BASE + 16'd0);
+    idle_latency = job_latency;
+    window = job_last_core - job_first_core;
+    steps = 0;
+    longer_reads = 0;
+    longer_writes = 0;
+    for (int offset = -LOAD_POST_EDGES - 14; offset <= window - LOAD_POST_EDGES; offset += 4) begin
+      track_access_at_strobe(1'b0, TRACK_BASE + 16'(2 * (steps % 2)), '0, offset);
+      read_latency = job_latency;
+      track_access_at_strobe(1'b1, TRACK_BASE + 16'(40 + steps), {32'(steps + 1), 32'hC0DE_0000 | 32'(steps)}, offset);
+      note($sformatf("tracking memory at a load, strobe %0d edges from the request edge: read answered after %0d cycles, write after %0d",
+                     offset, read_latency, job_latency));
+      if (read_latency > idle_latency) longer_reads++;
+      if (job_latency > idle_latency) longer_writes++;
+      steps++;
+    end
+    note($sformatf("tracking memory at a load: %0d steps in a window of %0d edges, %0d reads and %0d writes answered after more than %0d cycles",
+                   steps, window, longer_reads, longer_writes, idle_latency));
+
+    // Read-backs while the last load's dwell runs, and a read at its delay adjustment
+    readbacks = 0;
+    while (readbacks < steps && model.word_count < (model.dwell_first + longint'(model.dwell_blocks)) * BLOCK_WORDS - 400) begin
+      reg_check(TRACK_BASE + 16'(40 + readbacks));
+      readbacks++;
+    end
+    track_access_at_adjustment(1'b0, TRACK_BASE + 16'd1, '0);
+    for (int k = readbacks; k < steps; k++) post_read(TRACK_BASE + 16'(40 + k));
+    ring_sync();
+    set_dwell(2);
+
     // A ring read of the entry while a handover reads it
     bytes_before = ring_bytes_sent;
     fork
@@ -1019,6 +1152,10 @@
     join
     wait_core(300);
     note($sformatf("handovers that read the rewritten entry: %0d", model.alternatives_taken));
+
+    // A write at this dwell's delay adjustment
+    track_access_at_adjustment(1'b1, TRACK_BASE + 16'(40 + steps), {32'hADD5_0000, 32'(steps)});
+    reg_check(TRACK_BASE + 16'(40 + steps));
     wait_search_done();
     check_search();
   endtask
