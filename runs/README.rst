@@ -301,6 +301,26 @@ the step that gives the figure.
      - not read
      - 0 (sign-off); 0 router markers
      - 21,838
+   * - ``2026-12-24-track-ring-wait``
+     - b7a6344
+     - Whole sign-off from a clean checkout, release 3.3 with tracking memory steps in
+       ``ring_collide``; DEF equal to release 3.3's
+     - +19.3
+     - 0
+     - +20.7
+     - not read
+     - 0 (sign-off); 0 router markers
+     - 21,838
+   * - ``2026-12-24-track-ring-wait`` (``--release`` on the same build)
+     - b7a6344
+     - Whole sign-off with the release bars; failed on the mutation bar alone (25 of 30 by the
+       testbench, 85% needed)
+     - +19.3
+     - 0
+     - +20.7
+     - not read
+     - 0 (sign-off); 0 router markers
+     - 21,838
 
 Ten records decided something without a flow run of their own: ``2026-12-20-timing-model``
 (the hand-off models against the routed block), ``2026-12-21-mutants`` (three attempts at the
@@ -315,6 +335,7 @@ release 2.1's rebuilt layout, which set the leakage stage's port floor). The tri
 failed its rebuilt and record checks, as the views were not yet handed off and no 48-lag figures
 were recorded, and a first version of the port floor failed the leakage stage's own end check;
 the release 3.0 record gives both.
-runs/signoff.csv holds the figures of the last recorded runs: release 3.3's under ``bsync_l48``,
+runs/signoff.csv holds the figures of the last recorded runs: release 3.3's under ``bsync_l48``
+(written again, unchanged, by the run of b7a6344),
 release 2.1's under ``bsync_1125``, and release 1.3's run of 84f5894 under ``bsync`` (its release 1.2) and
 ``bsync_eco`` (its ECO). Release 2.0's figures are in its record. Release 1.1's ECO figures are in its record.
